@@ -1,0 +1,56 @@
+module fakeregfile_128x64 (
+  input  logic        rclk,
+  input  logic        ren_in,
+  input  logic [6:0]  raddr_in,
+  output logic [63:0] rdata_out,
+  input  logic        wclk,
+  input  logic        wen_in,
+  input  logic [6:0]  waddr_in,
+  input  logic [63:0] wdata_in,
+  input  logic [63:0] wmask_in
+);
+
+  logic [63:0] memory [0:127];
+  logic [63:0] stuck_mask;
+  logic [63:0] stuck_value;
+  string fault_name;
+
+  // optional stuck-at fault for the memory test: +macro_fault=<part of this instance's path>
+  initial begin
+    stuck_mask = '0;
+    stuck_value = '0;
+    if ($value$plusargs("macro_fault=%s", fault_name)) begin
+      if (fault_name.len() > 0 && has_part($sformatf("%m"), fault_name)) begin
+        stuck_mask = 64'h0000_0000_0001_0000;
+        stuck_value = '0;
+      end
+    end
+  end
+
+  function automatic bit has_part(string whole, string part);
+    for (int start = 0; start + part.len() <= whole.len(); start++) begin
+      if (whole.substr(start, start + part.len() - 1) == part) begin
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  always_ff @(posedge wclk) begin
+    if (wen_in) begin
+      memory[waddr_in] <= (wdata_in & wmask_in) | (memory[waddr_in] & ~wmask_in);
+    end
+  end
+
+  // a read of the address written at the same edge returns unknown data
+  always_ff @(posedge rclk) begin
+    if (ren_in) begin
+      if (wen_in && waddr_in == raddr_in) begin
+        rdata_out <= 'x;
+      end else begin
+        rdata_out <= (memory[raddr_in] & ~stuck_mask) | (stuck_value & stuck_mask);
+      end
+    end
+  end
+
+endmodule
