@@ -1,0 +1,4 @@
+-include tools/sim.mk
+-include tools/synth.mk
+-include tools/pnr.mk
+include tools/check.mk
