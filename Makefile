@@ -1,0 +1,26 @@
+# Maipure-VPK build: every level rebuilds from this checkout into build/
+SHELL := /bin/bash
+ROOT := $(abspath .)
+BUILD := build
+THREADS ?= 4
+
+include tools/tools.mk
+-include model/model.mk
+-include tb/tb.mk
+-include flow/slice.mk
+-include flow/top.mk
+include checks/checks.mk
+
+.PHONY: all
+all: rtl
+
+# lint of the RTL at 8 and at 4 slices
+.PHONY: rtl ci
+rtl:
+	mkdir -p $(BUILD)/rtl4
+	verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-UNUSEDSIGNAL -Wno-UNUSEDPARAM --top-module vpk_top $(RTL_FILES) sim/*.sv
+	sed 's/NUM_SLICES = 8;/NUM_SLICES = 4;/' rtl/vpk_pkg.sv > $(BUILD)/rtl4/vpk_pkg.sv
+	verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-UNUSEDSIGNAL -Wno-UNUSEDPARAM --top-module vpk_top $(BUILD)/rtl4/vpk_pkg.sv $(filter-out rtl/vpk_pkg.sv,$(RTL_FILES)) sim/*.sv
+
+ci:
+	checks/ci.sh

@@ -1,0 +1,68 @@
+#!/usr/bin/env bash
+# runs each continuous-integration step, records its verdict and prints the totals
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+log_dir=build/ci
+mkdir -p "$log_dir"
+passed=0
+failed=0
+failures=()
+
+step() {
+  local name=$1
+  shift
+  local started=$SECONDS
+  echo "=== $name: $*"
+  if "$@" >"$log_dir/$name.log" 2>&1; then
+    passed=$((passed + 1))
+    echo "--- $name passed in $((SECONDS - started)) s"
+  else
+    failed=$((failed + 1))
+    failures+=("$name")
+    echo "--- $name FAILED in $((SECONDS - started)) s; last lines:"
+    tail -n 40 "$log_dir/$name.log"
+  fi
+  grep -h -E '^(SIGNOFF|FIGURE|BENCH)|^ *(FAIL|PASS) ' "$log_dir/$name.log" | tail -n 60 || true
+}
+
+threads=${THREADS:-4}
+
+step rtl_lint make rtl
+step reset_check make reset_check
+
+# sign-off's function checks at both levels, in the background beside the flow
+(
+  step_status=0
+  signoff run signoff/vpk_top.toml --only lock,design,bench,mutants --out build/ci/signoff_top >"$log_dir/signoff_top.log" 2>&1 || step_status=$?
+  echo $step_status >"$log_dir/signoff_top.status"
+) &
+function_checks=$!
+
+step synth_slice make synth_slice THREADS=8
+step place_slice make place_slice THREADS=8
+step abstract_slice make abstract_slice THREADS=8
+step early_slice make early_slice
+step synth_top make synth_top THREADS=8
+step place_top make place_top THREADS=8
+step early_top make early_top
+step floorplan_check make floorplan_check
+
+wait $function_checks
+echo "=== signoff_top_function"
+grep -E '^SIGNOFF|FAIL|FIGURE' "$log_dir/signoff_top.log" | tail -n 40 || true
+if [ "$(cat "$log_dir/signoff_top.status" 2>/dev/null)" = "0" ] && grep -q '^SIGNOFF \(PASS\|PARTIAL\|OPEN\)' "$log_dir/signoff_top.log"; then
+  passed=$((passed + 1))
+else
+  failed=$((failed + 1))
+  failures+=(signoff_top_function)
+  tail -n 60 "$log_dir/signoff_top.log"
+fi
+
+step signoff_slice_function signoff run signoff/vpk_slice.toml --only lock,design,bench,mutants --out build/ci/signoff_slice
+
+if [ $failed -gt 0 ]; then
+  echo "failed steps: ${failures[*]}"
+fi
+echo "$passed passed, $failed failed"
+test $failed -eq 0
