@@ -1,0 +1,123 @@
+Maipure-VPK design review
+=========================
+
+The plan was reviewed before design work by reviewers who had only the requirements and the plan.
+Each finding below was shown on a concrete failing case, and the plan was changed for every one.
+The sections of Maipure-VPK plan and Maipure-VPK interface that carry each fix are named in the table.
+
+Tests named ``test=NAME`` are runs of the top-level testbench, selected by plusarg.
+Runs marked as needing a routed layout have not been run, and are run once the layout is routed.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 7 35 32 20
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - DR-1
+     - high
+     - Pixels 4096 and 4097 (slice 0, set 0) issue back to back into a set with both ways invalid. The second reads the tag before the first's tag write lands, misses again, takes way 1 and rewrites the whole tag word, so way 0 loses its tag. An update to a line just evicted can likewise hit its old way.
+     - The tag word being written is bypassed, with its valid bits, into the hit stage of every same-set lookup that read before the write, and every tag write is built from the bypassed word (plan, Hazards and stalls).
+     - ``test=hazards``
+   * - DR-2
+     - high
+     - Word P holds 100, and P←50, Q←7, P←70 issue in consecutive slots. The third update reads P at the edge where the first writes it, and a single forwarding register holds Q, so P ends at 70.
+     - The last two results are kept with ``{set, way, word}`` and the written bit, and the younger match is forwarded. The edge-11 loop keeps its 40 ps slack (plan, Hazards and stalls).
+     - ``test=hazards`` (P-P, P-Q-P, P-P-P, P-Q-R-P)
+   * - DR-3
+     - high
+     - After a stall the queue stays occupied. Entry q (90) issues in the cycle that q←60 arrives, the arrival merges into the leaving entry and 60 is lost.
+     - The issuing entry is excluded from the match, so the arrival is inserted and forwarding orders the two (plan, Combining queue).
+     - ``test=hazards``
+   * - DR-4
+     - high
+     - With one dispatch register, a sweep of consecutive pixels feeds slices 0 to 3 in one vector and 4 to 7 in the next, so every slice idles half the time and the workload reads 500 per 1,000 cycles.
+     - 16 dispatch positions refill one by one from a staging register, so vectors overlap (plan, Spine pipeline).
+     - ``test=workload`` (sweeps and two lanes a slice), ``test=random``
+   * - DR-5
+     - high
+     - A flush arrives while updates to line L still wait in the queue. The walk writes L back and clears it, a queued update then allocates L again, and the flush responds without that update in L2.
+     - The flush waits at the slice for an empty queue and a drained pipeline, evictions included, before it walks (plan, Hazards and stalls).
+     - ``test=hazards``
+   * - DR-6
+     - high
+     - From a random power-up state a queue entry comes up valid behind a clock gate that opens only on push, merge or issue. The synchronous reset never reaches it, so it issues a phantom update and returns a seventeenth credit.
+     - Valid bits, pointers, counters and credits are on ungated clocks, or their gate enables include the reset. Only data fields are gated (plan, Reset).
+     - ``make reset_check`` (four-state), ``signoff`` gatesim from random and all-ones starts, ``test=reset``
+   * - DR-7
+     - high
+     - A spine column 44 um wide sets the left and right slices of a row 44 um apart, against the 12 um limit on channels between slices.
+     - The column is held to 12 um and holds only transport and merge registers. The spine's logic moves to the head and foot bands, and the column's buses also run on M7 over each slice's inner 30 um (plan, Floorplan).
+     - ``make floorplan_check`` (every gap between slices, the spine column included). Needs a routed layout, not run yet.
+   * - DR-8
+     - high
+     - The SRAMs alone put 104 mW into the slices. With a single feed point per bump on a 50 um lattice the top's drop is about 2.7%, so a 2% top share fails.
+     - The top is fed on its M9 straps through pad-sized clusters of points, the assumption is stated, and the 3% is shared as 0.8% in the slice and 2.2% at the top (plan, Power and IR drop).
+     - ``signoff`` ir at both levels and ``make ir_sum``. Needs a routed layout, not run yet.
+   * - DR-9
+     - medium
+     - The retire counters read in band lag the dispatch by about 10 cycles, and each read takes a dispatch slot, so a figure taken between two reads is always below 1,000.
+     - Lanes accepted are measured at the request port over a window with no configuration packet, and the counters are read after the window only to confirm retirement (plan, Throughput).
+     - ``test=workload`` (prints the figure)
+   * - DR-10
+     - medium
+     - At 4 slices the tag grows to 14 bits, and two ways of tag and parity no longer fit the 28-bit macro. The slice ports widen as well.
+     - The split and the port widths follow ``NUM_SLICES``, each way has a 14-bit field without parity, and the 4-slice build is synthesized once before RTL freeze (plan, Address split).
+     - ``make synth_4slice``
+   * - DR-11
+     - medium
+     - Overlapping the write of address a with the read of a+1 hides an idempotent coupling fault from a to a+1, so the shortened test is not March C-.
+     - Operations keep March C- order, 10 a word, for about 1,950 cycles in all (plan, Memories and MBIST).
+     - ``test=mbist`` on RTL and netlist (prints the cycle figure), ``test=mbist_fault``
+   * - DR-12
+     - medium
+     - The gated north port registers set the mean clock arrival, and the ungated ones beside them fall about 35 ps outside the 30 ps window at the slow corner.
+     - Port registers are never gated, and the L2 output register loads under ``l2_ready`` through a multiplexer (plan, Clock).
+     - ``signoff`` clocks at the top (port skew window). Needs a routed layout, not run yet.
+
+Second review
+-------------
+
+A second review of the revised plan found five more cases.
+Each is fixed in the specification, and ``test=review`` holds a directed case for every one.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 7 35 32 20
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - SR-1
+     - high
+     - A miss replaces a valid line whose first update has not yet reached edge 11. Its written bits still read 0000, so the line is dropped without a write-back and the update is lost.
+     - Every miss that replaces a valid line waits until the writes ahead of it have landed, then reads the written bits (plan, Hazards and stalls).
+     - ``test=review``
+   * - SR-2
+     - high
+     - A kept result, matched only on ``{set, way, word}``, is forwarded into a new line that reuses that set and way after an eviction or a flush.
+     - A kept result is forwarded only in the two cycles after its own edge 11 (plan, Hazards and stalls).
+     - ``test=review``
+   * - SR-3
+     - high
+     - Updates sent right behind a start-MBIST packet reach the slices while the collars own the SRAMs, and are lost.
+     - Once a packet is accepted, the accept stage takes no request until the packet has taken effect (for MBIST, the test has finished and the collars are back in functional mode) and its response has been transferred (plan, Configuration, and interface, Configuration packets).
+     - ``test=review``
+   * - SR-4
+     - medium
+     - The vector right behind a write of the window size is checked against the old size.
+     - The same hold at the accept stage. Requests held there are not updates in flight when the write's refusal is decided (plan, Configuration).
+     - ``test=review``
+   * - SR-5
+     - high
+     - An issue and a merge make two credits due in one cycle, and the slice has a single ``in_credit`` wire, so one credit is lost and the slice slowly runs out of credits.
+     - The slice keeps a count of credits owed and returns one per cycle while it is not zero (plan, Combining queue, and interface, Update credits).
+     - ``test=review``, ``make model``

@@ -1,0 +1,516 @@
+Maipure-VPK plan
+================
+
+Maipure-VPK is the visibility-buffer atomic combiner of a shader engine's memory pipeline.
+It takes a 16-lane vector of atomic-min updates per cycle, combines lanes that address one pixel, applies the survivors in eight L1 slices and writes lines back to L2 as masked atomic-min writes.
+Each pixel is one 64-bit word (depth above cluster ID), compared as an unsigned number.
+
+The block is built on ASAP7 at 1.05 GHz (952 ps) with MBIST and full scan.
+It has two levels.
+The top level ``vpk_top`` holds the spine and eight instances of the hardened partition ``vpk_slice``.
+All eight slices use one abstract, and no slice has a parameter of its own.
+The slice count is ``NUM_SLICES`` in the package (8, with 4 also legal), and every width below follows from it and from the other package parameters.
+
+What is seen at the ports and registers, including the packet format, the credits and the reset, is specified in Maipure-VPK interface.
+This plan describes how the block produces that behaviour.
+
+Normal operation
+----------------
+
+The spine accepts a vector at its port registers, compares all lane pairs, and keeps for each pixel only the lane with the smallest value.
+Lanes whose index lies outside the configured window are dropped there.
+The survivors wait in 16 dispatch positions, one per lane, and each is sent to the slice that owns its address as soon as that slice holds an update credit.
+
+A slice first puts an update into its combining queue, where a second update to the same word merges with it by minimum.
+The oldest queue entry then looks up its line in the two-way tag array, reads the word, takes the minimum and writes it back in the same cycle.
+A line is allocated without a fill from L2, and an unwritten word reads as all ones.
+When a line is replaced or a flush walks it, its written words go to the write-back queue and from there down the spine column to the L2 port.
+
+In steady state on hitting traffic every slice retires one update per cycle, so eight slices take a duplicate-free vector every two cycles.
+Because the minimum commutes, no ordering between updates is kept anywhere in the block.
+
+Address split
+-------------
+
+The 24-bit pixel index is split as below for the 8-slice build.
+At 4 slices the slice field is two bits and the tag grows to 14 bits.
+
+==============  ===================================================
+Index bits      Use
+==============  ===================================================
+``[1:0]``       word within a 4-word line
+``[4:2]``       slice
+``[10:5]``      set (64 sets of 2 ways, 128 lines a slice)
+``[23:11]``     tag (13 bits)
+==============  ===================================================
+
+A slice receives the 21-bit local index ``{p[23:5], p[1:0]}`` and sends back the 19-bit local line address ``p[23:5]``.
+The spine restores the slice bits from the slice number, and the foot stage adds the window base to form the 35-bit L2 line address.
+
+Each way of the tag macro holds a 14-bit field, so the 4-slice tag fits the same 28-bit word.
+In the 8-slice build the top bit of each field is written as 0.
+The tag has no parity.
+
+Spine pipeline
+--------------
+
+Edges are counted from the edge at which the port accepts the vector.
+
+=====  ==========  ==========================================================================================================
+Edge   Stage       Work
+=====  ==========  ==========================================================================================================
+0      accept      Port registers and a two-entry skid buffer. ``req_ready`` is driven from a register.
+1      compare     120 address equalities (24 bits) and 120 unsigned less-than comparisons (64 bits) over all lane pairs.
+2      survive     Survivor choice and window check. Survivors enter their dispatch positions.
+3      select      For each slice with a credit, the lowest pending position for that slice is chosen (16:1, 87 bits) and cleared.
+4      transport   A register beside each slice row in the spine column drives the slice's update port.
+=====  ==========  ==========================================================================================================
+
+A valid lane survives when no other valid lane with the same index has a smaller value, or an equal value at a lower lane number.
+The survivor keeps its own value, so no value is multiplexed across lanes.
+
+The dispatch register has 16 positions that refill one at a time.
+A lane of the next vector enters its position as soon as that position is free, and waits in a staging register otherwise.
+The accept stage stops taking vectors while the staging register is occupied, and its skid buffer holds what arrives while ``req_ready`` falls.
+A vector can therefore overlap the one before it, and a slice that has drained its share never waits for a slower one.
+This keeps every slice busy on consecutive sweeps, where one vector gives four lanes each to slices 0 to 3 and the next gives four each to slices 4 to 7.
+
+Update credits
+~~~~~~~~~~~~~~
+
+The spine holds 16 credits for each slice, one for each combining-queue entry.
+The credit loop runs from the select stage through the transport register, the slice's input register and queue, the slice's credit register and the spine's credit return register, back to select.
+It takes about 7 cycles, so 7 credits would sustain one update per cycle.
+The other 9 absorb merges, queue stalls and miss bubbles without starving the slice.
+
+Write-back path
+~~~~~~~~~~~~~~~
+
+One 283-bit bus (valid, slice number, line address, mask and four words) runs down the spine column from the first slice row to the foot band.
+A merge stage beside each row takes the row's two slices and the bus from the row above, and registers the winner.
+Arbitration is weighted round-robin.
+The stage of row ``k`` (rows counted from 0 at the north) gives the bus from above a weight of ``2k`` and each of its own slices a weight of 1, so each of the eight slices gets an eighth of the L2 slots when all are busy.
+
+A slice holds one write-back credit.
+A line that it sends waits in the row's input register until the merge stage takes it, and the credit then returns.
+The foot stage adds the window base and drives the L2 port.
+The L2 output register loads under ``l2_ready`` through a multiplexer, not a clock gate.
+
+Slice pipeline
+--------------
+
+The edges continue from the spine's count.
+
+=====  ============  =======================================================================================================
+Edge   Stage         Work
+=====  ============  =======================================================================================================
+5      input         Slice port register.
+6      queue         16-entry combining queue, fully associative on the 21-bit local index.
+7      tag read      Tag macro read at the set.
+8      hit           Two-way compare with the valid bits, LRU update, victim choice, written bits read.
+9      data read     Read port of the macro that holds the word, at address ``{set, way}``.
+10     read data     Read data registered.
+11     update        64-bit compare, minimum, forwarding, write port.
+=====  ============  =======================================================================================================
+
+The data write lands at edge 11.
+The requirement allows a lane to reach its data write at most 13 cycles after the port accepts it, which leaves two edges spare.
+
+Combining queue
+~~~~~~~~~~~~~~~
+
+An arriving update that matches a waiting entry on the local index merges into it by minimum and frees its credit.
+The entry that issues in the same cycle is excluded from the match, so an arrival for that word is inserted as a new entry and the pipeline's forwarding orders the two (DR-3).
+The oldest entry issues.
+When the queue is empty and the pipeline can take an update, the arrival issues at once.
+
+The slice owes one credit for every update that issues, merges or passes the empty queue.
+An issue and a merge can fall due in one cycle, so the slice keeps a count of credits owed and pulses ``in_credit`` once per cycle while the count is not zero.
+
+State
+~~~~~
+
+=====================  ========  ======================================================================
+State                  Bits      Held in
+=====================  ========  ======================================================================
+Tag, two ways of 14    64 x 28   ``fakeram7_64x28`` behind ``vpk_ram_tag``
+Data, word ``w``       128 x 64  ``fakeregfile_128x64`` number ``w`` behind ``vpk_ram_data``, address ``{set, way}``
+Valid                  128       flops, one a line
+LRU                    64        flops, one a set
+Written                512       flops, one a word
+=====================  ========  ======================================================================
+
+A line is allocated by writing its tag and clearing its four written bits.
+No data macro is written at allocation, because an unwritten word is read as all ones, which is the preset value.
+The read data of a word whose written bit is 0 is replaced by all ones before the compare.
+The written bits also form the line's L2 word mask.
+
+Victim choice takes an invalid way first, and otherwise the way that the set's LRU bit names.
+
+Hazards and stalls
+~~~~~~~~~~~~~~~~~~
+
+No stall holds an update between its data read at edge 9 and its write at edge 11.
+The distance from a read to every write that it can miss is therefore fixed, and the rules below depend on it.
+Stalls act at the hit stage and before it.
+
+Forwarding.
+The results of the last two updates at edge 11 are kept with their ``{set, way, word}`` and written bit.
+An update at edge 11 takes the younger kept result that matches its word in place of the read data and the written bit.
+This covers repeats one and two issue slots apart, as in P-P, P-Q-P and P-P-P (DR-2).
+A read and a write of one address at the same edge return an unknown value from the SRAM, and that read is always one of the forwarded cases.
+A kept result is forwarded only in the two cycles after its own edge 11.
+After that it is stale, since a later update to that ``{set, way, word}`` may belong to a new line that reuses the way after an eviction or a flush (SR-2).
+
+Tag write.
+A miss writes the whole 28-bit tag word, both ways, one cycle after its hit stage, because the macro has no write mask.
+The write takes the macro's only port, so one lookup waits a cycle.
+The word being written is bypassed, with its valid bits, into the hit stage of every lookup to the same set that read the macro before the write landed, and every tag write is built from the bypassed word (DR-1).
+
+Replacement.
+A miss that replaces a valid line waits at the hit stage until the updates ahead of it have passed edge 11, which takes at most three cycles.
+Only then does it read the victim's written bits, since a first update still in flight would otherwise leave them at 0000 and the line would be dropped (SR-1).
+If any written bit is set, the miss uses its own data-read slot to read all four words of the victim in one cycle into the write-back queue.
+The miss's own word needs no read, since every word of the new line is unwritten.
+The write-back queue holds four lines, and a miss that must evict while it is full waits.
+
+Flush.
+A flush arrives as an ``in_flush`` pulse behind the updates sent before it and uses no credit.
+It is a barrier.
+The slice waits until its combining queue is empty and edges 7 to 11 and any eviction have drained, then walks the 128 lines in order (DR-5).
+Each valid line with a written word is read in one cycle and placed in the write-back queue, and every valid bit is cleared.
+``sts_flush_done`` is pulsed once the last line has been sent and the write-back credit has returned.
+Because L2 takes one line per cycle for all eight slices, flushing a buffer in which all 1,024 lines are written takes at least 1,024 cycles.
+
+The slice's edge-11 loop is the tightest path of the design: read data register, 64-bit compare, select, forwarding multiplexer, collar multiplexer and the write port's setup.
+It must keep the 40 ps of setup slack that the requirements ask of every functional SRAM input and read-data path.
+
+Protocol models
+~~~~~~~~~~~~~~~
+
+Two Murphi models check the protocol before the RTL (``make model``).
+The messages model covers the update, flush, credit, write-back and MBIST-start messages between the spine and one slice.
+The pipeline model covers the slice cycle by cycle with its tables, the forwarding and the stalls stated above, at two updates to one word, one set with an evicting third line, and a flush.
+Both check ownership, data, order and deadlock, and each counterexample they find becomes a run of ``test=model``.
+
+Configuration
+-------------
+
+Configuration packets are decoded at the accept stage.
+Once a packet is accepted, ``req_ready`` stays low until the packet has taken effect and its response has been transferred (SR-3, SR-4).
+Requests held back in this way are not updates in flight, so they cannot cause a window write to be refused.
+
+A packet waits at the select stage until every dispatch position and the staging register are empty, which puts it behind every update accepted before it.
+
+==============  ===========================================================================================================
+Operation       Handling in the spine
+==============  ===========================================================================================================
+write           Checked against the flushed flag at the select stage. The window registers feed the survive stage.
+flush           Sent as ``in_flush`` to every slice on the update channel. The response follows the eighth ``sts_flush_done`` and the last line's acceptance by L2.
+start MBIST     Checked against the flushed flag, then runs the MBIST controller. The response carries the summary.
+read            Counts are sampled as the read passes the select stage and returned on the response channel.
+==============  ===========================================================================================================
+
+Retired updates are counted in the spine, one counter per slice, from each slice's ``sts_retire`` pulse.
+The cycle count is sampled with them in the same cycle.
+
+Memories and MBIST
+------------------
+
+=======================  ========  ==============================  ================  ===================
+Macro                    Count     Size                            Wrapper           Port use
+=======================  ========  ==============================  ================  ===================
+``fakeregfile_128x64``   4         8.36 x 33.6 um, two-port        ``vpk_ram_data``  write port, read port
+``fakeram7_64x28``       1         14.63 x 6.0 um, single port     ``vpk_ram_tag``   read or write
+=======================  ========  ==============================  ================  ===================
+
+The block holds 40 macros.
+The kit's simulation models of both macros are wrong or missing, so the project supplies its own.
+Their Liberty exists only at the typical corner, so paths through them carry a 10% derate, and every figure that rests on them is an estimate.
+The data macros' write mask is tied to all ones.
+
+The MBIST controller sits in the spine's head band.
+It broadcasts March C- operations to every slice through registers in the spine column, with equal latency to every slice.
+Each macro has a collar (``vpk_mbist_collar``) that multiplexes the macro's inputs, writes through the write port, reads through the read port, compares one cycle later and keeps a sticky fail bit.
+
+The operations keep March C- order exactly.
+A write to one address is never overlapped with the read of the next, because that overlap hides an idempotent coupling fault (DR-11).
+Each word therefore takes 10 operations.
+
+=====  =====================================  =======  ============
+Step   Macros tested together                 Words    Cycles
+=====  =====================================  =======  ============
+1      the 32 data macros                     128      1,280
+2      the 8 tag macros                       64       640
+=====  =====================================  =======  ============
+
+With the command pipeline the test takes about 1,950 cycles, against the requirement's limit of 4,000.
+The testbench's MBIST run prints ``FIGURE mbist_cycles N``.
+
+Results are read as the 40-bit MBIST results register, in which bit ``5s+w`` is data macro ``w`` of slice ``s`` and bit ``5s+4`` is the tag macro of slice ``s``.
+That bit order is the macro test-order list given to integration.
+The slice clears its valid bits when ``mbist_mode`` rises, so every line is invalid after a test.
+
+Clock, reset and test
+---------------------
+
+Clock
+~~~~~
+
+The single clock ``clk`` enters at the middle of the south edge, and its trunk runs up the spine column.
+Each slice has one clock pin on its spine-facing edge.
+The slice's tree is built with the slice alone.
+The top's tree delivers each slice pin early by the slice's own insertion delay, so that spine and slice registers are clocked together.
+The SRAM clock pins hang from the register tree a little early, which eases the SRAMs' 50 ps input hold.
+
+Port registers are never behind a clock gate, since sign-off holds every register on a port path to within 30 ps of the mean clock arrival (DR-12).
+
+Modes
+~~~~~
+
+===========  ========  ================================  ==================================================
+Mode         Period    Case analysis                     Paths timed
+===========  ========  ================================  ==================================================
+``func``     952 ps    ``scan_en`` 0, collar select 0    functional logic and the SRAMs' functional inputs
+``mbist``    952 ps    ``scan_en`` 0, collar select 1    MBIST broadcast, collars and macro inputs
+``shift``    10 ns     ``scan_en`` 1                     scan chains and scan ports
+===========  ========  ================================  ==================================================
+
+The collar select is the output of the MBIST controller's mode register, and its copies in the slices follow ``mbist_mode``.
+Clock uncertainty is 30 ps for setup and 8 ps for hold in every mode.
+
+Reset
+~~~~~
+
+``rst_n`` is synchronous and active low, so every register can be an ASAP7 scan flop, none of which has an asynchronous reset.
+It is registered at the port in the foot band and reaches each slice through a register beside its row and the slice's own port register, the same stages as the transport.
+A slice therefore enters and leaves reset two cycles after the spine.
+
+A pulse that a slice sends just before its reset takes hold (a credit, a write-back line or a status pulse) reaches the spine's counters through the slice's output register and the spine's return register.
+It can arrive up to four cycles after the spine entered reset, and the spine must still be in reset to discard it.
+The minimum reset length is set at 8 cycles, which covers that with margin.
+The testbench's reset runs use exactly that length.
+After reset ends, ``req_ready`` rises once every stage is out of reset.
+
+Reset clears the state that Maipure-VPK interface lists.
+Every valid bit, pointer, age bit, counter and credit sits on an ungated clock, or its gate enable includes the reset, so the reset reaches it from any start state (DR-6).
+Only data fields are gated, and none of them is read while its valid bit is clear.
+The macros are not cleared.
+
+Clock gating
+~~~~~~~~~~~~
+
+Clock gates are ICG cells behind the wrapper ``vpk_clock_gate``, whose test enable is ``scan_en``.
+They gate the data fields of the spine's compare, dispatch and staging registers, of each combining-queue entry and of each write-back queue entry.
+
+Scan
+~~~~
+
+Scan flops are swapped in after the floorplan and stitched by location after the first global placement.
+Every chain stays within one partition and holds at most 1,000 flops.
+
+============  =======  =======================  ===============  ====================================
+Partition     Chains   Flops (estimate)         Flops a chain    Top ports
+============  =======  =======================  ===============  ====================================
+spine         16       about 11,500             about 720        ``scan_in[15:0]``, ``scan_out[15:0]``
+slice ``s``   8        about 4,300              about 540        bits ``16+8s`` to ``23+8s``
+============  =======  =======================  ===============  ====================================
+
+The top has 80 chains.
+The flop counts come from the register list of this plan and are replaced by the synthesized counts.
+Chain ``c`` of slice ``s`` is slice port ``scan_in[c]`` and top port ``scan_in[16+8s+c]``, and likewise for ``scan_out``.
+The chains are the same netlist in both slice orientations, and scan shift is simulated through every chain at the top.
+
+Floorplan
+---------
+
+Slice
+~~~~~
+
+The slice is sized from its cell area at 62% utilization, counting cells, taps and macros over the core.
+
+=================================================  ==============
+Item                                               Area (um2)
+=================================================  ==============
+34,000 cells at about 0.13 um2                     4,420
+scan flops for about 4,300 registers (0.073 each)  310
+taps and timing repair                             120
+four data macros (8.36 x 33.6)                     1,124
+tag macro (14.63 x 6.0)                            88
+total                                              6,062
+core at 62%                                        9,780
+=================================================  ==============
+
+The height is set by a stack of two data macros (67.2 um) with its halos and the core margin, which gives an outline about 74 um tall.
+The core, inside a margin of 0.5 um, is then about 73 um tall, and 9,780 um2 needs a core about 134 um wide.
+The outline is about 135 x 74 um.
+
+The four data macros stand at the east edge (in R0) in two stacks of two, facing each other across a datapath channel of about 22 um that holds the update units and the collars.
+Above and below the stacks less than the tag macro's 6 um height is left, so the tag macro is placed beside the stacks on the south edge, near the queue and the hit logic.
+Issue and eviction buses cross the inner stack on M5 and M6.
+Short rows beside the macros must still hold taps within the kit's 30 um tap distance.
+
+Every signal pin is on the spine-facing edge, which is the west edge in R0.
+The slice has about 410 pins, spread evenly over the M4 tracks of the core's height.
+M4 is horizontal, so it meets that edge at a right angle, and its 0.048 um pitch gives about 1,500 tracks over 73 um, one pin to every three or four.
+From south to north the edge carries the update channel beside the queue and the tag macro, then status, reset and MBIST, then the write-back channel.
+The clock pin is at the middle of the edge, and one scan pair is placed in each eighth of it, so that each chain starts and ends beside its own band of the slice.
+
+Top
+~~~
+
+===============  ================================  ==========================================================================
+Region           Size                              Contents
+===============  ================================  ==========================================================================
+head band        282 x 40 um, north                port registers under the request pins, compare and survive, dispatch and select, configuration and response, MBIST controller
+spine column     12 um wide, between the slices    transport and merge registers beside each row, clock trunk
+slice rows       4 rows of 2 slices                left column MY, right column R0, 6 um between rows
+foot band        282 x 12 um, south                L2 output stage and window add, scan and reset port registers
+===============  ================================  ==========================================================================
+
+The left slices are mirrored (MY), so every slice's ports face the spine.
+Slice ``s`` sits in row ``s/2`` (rounded down, counted from the north), in the left column for even ``s`` and the right column for odd ``s``.
+
+The spine column is a channel between slices, so it is held to the requirement's 12 um like the channels between rows.
+The spine's logic is placed in the head and foot bands, and the column holds only the registers that must sit beside each row (DR-7).
+
+The head band holds about 80% of the spine's 36,000 cells, roughly 3,800 um2.
+The all-pairs compare is limited by wiring rather than cell area, since each lane's 88 index and value bits reach 15 comparators, so the band is planned at about 35% density, which gives 40 um over the 282 um core width.
+The foot band's 12 um gives about 430 horizontal tracks on M4 and M6, enough to spread the 297 L2 signals from the column to their pins.
+
+The die width and height follow from the bands and the slices.
+The bands round to whole rows (0.27 um) and the spine column and the gaps between rows round down to whole sites and rows, so that they never exceed the 12 um limit.
+
+===========================================  =========  ==========
+Item                                         Width      Height
+===========================================  =========  ==========
+core margin, both sides                      2.2        1.1
+slice columns, 2 x 135                       270
+spine column                                 12
+head band                                               40
+slice rows, 4 x 74                                      296
+channels between rows, 3 x 6                            18
+foot band                                               12
+die                                          284 um     367 um
+===========================================  =========  ==========
+
+The die is about 0.104 mm2 and 1.29 times as tall as wide.
+These figures rest on an estimate of the cell area and are fixed from the real slice area at RTL freeze.
+
+The column's buses carry up to about 900 signals between the first and second rows (six slices' update ports, the 283-bit write-back bus, the first row's scan chains, and status and MBIST lines).
+The column's 12 um gives about 770 vertical tracks on M3, M5 and M7, and its own registers need a good part of them.
+The buses therefore also run on M7 over the inner 30 um of each slice, where about 900 more tracks lie, and the top's M7 straps are kept sparse there.
+
+Pins
+~~~~
+
+The request, ready and response pins (about 1,494) take the middle half of the north edge, 142 um.
+M5 at every second track gives about 1,480 places there, just short, so the pins alternate between M5 and M7.
+The L2 channel and the scan ports are on the south edge, with ``clk`` and ``rst_n`` at its middle.
+
+Layers
+~~~~~~
+
+===========  ============================  =============================================
+Level        Signals                       Power
+===========  ============================  =============================================
+slice        M1 to M6                      M1 and M2 rails, M5 and M6 straps, pins on M6
+top          M1 to M7                      M7 straps over the slices, mesh on M8 and M9
+===========  ============================  =============================================
+
+M8 and M9 carry nothing but power.
+
+Budgets
+-------
+
+Top ports
+~~~~~~~~~
+
+Port budgets count from the mean clock arrival at the registers, with minimum delays of 0 for hold at the fast corner.
+
+==============================================  =========  =========  =======================================================
+Ports                                           Outside    Inside     Use of the inside budget
+==============================================  =========  =========  =======================================================
+north (``req_*``, ``rsp_*``)                    620 ps     302 ps     about 250 ps for buffer and wire to the port register
+south (``l2_*``, ``scan_*``, ``rst_n``)         430 ps     492 ps     ``l2_ready`` fans out to about 300 multiplexer enables
+==============================================  =========  =========  =======================================================
+
+The inside figure is the period less the outside delay and 30 ps of uncertainty.
+On the north side the flop's setup and the derate take the rest, so the accept registers are placed under the request pins and the compare starts one cycle later.
+
+Slice ports
+~~~~~~~~~~~
+
+Every slice port is registered on both sides, by the spine's transport and merge registers and by the slice's port registers.
+The slice budgets give half the period to each side of the boundary.
+
+==================  ============  ============  ==================================
+Direction           Outside       Inside        Hold (outside minimum)
+==================  ============  ============  ==================================
+inputs              476 ps        446 ps        0
+outputs             476 ps        446 ps        0
+==================  ============  ============  ==================================
+
+The same 476 ps apply in ``shift`` mode, where the 10 ns period leaves ample room inside.
+The budgets assume a ``BUFx2_ASAP7_75t_R`` driver and a 10 fF load at each pin, as at the top.
+
+One set of budgets holds in all eight placed contexts because the spine's registers for a slice sit in the column beside that slice's own row.
+The path from such a register to any pin of the slice is at most about half the slice height along the column and the width of the column across it, about 45 um, in every row and in both orientations.
+That wire and the register's clock-to-output take well under 476 ps.
+The residual skew between the two levels' trees counts against the margin, and the flat timing of both levels with extracted parasitics checks every context.
+The slice budgets are the project's own and are not locked.
+
+Power and IR drop
+-----------------
+
+===========================  ==================  ==============
+Source                       Power               Note
+===========================  ==================  ==============
+data macro                   3 mW each           requirement
+tag macro                    1 mW each           requirement
+one slice's macros           13 mW
+eight slices' macros         104 mW              1.3 W/mm2 over the slices
+whole block                  about 160 mW        planning figure, about 1.5 W/mm2
+===========================  ==================  ==============
+
+The logic's power is measured from the workload run's activity on the final netlist, and the whole-block figure is replaced by it.
+
+The requirement allows 3% static drop on each rail.
+The drops of the two levels add, so the 3% is shared as 0.8% inside the slice, from its M6 pins to its cells, and 2.2% at the top, from the feed points to the slice pins and the spine's cells.
+At the typical corner's 0.7 V these are 5.6 mV and 15.4 mV.
+The sum of both levels' worst drops must stay at or under 3%.
+
+The block has no pads.
+The analysis assumes that the chip feeds the top on its M9 straps through pad-sized clusters of points, about 16 um across, on a 50 um lattice for each rail, standing in for the chip's bumps.
+A single feed point per bump concentrates each bump's current in one via stack and reads about 2.7% at about this power density (DR-8), which would leave almost nothing for the slice.
+The chip team must confirm that its bump and redistribution plan delivers current to the block at least this well.
+
+Throughput
+----------
+
+Each slice retires one atomic per cycle on duplicate-free traffic, spread evenly over the slices, that hits resident lines.
+Eight slices then take one 16-lane vector every two cycles.
+
+The figure is measured at the request port, as lanes accepted per slice, over a window that holds no configuration packet (DR-9).
+The testbench's workload run prints ``FIGURE slice_atomics_per_kcycle N``, the least over the slices of updates accepted per 1,000 cycles in a steady window, and the top's goal holds it at 1,000 or more.
+The retire counters read after the window confirm that each slice retired its share.
+In-band reads cannot give this figure, since each read takes a dispatch slot and the counters lag the dispatch by about 10 cycles.
+
+Misses cost throughput.
+Each miss blocks one lookup for its tag write, and a miss that replaces a valid line waits up to three cycles for the writes ahead of it.
+The figure for uniformly random traffic is taken from the reference model and has not been measured yet.
+
+Sizes
+-----
+
+====================  ===============  =======
+Part                  Cells            Macros
+====================  ===============  =======
+one slice             34,000           5
+eight slices          272,000          40
+spine                 36,000           0
+block                 about 310,000    40
+====================  ===============  =======
+
+The cell counts are estimates and are corrected after the first synthesis.
+The slice count stays at 8 unless that synthesis says otherwise, and the 4-slice build is elaborated and synthesized once before RTL freeze (DR-10).
