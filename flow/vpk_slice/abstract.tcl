@@ -1,0 +1,13 @@
+# the slice's abstract and its timing view of one corner, for the top
+foreach lib $::env(LAYOUT_LIBS_$::env(LAYOUT_CORNER)) {
+  read_liberty $lib
+}
+read_db $::env(LAYOUT_DB)
+read_sdc $::env(LAYOUT_SDC)
+source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
+estimate_parasitics -placement
+
+write_timing_model -library_name vpk_slice_$::env(LAYOUT_CORNER) $::env(LAYOUT_OUT)_$::env(LAYOUT_CORNER).lib
+if {$::env(LAYOUT_CORNER) eq "SS"} {
+  write_abstract_lef -bloat_occupied_layers $::env(LAYOUT_OUT).lef
+}
