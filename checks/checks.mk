@@ -30,3 +30,7 @@ floorplan_check_top:
 	  CHECK_STITCHED=1 CHECK_LEFS="$(CELL_LEFS) $(BUILD)/vpk_slice/abstract/vpk_slice.lef" \
 	  openroad -no_init -no_splash -exit checks/floorplan.tcl 2>&1 | tee $(CHECK_DIR)/floorplan_top.log; \
 	  test $${PIPESTATUS[0]} -eq 0
+
+# the floorplan check seen to fail on a planted fault
+floorplan_check_fault:
+	CHECK_LEFS="$(CELL_LEFS)" checks/floorplan_fault.sh $(BUILD)/vpk_slice/placed.def

@@ -47,6 +47,7 @@ step synth_top make synth_top THREADS=8
 step place_top make place_top THREADS=8
 step early_top make early_top
 step floorplan_check make floorplan_check
+step floorplan_check_fault make floorplan_check_fault
 
 wait $function_checks
 echo "=== signoff_top_function"

@@ -33,6 +33,15 @@ set block [ord::get_db_block]
 set tech [[ord::get_db] getTech]
 set dbu [$block getDbUnitsPerMicron]
 
+proc overlap_area {a b} {
+  set width [expr {min([$a xMax], [$b xMax]) - max([$a xMin], [$b xMin])}]
+  set height [expr {min([$a yMax], [$b yMax]) - max([$a yMin], [$b yMin])}]
+  if {$width <= 0 || $height <= 0} {
+    return 0
+  }
+  return [expr {double($width) * $height}]
+}
+
 proc um {value} {
   return [expr {double($value) / $::dbu}]
 }
@@ -114,7 +123,7 @@ foreach inst $macros {
     if {$other eq $inst} {
       continue
     }
-    if {[$box overlaps [$other getBBox]] && [[$box intersect [$other getBBox]] area] > 0} {
+    if {[overlap_area $box [$other getBBox]] > 0} {
       lappend illegal "[$inst getName] overlaps [$other getName]"
     }
   }
@@ -125,16 +134,16 @@ set halo_um 1.0
 set intruders 0
 foreach inst $macros {
   set box [$inst getBBox]
+  set margin [expr {int($halo_um * $dbu)}]
   set halo [odb::Rect]
-  $halo init [expr {[$box xMin] - int($halo_um * $dbu)}] [expr {[$box yMin] - int($halo_um * $dbu)}] \
-    [expr {[$box xMax] + int($halo_um * $dbu)}] [expr {[$box yMax] + int($halo_um * $dbu)}]
+  $halo init [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]
   foreach cell [$block getInsts] {
     set master [$cell getMaster]
     if {[$master isBlock] || [$master isFiller] || [$master getType] eq "CORE_WELLTAP" || [$master getType] eq "ENDCAP"} {
       continue
     }
     set cell_box [$cell getBBox]
-    if {[$halo overlaps $cell_box] && [[$halo intersect $cell_box] area] > 0} {
+    if {[overlap_area $halo $cell_box] > 0} {
       incr intruders
     }
   }
@@ -309,32 +318,7 @@ if {$level eq "vpk_slice"} {
   set chains 16
 }
 
-# scan chains: trace each chain from its scan_in port through buffers to its scan_out port
-proc next_hops {net} {
-  set hops {}
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} {
-      continue
-    }
-    set inst [$iterm getInst]
-    set master [[$inst getMaster] getName]
-    set pin [[$iterm getMTerm] getName]
-    if {[regexp {^SDF} $master] && $pin eq "SI"} {
-      lappend hops [list flop $inst]
-    } elseif {[regexp {^(BUF|INV|HB)} $master]} {
-      lappend hops [list buffer $inst]
-    } elseif {[[$inst getMaster] isBlock]} {
-      lappend hops [list block $iterm]
-    }
-  }
-  foreach bterm [$net getBTerms] {
-    if {[$bterm getIoType] eq "OUTPUT"} {
-      lappend hops [list port $bterm]
-    }
-  }
-  return $hops
-}
-
+# scan chains: from each scan_in port, search through buffers and inverters for the next scan input or the scan_out port
 proc output_net {inst} {
   foreach iterm [$inst getITerms] {
     if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
@@ -342,6 +326,40 @@ proc output_net {inst} {
     }
   }
   return NULL
+}
+
+proc next_stop {net} {
+  set queue [list $net]
+  set seen [dict create]
+  while {[llength $queue]} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    if {$net eq "NULL" || [dict exists $seen [$net getName]]} {
+      continue
+    }
+    dict set seen [$net getName] 1
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[regexp {^SDF} $master] && [[$iterm getMTerm] getName] eq "SI"} {
+        return [list flop $inst]
+      }
+    }
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "OUTPUT" && [string match scan_out* [$bterm getName]]} {
+        return [list port $bterm]
+      }
+    }
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && [regexp {^(BUF|INV|HB)} [[[$iterm getInst] getMaster] getName]]} {
+        lappend queue [output_net [$iterm getInst]]
+      }
+    }
+  }
+  return {}
 }
 
 if {$::env(CHECK_STITCHED)} {
@@ -358,22 +376,14 @@ if {$::env(CHECK_STITCHED)} {
     set length 0
     set ended ""
     for {set step 0} {$step < 5000} {incr step} {
-      set hops [next_hops $net]
-      set flop [lsearch -inline -index 0 $hops flop]
-      set buffer [lsearch -inline -index 0 $hops buffer]
-      set port [lsearch -inline -index 0 $hops port]
-      if {$flop ne ""} {
+      lassign [next_stop $net] kind object
+      if {$kind eq "flop"} {
         incr length
-        set net [output_net [lindex $flop 1]]
-      } elseif {$port ne ""} {
-        set ended [[lindex $port 1] getName]
+        set net [output_net $object]
+      } elseif {$kind eq "port"} {
+        set ended [$object getName]
         break
-      } elseif {$buffer ne ""} {
-        set net [output_net [lindex $buffer 1]]
       } else {
-        break
-      }
-      if {$net eq "NULL"} {
         break
       }
     }
