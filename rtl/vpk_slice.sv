@@ -330,7 +330,7 @@ module vpk_slice
     .read_data    (tag_read_data)
   );
 
-  tag_port_address: assert property (@(posedge clk) disable iff (!reset_n)
+  tag_port_address: assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
     tag_ram_write_enable |-> tag_ram_write_addr == tag_ram_read_addr);
 
   // scan chains are stitched after synthesis

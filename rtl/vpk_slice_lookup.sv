@@ -381,13 +381,13 @@ module vpk_slice_lookup
   assign flush_busy = (flush_state != FLUSH_IDLE);
 
   // hazards
-  one_way_per_tag: assert property (@(posedge clk) disable iff (!reset_n)
+  one_way_per_tag: assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
     read_valid && hit_free |-> !(&lookup_match));
-  evict_after_drain: assert property (@(posedge clk) disable iff (!reset_n)
+  evict_after_drain: assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
     hit_evict |-> !update_busy && !written_set);
-  allocate_outside_flush: assert property (@(posedge clk) disable iff (!reset_n)
+  allocate_outside_flush: assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
     allocate |-> flush_state == FLUSH_IDLE || flush_state == FLUSH_DRAIN);
-  walk_alone: assert property (@(posedge clk) disable iff (!reset_n)
+  walk_alone: assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
     flush_state == FLUSH_LINE |-> !hit_valid && !update_busy);
 
 endmodule

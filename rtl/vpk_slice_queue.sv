@@ -160,8 +160,8 @@ module vpk_slice_queue
   end
 
   // hazards
-  onehot_match: assert property (@(posedge clk) disable iff (!reset_n) (match & (match - 1'b1)) == '0);
-  owed_bound: assert property (@(posedge clk) disable iff (!reset_n) owed <= OWED_BITS'(UPDATE_CREDITS));
-  no_merge_into_issue: assert property (@(posedge clk) disable iff (!reset_n) !(issue && match[head]));
+  onehot_match: assert property (@(posedge clk) disable iff (reset_n !== 1'b1) (match & (match - 1'b1)) == '0);
+  owed_bound: assert property (@(posedge clk) disable iff (reset_n !== 1'b1) owed <= OWED_BITS'(UPDATE_CREDITS));
+  no_merge_into_issue: assert property (@(posedge clk) disable iff (reset_n !== 1'b1) !(issue && match[head]));
 
 endmodule

@@ -182,9 +182,9 @@ module vpk_slice_update
   assign busy = fetch_valid | apply_valid;
 
   // hazards
-  collision_forwarded: assert property (@(posedge clk) disable iff (!reset_n)
+  collision_forwarded: assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
     apply_valid && apply_collision |-> select_recent || select_older);
-  one_source: assert property (@(posedge clk) disable iff (!reset_n)
+  one_source: assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
     apply_valid |-> (4'(select_recent) + 4'(select_older) + 4'(select_preset) + 4'(|select_read)) == 4'd1);
 
 endmodule

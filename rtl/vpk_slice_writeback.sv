@@ -136,7 +136,7 @@ module vpk_slice_writeback
   assign credit_error = credit_return & credit_held;
 
   // hazards
-  no_overfill: assert property (@(posedge clk) disable iff (!reset_n)
+  no_overfill: assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
     evict_valid |-> space);
 
 endmodule
