@@ -1,0 +1,202 @@
+module vpk_spine_accept
+  import vpk_pkg::*;
+#(
+  localparam int PAIRS = LANES * (LANES - 1) / 2
+) (
+  input  logic                         clk,
+  input  logic                         rst_n,
+  input  logic                         pin_rst_n,
+
+  // request port
+  input  logic                         req_valid,
+  output logic                         req_ready,
+  input  logic                         req_config,
+  input  logic [LANES-1:0]             req_lane_valid,
+  input  logic [LANES*INDEX_WIDTH-1:0] req_lane_index,
+  input  logic [LANES*VALUE_WIDTH-1:0] req_lane_value,
+
+  // oldest accepted request
+  output logic                         head_valid,
+  output logic                         head_config,
+  output logic [LANES-1:0]             head_lane_valid,
+  output logic [LANES*INDEX_WIDTH-1:0] head_index,
+  output logic [LANES*VALUE_WIDTH-1:0] head_value,
+  output logic [LANES-1:0]             head_in_window,
+  output logic [PAIRS-1:0]             head_same_index,
+  output logic [PAIRS-1:0]             head_later_smaller,
+  input  logic                         head_take,
+
+  input  logic [WINDOW_SIZE_WIDTH-1:0] window_size,
+
+  input  logic                         packet_done
+);
+
+  localparam int REQUEST_WIDTH = 1 + LANES + LANES * (INDEX_WIDTH + VALUE_WIDTH);
+  localparam int ENTRY_WIDTH = REQUEST_WIDTH + LANES + 2 * PAIRS;
+  localparam int SKID_DEPTH = 2;
+  localparam int CHUNK = 64;
+  localparam int CHUNKS = (ENTRY_WIDTH + CHUNK - 1) / CHUNK;
+  localparam int WAKE_CYCLES = 4;
+  localparam int WAKE_WIDTH = $clog2(WAKE_CYCLES + 1);
+
+  // port registers
+  logic                         port_valid;
+  logic                         port_ready;
+  logic                         port_config;
+  logic [LANES-1:0]             port_lane_valid;
+  logic [LANES*INDEX_WIDTH-1:0] port_index;
+  logic [LANES*VALUE_WIDTH-1:0] port_value;
+
+  always_ff @(posedge clk) begin
+    port_valid <= req_valid;
+    port_config <= req_config;
+    port_lane_valid <= req_lane_valid;
+    port_index <= req_lane_index;
+    port_value <= req_lane_value;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      port_ready <= 1'b0;
+    end else begin
+      port_ready <= req_ready;
+    end
+  end
+
+  // lane compares straight from the port registers
+  logic [PAIRS-1:0]       same_index;
+  logic [PAIRS-1:0]       later_smaller;
+  logic [LANES-1:0]       in_window;
+  logic [ENTRY_WIDTH-1:0] port_entry;
+
+  vpk_spine_pairs u_pairs (
+    .lane_index    (port_index),
+    .lane_value    (port_value),
+    .window_size   (window_size),
+    .same_index    (same_index),
+    .later_smaller (later_smaller),
+    .in_window     (in_window)
+  );
+
+  assign port_entry = {port_config, port_lane_valid, port_index, port_value, in_window, same_index, later_smaller};
+
+  // skid buffer
+  logic                   taken;
+  logic                   skid_empty;
+  logic                   push;
+  logic                   pop;
+  logic [1:0]             skid_count;
+  logic [1:0]             skid_count_next;
+  logic                   skid_head;
+  logic                   skid_tail;
+  logic [ENTRY_WIDTH-1:0] skid_entry [SKID_DEPTH];
+
+  assign taken = port_valid & port_ready;
+  assign skid_empty = skid_count == 2'd0;
+  assign push = taken & !(skid_empty & head_take);
+  assign pop = head_take & !skid_empty;
+  assign skid_count_next = skid_count + {1'b0, push} - {1'b0, pop};
+
+  // an accepted request is always written at the tail, so the write enable comes from registers only
+  always_ff @(posedge clk) begin
+    if (taken) begin
+      skid_entry[skid_tail] <= port_entry;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      skid_count <= 2'd0;
+      skid_head <= 1'b0;
+      skid_tail <= 1'b0;
+    end else begin
+      skid_count <= skid_count_next;
+      skid_head <= skid_head ^ pop;
+      skid_tail <= skid_tail ^ push;
+    end
+  end
+
+  // head select
+  // the source of the head is decoded a cycle early into one-hot registers, with one copy for
+  // every 64 bits of the entry, to keep the select off the compare results
+  logic [CHUNKS-1:0]      from_port;
+  logic [CHUNKS-1:0]      from_first;
+  logic [CHUNKS-1:0]      from_second;
+  logic                   head_next;
+  logic [ENTRY_WIDTH-1:0] head_entry;
+
+  assign head_next = skid_head ^ pop;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      from_port <= '1;
+      from_first <= '0;
+      from_second <= '0;
+    end else begin
+      from_port <= {CHUNKS{skid_count_next == 2'd0}};
+      from_first <= {CHUNKS{(skid_count_next != 2'd0) & !head_next}};
+      from_second <= {CHUNKS{(skid_count_next != 2'd0) & head_next}};
+    end
+  end
+
+  for (genvar chunk = 0; chunk < CHUNKS; chunk++) begin : gen_head
+    localparam int LOW = chunk * CHUNK;
+    localparam int WIDTH = (LOW + CHUNK > ENTRY_WIDTH) ? ENTRY_WIDTH - LOW : CHUNK;
+
+    assign head_entry[LOW +: WIDTH] = ({WIDTH{from_port[chunk]}} & port_entry[LOW +: WIDTH])
+                                    | ({WIDTH{from_first[chunk]}} & skid_entry[0][LOW +: WIDTH])
+                                    | ({WIDTH{from_second[chunk]}} & skid_entry[1][LOW +: WIDTH]);
+  end
+
+  assign head_valid = taken | !skid_empty;
+  assign {head_config, head_lane_valid, head_index, head_value, head_in_window, head_same_index, head_later_smaller} = head_entry;
+
+  // wake-up after reset
+  logic [WAKE_WIDTH-1:0] wake_count;
+  logic                  awake;
+
+  assign awake = wake_count == WAKE_WIDTH'(WAKE_CYCLES);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      wake_count <= '0;
+    end else if (!awake) begin
+      wake_count <= wake_count + 1'b1;
+    end
+  end
+
+  // packet hold
+  logic holding;
+  logic holding_next;
+
+  assign holding_next = (holding | (taken & port_config)) & !packet_done;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      holding <= 1'b0;
+    end else begin
+      holding <= holding_next;
+    end
+  end
+
+  // ready
+  // ready counts on the port register taking one more request, so it stays high only while the
+  // skid buffer has room for it. a packet seen at the pins drops ready at once, which puts one
+  // gate between req_config and this register.
+  logic room;
+  logic packet_at_pins;
+
+  assign room = (skid_count_next == 2'd0) | ((skid_count_next == 2'd1) & !req_ready);
+  assign packet_at_pins = req_valid & req_config & req_ready;
+
+  // the valid and ready outputs also take the reset straight from the pin, so they are low from the
+  // first edge of a reset and not only once the registered reset arrives
+  always_ff @(posedge clk) begin
+    if (!rst_n | !pin_rst_n) begin
+      req_ready <= 1'b0;
+    end else begin
+      req_ready <= awake & room & !holding_next & !packet_at_pins;
+    end
+  end
+
+endmodule

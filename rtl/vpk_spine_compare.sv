@@ -1,0 +1,63 @@
+module vpk_spine_compare
+  import vpk_pkg::*;
+#(
+  localparam int PAIRS = LANES * (LANES - 1) / 2
+) (
+  input  logic                         clk,
+  input  logic                         rst_n,
+  input  logic                         scan_en,
+
+  input  logic                         head_valid,
+  input  logic                         head_config,
+  input  logic [LANES-1:0]             head_lane_valid,
+  input  logic [LANES*INDEX_WIDTH-1:0] head_index,
+  input  logic [LANES*VALUE_WIDTH-1:0] head_value,
+  input  logic [LANES-1:0]             head_in_window,
+  input  logic [PAIRS-1:0]             head_same_index,
+  input  logic [PAIRS-1:0]             head_later_smaller,
+  output logic                         head_take,
+
+  output logic                         stage_valid,
+  output logic                         stage_config,
+  output logic [LANES-1:0]             stage_lane_valid,
+  output logic [LANES*INDEX_WIDTH-1:0] stage_index,
+  output logic [LANES*VALUE_WIDTH-1:0] stage_value,
+  output logic [LANES-1:0]             stage_in_window,
+  output logic [PAIRS-1:0]             stage_same_index,
+  output logic [PAIRS-1:0]             stage_later_smaller,
+  input  logic                         advance
+);
+
+  // stage register
+  logic stage_clk;
+
+  assign head_take = head_valid & (!stage_valid | advance);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      stage_valid <= 1'b0;
+    end else if (head_take) begin
+      stage_valid <= 1'b1;
+    end else if (advance) begin
+      stage_valid <= 1'b0;
+    end
+  end
+
+  vpk_clock_gate u_stage_gate (
+    .clk         (clk),
+    .enable      (head_take),
+    .test_enable (scan_en),
+    .gated_clk   (stage_clk)
+  );
+
+  always_ff @(posedge stage_clk) begin
+    stage_config <= head_config;
+    stage_lane_valid <= head_lane_valid;
+    stage_index <= head_index;
+    stage_value <= head_value;
+    stage_in_window <= head_in_window;
+    stage_same_index <= head_same_index;
+    stage_later_smaller <= head_later_smaller;
+  end
+
+endmodule

@@ -1,0 +1,106 @@
+module vpk_spine_select
+  import vpk_pkg::*;
+(
+  input  logic                                       clk,
+  input  logic                                       rst_n,
+
+  // dispatch positions
+  input  logic [LANES-1:0]                           position_valid,
+  input  logic [LANES-1:0][NUM_SLICES-1:0]           position_slice,
+  input  logic [LANES-1:0][LOCAL_INDEX_WIDTH-1:0]    position_index,
+  input  logic [LANES-1:0][VALUE_WIDTH-1:0]          position_value,
+  output logic [LANES-1:0]                           position_grant,
+
+  input  logic [NUM_SLICES-1:0]                      credit_return,
+  input  logic                                       flush_send,
+
+  // one update per slice towards the transport registers
+  output logic [NUM_SLICES-1:0]                      select_valid,
+  output logic                                       select_flush,
+  output logic [NUM_SLICES-1:0][LOCAL_INDEX_WIDTH-1:0] select_index,
+  output logic [NUM_SLICES-1:0][VALUE_WIDTH-1:0]     select_value
+);
+
+  localparam int CREDIT_WIDTH = $clog2(UPDATE_CREDITS + 1);
+  localparam int UPDATE_WIDTH = LOCAL_INDEX_WIDTH + VALUE_WIDTH;
+
+  logic [NUM_SLICES-1:0][LANES-1:0] slice_grant;
+
+  for (genvar slice = 0; slice < NUM_SLICES; slice++) begin : gen_slice
+    logic [CREDIT_WIDTH-1:0] credits;
+    logic                    has_credit;
+    logic [LANES-1:0]        pending;
+    logic [LANES-1:0]        grant;
+    logic [UPDATE_WIDTH-1:0] chosen;
+    logic                    update_valid;
+    logic [UPDATE_WIDTH-1:0] update;
+
+    logic [CREDIT_WIDTH-1:0] credits_next;
+
+    assign credits_next = credits - CREDIT_WIDTH'(|grant) + CREDIT_WIDTH'(credit_return[slice]);
+
+    // lowest pending position
+    for (genvar lane = 0; lane < LANES; lane++) begin : gen_lane
+      assign pending[lane] = position_valid[lane] & position_slice[lane][slice];
+
+      if (lane == 0) begin : gen_first
+        assign grant[lane] = has_credit & pending[lane];
+      end else begin : gen_later
+        assign grant[lane] = has_credit & pending[lane] & !(|pending[lane-1:0]);
+      end
+    end
+
+    always_comb begin
+      chosen = '0;
+      for (int lane = 0; lane < LANES; lane++) begin
+        chosen = chosen | ({UPDATE_WIDTH{grant[lane]}} & {position_index[lane], position_value[lane]});
+      end
+    end
+
+    // credits
+    // has_credit is kept as its own register to take the count compare off the path from
+    // the grant back to the accept stage
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        credits <= CREDIT_WIDTH'(UPDATE_CREDITS);
+        has_credit <= 1'b1;
+      end else begin
+        credits <= credits_next;
+        has_credit <= credits_next != '0;
+      end
+    end
+
+    // select register
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        update_valid <= 1'b0;
+      end else begin
+        update_valid <= |grant;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      update <= chosen;
+    end
+
+    assign select_valid[slice] = update_valid;
+    assign {select_index[slice], select_value[slice]} = update;
+    assign slice_grant[slice] = grant;
+  end
+
+  always_comb begin
+    position_grant = '0;
+    for (int slice = 0; slice < NUM_SLICES; slice++) begin
+      position_grant = position_grant | slice_grant[slice];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      select_flush <= 1'b0;
+    end else begin
+      select_flush <= flush_send;
+    end
+  end
+
+endmodule
