@@ -34,3 +34,7 @@ floorplan_check_top:
 # the floorplan check seen to fail on a planted fault
 floorplan_check_fault:
 	CHECK_LEFS="$(CELL_LEFS)" checks/floorplan_fault.sh $(BUILD)/vpk_slice/placed.def
+
+# the reset check seen to fail on a planted fault
+reset_check_fault:
+	FOUR_STATE_SIM="$(FOUR_STATE_SIM)" checks/reset_check_fault.sh

@@ -30,6 +30,7 @@ threads=${THREADS:-4}
 
 step rtl_lint make rtl
 step reset_check make reset_check
+step reset_check_fault make reset_check_fault
 
 # sign-off's function checks at both levels, in the background beside the flow
 (
