@@ -35,3 +35,10 @@ $(BUILD)/synth_$(1)/$(1).v: $(3) $(2) $(wildcard $(ROOT)/constraints/$(1)_*.sdc)
 	  || { tail -30 $(BUILD)/synth_$(1)/synth.log; exit 1; }
 	grep -E 'FLOW-04[0-6]' $(BUILD)/synth_$(1)/synth.log || true
 endef
+
+# $(call synth_run,TOP,SDC,OUT,SOURCES,THRESHOLDS,MACROS,BLACKBOXES): one synthesis into folder OUT, as a recipe line
+synth_run = mkdir -p $(3) && SYNTH_THREADS=$(THREADS) SYNTH_DONT_USE="$(SYNTH_DONT_USE)" \
+  SYNTH_LIBS="$(call asap7_libs,SS,$(5),$(6))" SYNTH_LEFS="$(call asap7_lefs,$(5),$(6))" \
+  SYNTH_BLACKBOXES="$(7)" TMPDIR=/tmp \
+  $(SYNTH_EXE) --run-record $(3)/run.json $(ROOT)/tools/synth_vpk.tcl $(1) $(2) $(3) $(4) > $(3)/synth.log 2>&1 \
+  || { tail -30 $(3)/synth.log; exit 1; }
