@@ -9,6 +9,7 @@ include tools/tools.mk
 -include tb/tb.mk
 -include flow/slice.mk
 -include flow/top.mk
+-include flow/sizing.mk
 include checks/checks.mk
 
 .PHONY: all

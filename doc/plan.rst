@@ -503,14 +503,20 @@ The figure for uniformly random traffic is taken from the reference model and ha
 Sizes
 -----
 
-====================  ===============  =======
-Part                  Cells            Macros
-====================  ===============  =======
-one slice             34,000           5
-eight slices          272,000          40
-spine                 36,000           0
-block                 about 310,000    40
-====================  ===============  =======
+The first synthesis at the slow corner, with register names kept, gave these counts.
+They replace the planning estimates of 34,000 cells a slice, 36,000 in the spine and 310,000 in all.
 
-The cell counts are estimates and are corrected after the first synthesis.
-The slice count stays at 8 unless that synthesis says otherwise, and the 4-slice build is elaborated and synthesized once before RTL freeze (DR-10).
+====================  ===============  ==========  =======
+Part                  Cells            Registers   Macros
+====================  ===============  ==========  =======
+one slice             17,288           4,610       5
+eight slices          138,304          36,880      40
+spine                 69,426           15,757      0
+block                 207,730          52,637      40
+====================  ===============  ==========  =======
+
+The slice is about half the estimate, because its tables (valid, LRU and written bits) and queues are smaller in cells than the estimate allowed.
+The spine is about twice the estimate, because the all-pairs compare (about 23,000 cells) and the accept stage with its skid buffer (about 16,000 cells) are larger than allowed.
+No logic was added or removed to approach the estimates.
+At 4 slices the block has 126,337 cells (57,625 in the spine and 17,178 a slice), farther from the planned total than the 8-slice build, so ``NUM_SLICES`` stays at 8.
+The counts, the scripts that made them and the choice are recorded in runs/.
