@@ -1,0 +1,63 @@
+# top-level testbench: daily runs in the simulator, and the build that sign-off uses
+TB_DIR := $(BUILD)/tb
+TB_RTL = rtl/vpk_pkg.sv $(sort $(filter-out rtl/vpk_pkg.sv,$(wildcard rtl/*.sv)))
+TB_MODELS := sim/fakeregfile_128x64.sv sim/fakeram7_64x28.sv sim/ICGx1_ASAP7_75t_R.sv
+TB_FILES := tb/vpk_model_pkg.sv tb/tb.sv
+TB_PERIOD := +period_ns=0.952
+
+# the runs are the plusargs of design.json, one a line
+TB_RUNS = python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))'
+
+.PHONY: tb tb-build tb-two-state tb-one tb-model tb-random-start
+
+$(TB_DIR)/files.f: $(TB_RTL) $(TB_MODELS) $(TB_FILES)
+	mkdir -p $(TB_DIR)
+	printf '%s\n' $(TB_RTL) $(TB_MODELS) $(TB_FILES) > $@
+
+# every run in the simulator; a run passes when its last line is BENCH PASS
+tb: $(TB_DIR)/files.f
+	@failed=0; \
+	while read -r args; do \
+	  name=$$(echo "$$args" | sed 's/^+//; s/ +/,/g; s/[^A-Za-z0-9=_,.-]/_/g'); \
+	  $(SIM_RUN) -f $(TB_DIR)/files.f --top tb $$args $(TB_PERIOD) > $(TB_DIR)/$$name.log 2>&1; \
+	  status=$$?; \
+	  if [ $$status -eq 0 ] && [ "$$(tail -n 1 $(TB_DIR)/$$name.log)" = "BENCH PASS" ]; then \
+	    echo "pass  $$name"; \
+	  else \
+	    echo "FAIL  $$name (exit $$status, see $(TB_DIR)/$$name.log)"; failed=1; \
+	  fi; \
+	done < <($(TB_RUNS)); \
+	exit $$failed
+
+# one run: make tb-one ARGS="+test=review"
+tb-one: $(TB_DIR)/files.f
+	$(SIM_RUN) -f $(TB_DIR)/files.f --top tb $(ARGS) $(TB_PERIOD)
+
+# the reset run from a random start state of the design
+tb-random-start: $(TB_DIR)/files.f
+	set -o pipefail; $(SIM_RUN) $(SIM_RANDOM_START) -f $(TB_DIR)/files.f --top tb +test=reset $(TB_PERIOD) 2>&1 | tee $(TB_DIR)/random_start.log
+	test "$$(tail -n 1 $(TB_DIR)/random_start.log)" = "BENCH PASS"
+
+# the two-state build that sign-off runs, with every run
+tb-build: $(TB_DIR)/files.f
+	$(SIM_BUILD) --top-module tb -Mdir $(TB_DIR)/obj $(TB_RTL) $(TB_MODELS) $(TB_FILES) > $(TB_DIR)/build.log 2>&1 || (tail -n 30 $(TB_DIR)/build.log; exit 1)
+
+tb-two-state: tb-build
+	@failed=0; \
+	while read -r args; do \
+	  name=$$(echo "$$args" | sed 's/^+//; s/ +/,/g; s/[^A-Za-z0-9=_,.-]/_/g'); \
+	  $(TB_DIR)/obj/$(SIM_BUILD_EXE) $$args $(SIM_BUILD_RUN) $(TB_PERIOD) > $(TB_DIR)/$$name.two-state.log 2>&1; \
+	  status=$$?; \
+	  if [ $$status -eq 0 ] && $(SIM_BUILD_LOG_FILTER) $(TB_DIR)/$$name.two-state.log | tail -n 1 | grep -qx 'BENCH PASS'; then \
+	    echo "pass  $$name"; \
+	  else \
+	    echo "FAIL  $$name (exit $$status, see $(TB_DIR)/$$name.two-state.log)"; failed=1; \
+	  fi; \
+	done < <($(TB_RUNS)); \
+	exit $$failed
+
+# the reference model against its own cases
+tb-model:
+	mkdir -p $(TB_DIR)
+	set -o pipefail; $(SIM_RUN) rtl/vpk_pkg.sv tb/vpk_model_pkg.sv tb/vpk_model_test.sv --top vpk_model_test 2>&1 | tee $(TB_DIR)/model_test.log
+	grep -qx 'MODEL SELFTEST PASS' $(TB_DIR)/model_test.log
