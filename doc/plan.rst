@@ -327,23 +327,23 @@ Floorplan
 Slice
 ~~~~~
 
-The slice is sized from its cell area at 62% utilization, counting cells, taps and macros over the core.
+The slice is sized from its placed cell area at 62% utilization, counting cells, taps and macros over the core.
+The figures below are those of the first placement (run slice-outline, in runs/), which replace the planning estimate of 34,000 cells.
 
 =================================================  ==============
 Item                                               Area (um2)
 =================================================  ==============
-34,000 cells at about 0.13 um2                     4,420
-scan flops for about 4,300 registers (0.073 each)  310
-taps and timing repair                             120
+placed cells, scan flops and port buffers          3,128
+taps                                               38
 four data macros (8.36 x 33.6)                     1,124
 tag macro (14.63 x 6.0)                            88
-total                                              6,062
-core at 62%                                        9,780
+total                                              4,377
+core at 62%                                        7,060
 =================================================  ==============
 
-The height is set by a stack of two data macros (67.2 um) with its halos and the core margin, which gives an outline about 74 um tall.
-The core, inside a margin of 0.5 um, is then about 73 um tall, and 9,780 um2 needs a core about 134 um wide.
-The outline is about 135 x 74 um.
+The height is set by a stack of two data macros (67.2 um) with its halos and the core margin, which gives an outline 74.25 um tall and a core 73.17 um tall.
+The 7,060 um2 then need a core 96.5 um wide, so the outline is 97.74 x 74.25 um (1,810 sites wide).
+The clock tree and the repairs after it add cells, so the utilization at sign-off is somewhat above the placed figure, and the outline is fixed from the routed area at RTL freeze.
 
 The four data macros stand at the east edge (in R0) in two stacks of two, facing each other across a datapath channel of about 22 um that holds the update units and the collars.
 Above and below the stacks less than the tag macro's 6 um height is left, so the tag macro is placed beside the stacks on the south edge, near the queue and the hit logic.
