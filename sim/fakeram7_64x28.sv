@@ -21,7 +21,15 @@ module fakeram7_64x28 (
     end
   end
 
-  function automatic bit has_part(string whole, string part);
+  // a flattened netlist escapes hierarchical names, so backslashes and spaces are left out
+  function automatic bit has_part(string path, string part);
+    string whole;
+    whole = "";
+    for (int index = 0; index < path.len(); index++) begin
+      if (path[index] != "\\" && path[index] != " ") begin
+        whole = {whole, path.substr(index, index)};
+      end
+    end
     for (int start = 0; start + part.len() <= whole.len(); start++) begin
       if (whole.substr(start, start + part.len() - 1) == part) begin
         return 1'b1;
