@@ -13,6 +13,8 @@ SLICE_RTL ?= $(ROOT)/rtl/vpk_pkg.sv \
 SLICE_FLOORPLAN_HOOKS := $(addprefix $(ROOT)/flow/$(SLICE)/,config.mk pins.tcl macros.tcl taps.tcl pdn.tcl scan_swap.tcl) \
   $(ROOT)/flow/scripts/scan_swap.tcl $(wildcard $(ROOT)/constraints/$(SLICE)_*.sdc)
 SLICE_PLACE_HOOKS := $(ROOT)/flow/$(SLICE)/scan_stitch.tcl $(ROOT)/flow/scripts/scan_stitch.tcl
+SLICE_CTS_HOOKS := $(addprefix $(ROOT)/flow/$(SLICE)/,route.mk cts_pre.tcl cts_post.tcl)
+SLICE_ROUTE_HOOKS := $(ROOT)/flow/$(SLICE)/global_route.tcl
 
 # runs repeat exactly at this thread count
 SLICE_THREADS := 8
@@ -20,10 +22,12 @@ SLICE_FLOW = $(call pnr_flow,$(ROOT)/flow/$(SLICE)/config.mk,$(abspath $(SLICE_D
   VPK_ROOT=$(ROOT) ASAP7_USE_VT="$(SLICE_VT)" DONT_USE_CELLS="$(SYNTH_DONT_USE)" \
   -o $(SLICE_RESULTS)/1_2_yosys.v -o $(SLICE_RESULTS)/1_2_yosys.sdc
 SLICE_LAYOUT = LAYOUT_LIBS_SS="$(call asap7_libs,SS,$(SLICE_VT),$(SLICE_MACROS))" \
+  LAYOUT_LIBS_TT="$(call asap7_libs,TT,$(SLICE_VT),$(SLICE_MACROS))" \
   LAYOUT_LIBS_FF="$(call asap7_libs,FF,$(SLICE_VT),$(SLICE_MACROS))" \
   $(call pnr_script,$(SLICE_THREADS),$(SLICE_DIR)/$(notdir $(basename $(1))).log) $(1)
 
 .PHONY: synth_slice floorplan_slice place_slice abstract_slice early_slice
+.PHONY: cts_slice route_slice gds_slice views_slice signoff_slice
 
 synth_slice: $(SLICE_SYNTH)
 
@@ -74,3 +78,48 @@ $(SLICE_DIR)/abstract/$(SLICE).lef: $(SLICE_DIR)/placed.def $(ROOT)/flow/$(SLICE
 
 early_slice: $(SLICE_DIR)/placed.def
 	signoff run signoff/$(SLICE).toml --early $(SLICE_DIR)/placed.def --out $(BUILD)/signoff_early_slice
+
+# clock tree and repair against the built tree
+cts_slice: $(SLICE_DIR)/cts.def
+
+$(SLICE_DIR)/cts.def: $(SLICE_DIR)/placed.def $(SLICE_CTS_HOOKS)
+	rm -f $(SLICE_RESULTS)/4_* $(SLICE_RESULTS)/5_* $(SLICE_RESULTS)/6_*
+	$(SLICE_FLOW) cts
+	LAYOUT_DB=$(SLICE_RESULTS)/4_cts.odb LAYOUT_DEF=$@ $(call SLICE_LAYOUT,$(ROOT)/flow/scripts/write_def.tcl)
+
+# global and detailed routing, then filler in every row
+route_slice: $(SLICE_DIR)/routed.def
+
+$(SLICE_DIR)/routed.def: $(SLICE_DIR)/cts.def $(SLICE_ROUTE_HOOKS)
+	rm -f $(SLICE_RESULTS)/5_* $(SLICE_RESULTS)/6_*
+	$(SLICE_FLOW) route
+	LAYOUT_DB=$(SLICE_RESULTS)/5_route.odb LAYOUT_DEF=$@ $(call SLICE_LAYOUT,$(ROOT)/flow/scripts/write_def.tcl)
+
+# final database, netlist and GDS, and the DEF that sign-off reads
+gds_slice: $(SLICE_DIR)/$(SLICE).gds
+
+$(SLICE_DIR)/$(SLICE).gds: $(SLICE_DIR)/routed.def
+	rm -f $(SLICE_RESULTS)/6_*
+	$(SLICE_FLOW) finish
+	LAYOUT_DB=$(SLICE_RESULTS)/6_final.odb LAYOUT_DEF=$(SLICE_DIR)/$(SLICE).def $(call SLICE_LAYOUT,$(ROOT)/flow/scripts/write_def.tcl)
+	cp $(SLICE_RESULTS)/6_final.v $(SLICE_DIR)/$(SLICE).v
+	cp $(SLICE_RESULTS)/6_final.gds $@
+	LAYOUT_DEF=$(SLICE_DIR)/$(SLICE).def LAYOUT_IMAGE=$(SLICE_DIR)/routed.png LAYOUT_LEFS="$(call asap7_lefs,$(SLICE_VT),$(SLICE_MACROS))" \
+	  QT_QPA_PLATFORM=offscreen openroad -exit -no_init -no_splash \
+	  -log $(SLICE_DIR)/image.log $(ROOT)/flow/scripts/save_image.tcl
+
+# routed abstract and one timing view a corner, each from a session of its own
+views_slice: $(SLICE_DIR)/abstract/$(SLICE)_TT.lib
+
+$(SLICE_DIR)/abstract/$(SLICE)_TT.lib: $(SLICE_DIR)/$(SLICE).gds $(ROOT)/flow/$(SLICE)/abstract.tcl
+	mkdir -p $(SLICE_DIR)/abstract
+	for corner in SS TT FF; do \
+	  LAYOUT_DB=$(SLICE_RESULTS)/6_final.odb LAYOUT_CORNER=$$corner LAYOUT_SDC=$(ROOT)/constraints/$(SLICE)_abstract.sdc \
+	  LAYOUT_OUT=$(SLICE_DIR)/abstract/$(SLICE) LAYOUT_EXTRACT=$(FLOW_HOME)/platforms/asap7/rcx_patterns.rules \
+	  $(call SLICE_LAYOUT,$(ROOT)/flow/$(SLICE)/abstract.tcl) || exit 1; \
+	done
+	mkdir -p /tmp/vpk_signals
+	touch /tmp/vpk_signals/slice_routed_ready
+
+signoff_slice: $(SLICE_DIR)/abstract/$(SLICE)_TT.lib
+	signoff run signoff/$(SLICE).toml --out $(BUILD)/signoff_slice

@@ -5,3 +5,9 @@ slice-grid-m5,slice,place,55.6,0,0.3,,,3127.9,602b7ab,static drop estimate 0.96%
 slice-synth-figures,slice,place,40.8,0,-3.0,,,3134.5,602b7ab,synthesis without the longer-wire figures; 15 ps less slack; figures kept
 slice-place-1,slice,place,55.6,0,0.3,9,,3127.9,602b7ab,abstract and timing views written; early sign-off PARTIAL with every judged group passing
 sizing-8-4,both,synth,15.9,0,,,,3837.3,2abb4aa,8 slices 207730 cells; 4 slices 126337; NUM_SLICES kept at 8
+slice-cts-shared,slice,cts,-52.1,,-120.2,,,,2abb4aa,SRAM clock pins on a shared tree net slow its leaves to 589 ps; hold repair stopped at 4215 buffers
+slice-cts-1,slice,cts,16.7,0,15.0,,,,2abb4aa,a clock buffer of its own per SRAM; flow figures on placement wires
+slice-route-1,slice,route,38.7,0,12.1,17,0,3361.4,2abb4aa,first sign-off run; drop 0.85% VDD and 0.88% VSS at the tag SRAM over the 0.8% share
+slice-route-m6,slice,route,,,,1,0,,2abb4aa,M6 global-route adjustment 0.25 to 0.10; detailed routing clean in both
+slice-tag-grid,slice,route,,,,2,0,,2abb4aa,tag SRAM M5 straps at 0.9 um; drop 0.67% VDD and 0.45% VSS
+slice-signoff-1,slice,signoff,31.6,0,13.6,1,0,3356.6,2abb4aa,SRAM inputs 68 ps; sign-off FAIL only in gatesim fault runs and mutants (testbench)

@@ -16,3 +16,29 @@ stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after the first global placement"
 
 # layout: [files] follow the flow
+
+[files]
+synth = "build/synth_vpk_slice/vpk_slice.v"
+def = "build/vpk_slice/vpk_slice.def"
+gds = "build/vpk_slice/vpk_slice.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/vpk_slice_func.sdc"]
+
+[[mode]]
+name = "mbist"
+sdc = ["constraints/vpk_slice_mbist.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/vpk_slice_shift.sdc"]
+
+# the slice's own port budgets: registered on both sides, half the period outside each way
+[[timing.port]]
+name = "*"
+input_ns = [0.0, 0.476]
+output_ns = [0.0, 0.476]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+against = "mean"

@@ -35,3 +35,6 @@ export MAX_ROUTING_LAYER = M6
 export PLACE_DENSITY = 0.70
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(VPK_ROOT)/flow/vpk_slice/scan_stitch.tcl
 export SKIP_REPORT_METRICS = 1
+
+# clock tree, routing and stream out, kept apart so that their changes leave the placement
+include $(VPK_ROOT)/flow/vpk_slice/route.mk

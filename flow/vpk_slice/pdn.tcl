@@ -17,6 +17,13 @@ add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 
 # SRAM grid: the core's M5 straps cross the macros' M4 supply bars
-define_pdn_grid -name sram -voltage_domains CORE -macro -cells {fakeregfile_128x64 fakeram7_64x28} \
-  -halo {2.0 2.0 2.0 2.0}
+define_pdn_grid -name sram -voltage_domains CORE -macro -cells fakeregfile_128x64 -halo {2.0 2.0 2.0 2.0}
 add_pdn_connect -grid sram -layers {M4 M5}
+
+# The tag SRAM's current reaches the core straps along its thin M4 bars, up to
+# 1.4 um of them, which dropped 0.85% there against the slice's 0.8% share. It
+# gets M5 straps of its own at a third of the core pitch.
+define_pdn_grid -name tag -voltage_domains CORE -macro -cells fakeram7_64x28 -halo {2.0 2.0 2.0 2.0}
+add_pdn_stripe -grid tag -layer M5 -width 0.12 -spacing 0.072 -pitch 0.9 -offset 0.3
+add_pdn_connect -grid tag -layers {M4 M5}
+add_pdn_connect -grid tag -layers {M5 M6}
