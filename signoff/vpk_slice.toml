@@ -15,7 +15,6 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after the first global placement"
 
-# layout: [files] follow the flow
 
 [files]
 synth = "build/synth_vpk_slice/vpk_slice.v"
