@@ -11,3 +11,6 @@ slice-route-1,slice,route,38.7,0,12.1,17,0,3361.4,2abb4aa,first sign-off run; dr
 slice-route-m6,slice,route,,,,1,0,,2abb4aa,M6 global-route adjustment 0.25 to 0.10; detailed routing clean in both
 slice-tag-grid,slice,route,,,,2,0,,2abb4aa,tag SRAM M5 straps at 0.9 um; drop 0.67% VDD and 0.45% VSS
 slice-signoff-1,slice,signoff,31.6,0,13.6,1,0,3356.6,2abb4aa,SRAM inputs 68 ps; sign-off FAIL only in gatesim fault runs and mutants (testbench)
+top-outline,top,floorplan,,,,,,,21e7699,slice 97.74 x 74.25 um; die 298.2 x 387.7 um from the aspect ratio; head band 60 um
+top-place-trial,top,place,-305.5,-121316.6,,,,,21e7699,trial slice outline 135 x 74 um; fences under the pins and above the column; soft blockages in the row gaps
+top-place-1,top,place,-1382.5,-1467479.4,-7.4,,,16303.5,21e7699,real slice views; long paths through skid load; merge take chain and select

@@ -1,0 +1,48 @@
+export DESIGN_NAME = vpk_top
+export DESIGN_NICKNAME = vpk_top
+export PLATFORM = asap7
+
+# inputs: the netlist and constraints come from the project's own make rules
+export SDC_FILE = $(VPK_ROOT)/constraints/vpk_top_flow.sdc
+
+# the slice's abstract and its timing views (SLICE_LEF, SLICE_LIB_SLOW and SLICE_LIB_FAST) come from make
+export ADDITIONAL_LEFS = $(SLICE_LEF)
+
+# corners: setup at SS, hold at FF
+export CORNER = WC
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(SLICE_LIB_SLOW)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(SLICE_LIB_FAST)
+export LAYER_PARASITICS_FILE = $(VPK_ROOT)/flow/vpk_top/rc.tcl
+
+# floorplan: head band, foot band, gaps between slice rows and the spine column, in um
+export HEAD_BAND = 60
+export FOOT_BAND = 12
+export ROW_GAP = 6
+export SPINE_COLUMN = 12
+export CORE_ASPECT_RATIO = 1.3
+export DIE_AREA = $(shell tclsh $(VPK_ROOT)/flow/vpk_top/outline.tcl die $(SLICE_LEF) $(HEAD_BAND) $(FOOT_BAND) $(ROW_GAP) $(SPINE_COLUMN) $(CORE_ASPECT_RATIO))
+export CORE_AREA = $(shell tclsh $(VPK_ROOT)/flow/vpk_top/outline.tcl core $(SLICE_LEF) $(HEAD_BAND) $(FOOT_BAND) $(ROW_GAP) $(SPINE_COLUMN) $(CORE_ASPECT_RATIO))
+export FOOTPRINT_TCL = $(VPK_ROOT)/flow/vpk_top/pins.tcl
+export POST_FLOORPLAN_TCL = $(VPK_ROOT)/flow/scripts/scan_swap.tcl
+
+# slices and keep-outs
+export MACRO_PLACEMENT_TCL = $(VPK_ROOT)/flow/vpk_top/slices.tcl
+export MACRO_PLACE_HALO = 1.08 1.08
+export MACRO_ROWS_HALO_X = 1.08
+export MACRO_ROWS_HALO_Y = 1.08
+export ACCEPT_DEPTH = 24
+export HEAD_CONTROL_FENCE = 90 16
+export POST_MACRO_PLACE_TCL = $(VPK_ROOT)/flow/vpk_top/regions.tcl
+export TAPCELL_TCL = $(VPK_ROOT)/flow/vpk_top/taps.tcl
+export PDN_TCL = $(VPK_ROOT)/flow/vpk_top/pdn.tcl
+export POST_PDN_TCL = $(VPK_ROOT)/flow/vpk_top/pdn_release.tcl
+
+# placement
+export PLACE_DENSITY = 0.70
+export POST_GLOBAL_PLACE_TCL = $(VPK_ROOT)/flow/vpk_top/scan_stitch.tcl
+export POST_DETAIL_PLACE_TCL = $(VPK_ROOT)/flow/vpk_top/place_repair.tcl
+
+# routing layers: M8 and M9 carry power only
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7

@@ -1,0 +1,126 @@
+# fences for the registers whose place the floorplan fixes: the accept registers under the request pins, the
+# select, configuration and memory-test registers above the
+# spine column, the window base beside the foot's adder, and the transport and merge registers of each row
+# in the column beside that row
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set die [$block getDieArea]
+set halo [expr {round($::env(MACRO_ROWS_HALO_X) * $dbu)}]
+
+set left {}
+set right {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "vpk_slice"} {
+    continue
+  }
+  if {[[$inst getBBox] xMax] < [$core xCenter]} {
+    lappend left [$inst getBBox]
+  } else {
+    lappend right [$inst getBBox]
+  }
+}
+set rows [lsort -command {apply {{a b} {expr {[$b yMin] - [$a yMin]}}}} $left]
+set column_left [expr {[[lindex $left 0] xMax] + $halo}]
+set column_right [expr {[[lindex $right 0] xMin] - $halo}]
+set head_bottom [expr {[[lindex $rows 0] yMax] + $halo}]
+set gap [expr {[[lindex $rows 0] yMin] - [[lindex $rows 1] yMax]}]
+
+proc fence {block name box} {
+  set region [odb::dbRegion_create $block $name]
+  $region setRegionType INCLUSIVE
+  odb::dbBox_create $region {*}$box
+  return [odb::dbGroup_create $region $name]
+}
+
+set fences {}
+set middle [$core xCenter]
+set accept_bottom [expr {[$core yMax] - round($::env(ACCEPT_DEPTH) * $dbu)}]
+dict set fences {^u_accept\.} [fence $block accept [list [expr {[$die xMin] + [$die dx] / 4}] $accept_bottom \
+  [expr {[$die xMin] + 3 * [$die dx] / 4}] [$core yMax]]]
+lassign $::env(HEAD_CONTROL_FENCE) width height
+set control_top [expr {$head_bottom + round($height * $dbu)}]
+dict set fences {^u_config\.window_base} [fence $block window_base [list [expr {$middle - round($::env(SPINE_COLUMN) * $dbu)}] \
+  [$core yMin] [expr {$middle + round($::env(SPINE_COLUMN) * $dbu)}] [expr {[[lindex $rows end] yMin] - $halo}]]]
+dict set fences {^u_(select|config|mbist)\.} [fence $block head_control [list [expr {$middle - round($width * $dbu / 2)}] \
+  $head_bottom [expr {$middle + round($width * $dbu / 2)}] $control_top]]
+for {set row 0} {$row < [llength $rows]} {incr row} {
+  set box [lindex $rows $row]
+  dict set fences "^gen_row\\\\?\\\[$row\\\\?\\\]\\.u_row\\." [fence $block spine_row_$row [list $column_left [expr {[$box yMin] - $gap / 2}] \
+    $column_right [expr {[$box yMax] + $gap / 2}]]]
+}
+
+# registers and clock gates keep their module's name, so they are the members
+set counts {}
+foreach inst [$block getInsts] {
+  dict for {pattern group} $fences {
+    if {[regexp $pattern [$inst getName]]} {
+      $group addInst $inst
+      dict incr counts [$group getName]
+      break
+    }
+  }
+}
+
+# in the column and under the pins, the cells that load a member's D pin (enable and select muxes) follow
+# it, two levels deep, where they drive nothing outside the fence; otherwise the placer can leave a row's
+# hold muxes far from their registers
+proc fenced_driver {iterm group} {
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    return NULL
+  }
+  foreach driver [$net getITerms] {
+    if {![$driver isOutputSignal]} {
+      continue
+    }
+    set inst [$driver getInst]
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master isSequential] || [$inst getGroup] ne "NULL"} {
+      return NULL
+    }
+    foreach load [$net getITerms] {
+      if {[$load isInputSignal] && [[$load getInst] getGroup] ne $group} {
+        return NULL
+      }
+    }
+    return $inst
+  }
+  return NULL
+}
+foreach level {1 2} {
+  foreach group [$block getGroups] {
+    if {![regexp {^(spine_row_\d+|accept)$} [$group getName]]} {
+      continue
+    }
+    foreach member [$group getInsts] {
+      foreach iterm [$member getITerms] {
+        if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] in {CLK SE SI}} {
+          continue
+        }
+        set driver [fenced_driver $iterm $group]
+        if {$driver ne "NULL"} {
+          $group addInst $driver
+          dict incr counts [$group getName]
+        }
+      }
+    }
+  }
+}
+utl::info FLW 920 "fenced cells: $counts"
+
+# the strips between slice rows and those beside the slice columns are kept from the placer, so that head
+# logic does not spill into them far from the rest of its stage; the blockages are soft, since taps stand
+# there and buffers on the column's long wires may need them
+set array_bottom [[lindex $rows end] yMin]
+set array_top [[lindex $rows 0] yMax]
+[odb::dbBlockage_create $block [$core xMin] $array_bottom [[lindex $left 0] xMin] $array_top] setSoft
+[odb::dbBlockage_create $block [[lindex $right 0] xMax] $array_bottom [$core xMax] $array_top] setSoft
+for {set row 1} {$row < [llength $rows]} {incr row} {
+  set above [lindex $rows [expr {$row - 1}]]
+  set below [lindex $rows $row]
+  foreach span [list [list [[lindex $left 0] xMin] $column_left] [list $column_right [[lindex $right 0] xMax]]] {
+    lassign $span from to
+    [odb::dbBlockage_create $block $from [$below yMax] $to [$above yMin]] setSoft
+  }
+}
