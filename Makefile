@@ -3,6 +3,8 @@ SHELL := /bin/bash
 ROOT := $(abspath .)
 BUILD := build
 THREADS ?= 4
+FLOW_HOME ?= /opt/orfs/flow
+export FLOW_HOME
 
 include tools/tools.mk
 -include model/model.mk
