@@ -139,9 +139,17 @@ module vpk_slice_lookup
   assign issue_ready = read_free & ~allocate;
 
   // tag write, built from the word as bypassed into the hit stage
+  // each field has its own constant select. a part-select write at hit_way's
+  // offset becomes a shift with a negative offset in the flattened netlist,
+  // which simulators read as zero there, so way 1 would lose its tag.
   always_comb begin
-    tag_write_data = hit_tag_word;
-    tag_write_data[hit_way * TAG_FIELD +: TAG_FIELD] = hit_tag;
+    for (int way = 0; way < WAYS; way++) begin
+      if (hit_way == 1'(way)) begin
+        tag_write_data[way * TAG_FIELD +: TAG_FIELD] = hit_tag;
+      end else begin
+        tag_write_data[way * TAG_FIELD +: TAG_FIELD] = hit_tag_word[way * TAG_FIELD +: TAG_FIELD];
+      end
+    end
   end
 
   assign tag_write = allocate;
