@@ -960,6 +960,53 @@ module tb;
       wait_sent();
     end
     read_all_registers();
+    combine_pairs();
+  endtask
+
+  // two lanes of one pixel in every pair of lane positions, each lower, higher
+  // and equal in turn. the vectors are spaced so that nothing merges in a
+  // queue, so each slice must retire exactly one update per pair it receives.
+  task automatic combine_pairs();
+    logic [VALUE_WIDTH-1:0] retired_before [NUM_SLICES];
+    logic [VALUE_WIDTH-1:0] retired_after;
+    logic [VALUE_WIDTH-1:0] low;
+    logic [INDEX_WIDTH-1:0] pixel;
+    int first;
+    int second;
+    int vectors;
+    request_t request;
+
+    settle();
+    for (int s = 0; s < NUM_SLICES; s++) read_register(REG_RETIRED_BASE + 8'(s), retired_before[s]);
+
+    // circle schedule: lane 15 stays, the others turn one place a round
+    vectors = 0;
+    for (int round = 0; round < LANES - 1; round++) begin
+      for (int order = 0; order < 3; order++) begin
+        request = new_vector();
+        for (int pair = 0; pair < LANES / 2; pair++) begin
+          first = (pair == 0) ? LANES - 1 : (round + pair) % (LANES - 1);
+          second = (round + LANES - 1 - pair) % (LANES - 1);
+          // a pixel of its own in every vector, and values that differ only in
+          // the low half, so a survivor that is not the minimum shows in L2
+          pixel = make_pixel(pair % NUM_SLICES, 21, 1 + pair / NUM_SLICES + 2 * vectors, pair % WORDS);
+          low = {32'($urandom), 32'($urandom_range(32'hfffffff0))};
+          request = with_lane(request, first, pixel, (order == 1) ? low + 1 : low);
+          request = with_lane(request, second, pixel, (order == 0) ? low + 1 : low);
+        end
+        send(request);
+        settle();
+        vectors++;
+      end
+    end
+
+    for (int s = 0; s < NUM_SLICES; s++) begin
+      read_register(REG_RETIRED_BASE + 8'(s), retired_after);
+      if (retired_after[31:0] - retired_before[s][31:0] != 32'(vectors * LANES / 2 / NUM_SLICES)) begin
+        fail($sformatf("slice %0d retired %0d updates for %0d combined pairs", s, retired_after[31:0] - retired_before[s][31:0], vectors * LANES / 2 / NUM_SLICES));
+      end
+    end
+    flush();
   endtask
 
   // cases from the second review of the plan
@@ -1193,10 +1240,16 @@ module tb;
     l2_ready = 1'b0;
 
     // the reset run starts from random inputs and no reset
+    // the design's assertions are held off until that first reset, because
+    // before it the state is unknown while the registered reset reads high.
     random_inputs = test_name == "reset";
     rst_n = random_inputs;
-    if (random_inputs) tick(64);
+    if (random_inputs) begin
+      $assertoff;
+      tick(64);
+    end
     apply_reset(random_inputs ? RESET_MIN_CYCLES : RESET_MIN_CYCLES + 4);
+    $asserton;
     wait_ready();
     $display("test %s, seed %0d", test_name, seed);
 
