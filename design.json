@@ -66,7 +66,8 @@
   "model": "tb/vpk_model_pkg.sv",
   "macros": [
     "fakeregfile_128x64",
-    "fakeram7_64x28"
+    "fakeram7_64x28",
+    "vpk_slice"
   ],
   "platform": "asap7",
   "flow": {

@@ -42,7 +42,9 @@ function_checks=$!
 
 step synth_slice make synth_slice THREADS=8
 step place_slice make place_slice THREADS=8
-step abstract_slice make abstract_slice THREADS=8
+step route_slice make route_slice THREADS=8
+step gds_slice make gds_slice THREADS=8
+step views_slice make views_slice THREADS=8
 step early_slice make early_slice
 step synth_top make synth_top THREADS=8
 step place_top make place_top THREADS=8
