@@ -60,11 +60,14 @@ Edges are counted from the edge at which the port accepts the vector.
 Edge   Stage       Work
 =====  ==========  ==========================================================================================================
 0      accept      Port registers and a two-entry skid buffer. ``req_ready`` is driven from a register.
-1      compare     120 address equalities (24 bits) and 120 unsigned less-than comparisons (64 bits) over all lane pairs.
-2      survive     Survivor choice and window check. Survivors enter their dispatch positions.
-3      select      For each slice with a credit, the lowest pending position for that slice is chosen (16:1, 87 bits) and cleared.
+1      compare     The head (port register or oldest skid entry, one multiplexer level) feeds 120 address equalities (24 bits), 120 unsigned less-than comparisons (64 bits) over all lane pairs and the window check, and the results are registered.
+2      survive     Survivor choice. Survivors enter their dispatch positions.
+3      select      For each slice with a credit, the lowest pending position for that slice is cleared and its update (87 bits) registered.
 4      transport   A register beside each slice row in the spine column drives the slice's update port.
 =====  ==========  ==========================================================================================================
+
+The skid buffer loads every accepted request at its tail, so its load depends on the handshake registers alone.
+The head's source is decoded a cycle early into one-hot registers.
 
 A valid lane survives when no other valid lane with the same index has a smaller value, or an equal value at a lower lane number.
 The survivor keeps its own value, so no value is multiplexed across lanes.
@@ -74,6 +77,11 @@ A lane of the next vector enters its position as soon as that position is free, 
 The accept stage stops taking vectors while the staging register is occupied, and its skid buffer holds what arrives while ``req_ready`` falls.
 A vector can therefore overlap the one before it, and a slice that has drained its share never waits for a slower one.
 This keeps every slice busy on consecutive sweeps, where one vector gives four lanes each to slices 0 to 3 and the next gives four each to slices 4 to 7.
+
+The select stage picks each slice's position a cycle ahead.
+From the positions' state at the next edge it registers a one-hot choice per slice, the lowest position that will then be pending for that slice.
+In the following cycle the choice, qualified by the slice's registered credit flag, clears the position and drives the 16:1 multiplexer straight from the register.
+The update therefore leaves select in the same cycle as with a choice made on the spot.
 
 Update credits
 ~~~~~~~~~~~~~~
@@ -91,9 +99,17 @@ A merge stage beside each row takes the row's two slices and the bus from the ro
 Arbitration is weighted round-robin.
 The stage of row ``k`` (rows counted from 0 at the north) gives the bus from above a weight of ``2k`` and each of its own slices a weight of 1, so each of the eight slices gets an eighth of the L2 slots when all are busy.
 
+A stage takes a line when its output register is empty or is taken in the same cycle by the stage below.
+To keep that take from running through every row, the middle row's stage (row 2 of 4, row 1 of 2) has a spare register.
+It takes a line whenever the spare is empty and moves the spare into its output register when that is free, so the rows above it never wait on the rows below it in the same cycle.
+The foot has a spare register of its own for the same reason, towards ``l2_ready``.
+The path still moves one line per cycle into L2.
+
 A slice holds one write-back credit.
 A line that it sends waits in the row's input register until the merge stage takes it, and the credit then returns.
-The foot stage adds the window base and drives the L2 port.
+The foot stage adds the window base to the line address and drives the L2 port.
+It adds a copy of the window base registered beside the adder, because the register itself sits in the head.
+The base changes only while the block is flushed, so the copy's cycle of delay is never seen by a line.
 The L2 output register loads under ``l2_ready`` through a multiplexer, not a clock gate.
 
 Slice pipeline

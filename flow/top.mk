@@ -18,7 +18,7 @@ TOP_SLICE_SS ?= $(TOP_SLICE_VIEWS)/vpk_slice_SS.lib
 TOP_SLICE_FF ?= $(TOP_SLICE_VIEWS)/vpk_slice_FF.lib
 
 # runs repeat exactly at this thread count
-TOP_THREADS := 4
+TOP_THREADS := 8
 TOP_FLOW = $(call pnr_flow,$(ROOT)/flow/$(TOP)/config.mk,$(abspath $(TOP_DIR)),$(TOP_THREADS)) \
   VPK_ROOT=$(ROOT) ASAP7_USE_VT="$(TOP_VT)" DONT_USE_CELLS="$(SYNTH_DONT_USE)" \
   SLICE_LEF=$(TOP_SLICE_LEF) SLICE_LIB_SLOW=$(TOP_SLICE_SS) SLICE_LIB_FAST=$(TOP_SLICE_FF) \

@@ -1,8 +1,6 @@
 module vpk_spine_accept
   import vpk_pkg::*;
-#(
-  localparam int PAIRS = LANES * (LANES - 1) / 2
-) (
+(
   input  logic                         clk,
   input  logic                         rst_n,
   input  logic                         pin_rst_n,
@@ -21,18 +19,12 @@ module vpk_spine_accept
   output logic [LANES-1:0]             head_lane_valid,
   output logic [LANES*INDEX_WIDTH-1:0] head_index,
   output logic [LANES*VALUE_WIDTH-1:0] head_value,
-  output logic [LANES-1:0]             head_in_window,
-  output logic [PAIRS-1:0]             head_same_index,
-  output logic [PAIRS-1:0]             head_later_smaller,
   input  logic                         head_take,
-
-  input  logic [WINDOW_SIZE_WIDTH-1:0] window_size,
 
   input  logic                         packet_done
 );
 
-  localparam int REQUEST_WIDTH = 1 + LANES + LANES * (INDEX_WIDTH + VALUE_WIDTH);
-  localparam int ENTRY_WIDTH = REQUEST_WIDTH + LANES + 2 * PAIRS;
+  localparam int ENTRY_WIDTH = 1 + LANES + LANES * (INDEX_WIDTH + VALUE_WIDTH);
   localparam int SKID_DEPTH = 2;
   localparam int CHUNK = 64;
   localparam int CHUNKS = (ENTRY_WIDTH + CHUNK - 1) / CHUNK;
@@ -40,19 +32,14 @@ module vpk_spine_accept
   localparam int WAKE_WIDTH = $clog2(WAKE_CYCLES + 1);
 
   // port registers
-  logic                         port_valid;
-  logic                         port_ready;
-  logic                         port_config;
-  logic [LANES-1:0]             port_lane_valid;
-  logic [LANES*INDEX_WIDTH-1:0] port_index;
-  logic [LANES*VALUE_WIDTH-1:0] port_value;
+  logic                   port_valid;
+  logic                   port_ready;
+  logic [ENTRY_WIDTH-1:0] port_entry;
+  logic                   port_config;
 
   always_ff @(posedge clk) begin
     port_valid <= req_valid;
-    port_config <= req_config;
-    port_lane_valid <= req_lane_valid;
-    port_index <= req_lane_index;
-    port_value <= req_lane_value;
+    port_entry <= {req_config, req_lane_valid, req_lane_index, req_lane_value};
   end
 
   always_ff @(posedge clk) begin
@@ -63,22 +50,7 @@ module vpk_spine_accept
     end
   end
 
-  // lane compares straight from the port registers
-  logic [PAIRS-1:0]       same_index;
-  logic [PAIRS-1:0]       later_smaller;
-  logic [LANES-1:0]       in_window;
-  logic [ENTRY_WIDTH-1:0] port_entry;
-
-  vpk_spine_pairs u_pairs (
-    .lane_index    (port_index),
-    .lane_value    (port_value),
-    .window_size   (window_size),
-    .same_index    (same_index),
-    .later_smaller (later_smaller),
-    .in_window     (in_window)
-  );
-
-  assign port_entry = {port_config, port_lane_valid, port_index, port_value, in_window, same_index, later_smaller};
+  assign port_config = port_entry[ENTRY_WIDTH-1];
 
   // skid buffer
   logic                   taken;
@@ -97,7 +69,7 @@ module vpk_spine_accept
   assign pop = head_take & !skid_empty;
   assign skid_count_next = skid_count + {1'b0, push} - {1'b0, pop};
 
-  // an accepted request is always written at the tail, so the write enable comes from registers only
+  // every accepted request is written at the tail, so the load depends on the handshake registers alone
   always_ff @(posedge clk) begin
     if (taken) begin
       skid_entry[skid_tail] <= port_entry;
@@ -117,8 +89,8 @@ module vpk_spine_accept
   end
 
   // head select
-  // the source of the head is decoded a cycle early into one-hot registers, with one copy for
-  // every 64 bits of the entry, to keep the select off the compare results
+  // the source of the head is decoded a cycle early into one-hot registers, one copy for every
+  // 64 bits of the entry, so the compares behind it see a single and-or level
   logic [CHUNKS-1:0]      from_port;
   logic [CHUNKS-1:0]      from_first;
   logic [CHUNKS-1:0]      from_second;
@@ -149,7 +121,7 @@ module vpk_spine_accept
   end
 
   assign head_valid = taken | !skid_empty;
-  assign {head_config, head_lane_valid, head_index, head_value, head_in_window, head_same_index, head_later_smaller} = head_entry;
+  assign {head_config, head_lane_valid, head_index, head_value} = head_entry;
 
   // wake-up after reset
   logic [WAKE_WIDTH-1:0] wake_count;

@@ -12,10 +12,8 @@ module vpk_spine_compare
   input  logic [LANES-1:0]             head_lane_valid,
   input  logic [LANES*INDEX_WIDTH-1:0] head_index,
   input  logic [LANES*VALUE_WIDTH-1:0] head_value,
-  input  logic [LANES-1:0]             head_in_window,
-  input  logic [PAIRS-1:0]             head_same_index,
-  input  logic [PAIRS-1:0]             head_later_smaller,
   output logic                         head_take,
+  input  logic [WINDOW_SIZE_WIDTH-1:0] window_size,
 
   output logic                         stage_valid,
   output logic                         stage_config,
@@ -27,6 +25,20 @@ module vpk_spine_compare
   output logic [PAIRS-1:0]             stage_later_smaller,
   input  logic                         advance
 );
+
+  // lane compares on the head
+  logic [PAIRS-1:0] same_index;
+  logic [PAIRS-1:0] later_smaller;
+  logic [LANES-1:0] in_window;
+
+  vpk_spine_pairs u_pairs (
+    .lane_index    (head_index),
+    .lane_value    (head_value),
+    .window_size   (window_size),
+    .same_index    (same_index),
+    .later_smaller (later_smaller),
+    .in_window     (in_window)
+  );
 
   // stage register
   logic stage_clk;
@@ -55,9 +67,9 @@ module vpk_spine_compare
     stage_lane_valid <= head_lane_valid;
     stage_index <= head_index;
     stage_value <= head_value;
-    stage_in_window <= head_in_window;
-    stage_same_index <= head_same_index;
-    stage_later_smaller <= head_later_smaller;
+    stage_in_window <= in_window;
+    stage_same_index <= same_index;
+    stage_later_smaller <= later_smaller;
   end
 
 endmodule

@@ -47,6 +47,7 @@ module vpk_spine_config
   typedef enum logic [2:0] {
     IDLE,
     EXECUTE,
+    READ,
     FLUSH_WAIT,
     MBIST_WAIT,
     RESPOND
@@ -133,6 +134,16 @@ module vpk_spine_config
     endcase
   end
 
+  // the read data is registered in the execute cycle and answered from the register a cycle later,
+  // because the register mux gathers counters and results from across the head
+  logic [VALUE_WIDTH-1:0] read_value;
+
+  always_ff @(posedge clk) begin
+    if (state == EXECUTE) begin
+      read_value <= read_data;
+    end
+  end
+
   // packet decode
   logic known_write;
   logic refuse;
@@ -166,11 +177,11 @@ module vpk_spine_config
     respond_error = 1'b0;
     respond_data = '0;
     if (state == EXECUTE) begin
-      respond = refuse | (operation == OP_WRITE) | (operation == OP_READ);
+      respond = refuse | (operation == OP_WRITE);
       respond_error = refuse;
-      if (!refuse & (operation == OP_READ)) begin
-        respond_data = read_data;
-      end
+    end else if (state == READ) begin
+      respond = 1'b1;
+      respond_data = read_value;
     end else if (flush_complete) begin
       respond = 1'b1;
     end else if ((state == MBIST_WAIT) & mbist_done) begin
@@ -195,10 +206,13 @@ module vpk_spine_config
             state <= FLUSH_WAIT;
           end else if (mbist_start) begin
             state <= MBIST_WAIT;
+          end else if (!refuse & (operation == OP_READ)) begin
+            state <= READ;
           end else begin
             state <= RESPOND;
           end
         end
+        READ: state <= RESPOND;
         FLUSH_WAIT: if (flush_complete) state <= RESPOND;
         MBIST_WAIT: if (mbist_done) state <= RESPOND;
         RESPOND: if (packet_done) state <= IDLE;

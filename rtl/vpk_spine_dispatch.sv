@@ -29,6 +29,8 @@ module vpk_spine_dispatch
   output logic [LANES-1:0][NUM_SLICES-1:0]      position_slice,
   output logic [LANES-1:0][LOCAL_INDEX_WIDTH-1:0] position_index,
   output logic [LANES-1:0][VALUE_WIDTH-1:0]     position_value,
+  output logic [LANES-1:0]                      position_next_valid,
+  output logic [LANES-1:0][NUM_SLICES-1:0]      position_next_slice,
   input  logic [LANES-1:0]                      position_grant
 );
 
@@ -93,6 +95,7 @@ module vpk_spine_dispatch
     logic                   dispatch_clk;
     logic                   staging_clk;
     logic                   dispatch_valid;
+    logic                   dispatch_valid_next;
     logic                   waiting;
     logic [NUM_SLICES-1:0]  lane_slice;
     logic [ENTRY_WIDTH-1:0] lane_entry;
@@ -108,13 +111,14 @@ module vpk_spine_dispatch
     assign dispatch_free = !dispatch_valid | position_grant[lane];
     assign dispatch_load = waiting ? position_grant[lane] : enter & dispatch_free;
     assign staging_load = enter & (waiting | !dispatch_free);
+    assign dispatch_valid_next = waiting | enter | (dispatch_valid & !position_grant[lane]);
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         dispatch_valid <= 1'b0;
         waiting <= 1'b0;
       end else begin
-        dispatch_valid <= waiting | enter | (dispatch_valid & !position_grant[lane]);
+        dispatch_valid <= dispatch_valid_next;
         waiting <= (waiting & !position_grant[lane]) | staging_load;
       end
     end
@@ -140,6 +144,12 @@ module vpk_spine_dispatch
     always_ff @(posedge staging_clk) begin
       staging_entry <= lane_entry;
     end
+
+    // next state of the position, from which the select stage picks a cycle ahead
+    assign position_next_valid[lane] = dispatch_valid_next;
+    assign position_next_slice[lane] = !dispatch_load ? position_slice[lane]
+                                     : waiting ? staging_entry[ENTRY_WIDTH-1 -: NUM_SLICES]
+                                     : lane_slice;
 
     assign position_valid[lane] = dispatch_valid;
     assign staging_valid[lane] = waiting;

@@ -26,9 +26,16 @@ module vpk_spine_foot
   localparam int WRITE_WIDTH = L2_ADDR_WIDTH + LINE_WIDTH + WORDS;
 
   // window base
-  logic [WRITE_WIDTH-1:0] incoming;
+  // a copy is kept beside the adder because the register itself sits in the head. the base only
+  // changes while the block is flushed, so the copy's cycle of delay is never seen by a line.
+  logic [L2_ADDR_WIDTH-1:0] base;
+  logic [WRITE_WIDTH-1:0]   incoming;
 
-  assign incoming = {window_base + L2_ADDR_WIDTH'(line_address), line_data, line_mask};
+  always_ff @(posedge clk) begin
+    base <= window_base;
+  end
+
+  assign incoming = {base + L2_ADDR_WIDTH'(line_address), line_data, line_mask};
 
   // the spare register takes a line while L2 stalls, so the merge chain above never sees l2_ready
   logic                   spare_valid;

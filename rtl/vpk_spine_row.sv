@@ -1,7 +1,8 @@
 module vpk_spine_row
   import vpk_pkg::*;
 #(
-  parameter int ROW = 0
+  parameter int ROW = 0,
+  parameter bit SPARE = 1'b0
 ) (
   input  logic                                   clk,
   input  logic                                   rst_n,
@@ -169,7 +170,6 @@ module vpk_spine_row
   logic                   prefer_up;
   logic                   prefer_first;
   logic                   prefer_second;
-  logic                   can_load;
   logic                   take_up;
   logic                   take_first;
   logic                   take_second;
@@ -183,13 +183,21 @@ module vpk_spine_row
   end
   assign prefer_first = turn == TURN_WIDTH'(2 * ROW);
   assign prefer_second = turn == TURN_WIDTH'(2 * ROW + 1);
-  assign can_load = !merge_valid | down_take;
+
+  // a stage with a spare register takes a line whenever the spare is empty, so its take never waits
+  // on the rows below it, and the take chain from the foot stops there
+  logic                   output_free;
+  logic                   spare_valid;
+  logic                   can_take;
+
+  assign output_free = !merge_valid | down_take;
+  assign can_take = SPARE ? !spare_valid : output_free;
 
   always_comb begin
     take_up = 1'b0;
     take_first = 1'b0;
     take_second = 1'b0;
-    if (can_load) begin
+    if (can_take) begin
       if (prefer_up) begin
         take_up = up_valid;
         take_first = !up_valid & line_valid[0] & (!turn[0] | !line_valid[1]);
@@ -219,12 +227,18 @@ module vpk_spine_row
     end
   end
 
+  // output register
+  logic                   output_load;
+  logic [LINE_FIELDS-1:0] output_fields;
+
+  assign output_load = output_free & (spare_valid | merge_load);
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       turn <= '0;
       merge_valid <= 1'b0;
     end else begin
-      merge_valid <= merge_load | (merge_valid & !down_take);
+      merge_valid <= output_load | (merge_valid & !down_take);
       if (merge_load) begin
         turn <= (turn == TURN_WIDTH'(TURNS - 1)) ? '0 : turn + 1'b1;
       end
@@ -232,11 +246,37 @@ module vpk_spine_row
   end
 
   always_ff @(posedge clk) begin
-    if (merge_load) begin
-      {merge_line, merge_data, merge_mask} <= incoming;
+    if (output_load) begin
+      {merge_line, merge_data, merge_mask} <= output_fields;
     end
   end
 
-  assign busy = merge_valid | (|line_valid);
+  // spare register
+  if (SPARE) begin : gen_spare
+    logic                   spare_load;
+    logic [LINE_FIELDS-1:0] spare;
+
+    assign spare_load = merge_load & !output_free;
+    assign output_fields = spare_valid ? spare : incoming;
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        spare_valid <= 1'b0;
+      end else begin
+        spare_valid <= spare_load | (spare_valid & !output_free);
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (spare_load) begin
+        spare <= incoming;
+      end
+    end
+  end else begin : gen_no_spare
+    assign spare_valid = 1'b0;
+    assign output_fields = incoming;
+  end
+
+  assign busy = merge_valid | spare_valid | (|line_valid);
 
 endmodule

@@ -4,11 +4,11 @@ module vpk_spine_select
   input  logic                                       clk,
   input  logic                                       rst_n,
 
-  // dispatch positions
-  input  logic [LANES-1:0]                           position_valid,
-  input  logic [LANES-1:0][NUM_SLICES-1:0]           position_slice,
+  // dispatch positions, with their state at the next edge
   input  logic [LANES-1:0][LOCAL_INDEX_WIDTH-1:0]    position_index,
   input  logic [LANES-1:0][VALUE_WIDTH-1:0]          position_value,
+  input  logic [LANES-1:0]                           position_next_valid,
+  input  logic [LANES-1:0][NUM_SLICES-1:0]           position_next_slice,
   output logic [LANES-1:0]                           position_grant,
 
   input  logic [NUM_SLICES-1:0]                      credit_return,
@@ -28,38 +28,49 @@ module vpk_spine_select
 
   for (genvar slice = 0; slice < NUM_SLICES; slice++) begin : gen_slice
     logic [CREDIT_WIDTH-1:0] credits;
+    logic [CREDIT_WIDTH-1:0] credits_next;
     logic                    has_credit;
-    logic [LANES-1:0]        pending;
+    logic [LANES-1:0]        pending_next;
+    logic [LANES-1:0]        choice_next;
+    logic [LANES-1:0]        choice;
     logic [LANES-1:0]        grant;
     logic [UPDATE_WIDTH-1:0] chosen;
     logic                    update_valid;
     logic [UPDATE_WIDTH-1:0] update;
 
-    logic [CREDIT_WIDTH-1:0] credits_next;
-
-    assign credits_next = credits - CREDIT_WIDTH'(|grant) + CREDIT_WIDTH'(credit_return[slice]);
-
-    // lowest pending position
+    // lowest pending position, chosen a cycle ahead so that the mux select comes from a register
     for (genvar lane = 0; lane < LANES; lane++) begin : gen_lane
-      assign pending[lane] = position_valid[lane] & position_slice[lane][slice];
+      assign pending_next[lane] = position_next_valid[lane] & position_next_slice[lane][slice];
 
       if (lane == 0) begin : gen_first
-        assign grant[lane] = has_credit & pending[lane];
+        assign choice_next[lane] = pending_next[lane];
       end else begin : gen_later
-        assign grant[lane] = has_credit & pending[lane] & !(|pending[lane-1:0]);
+        assign choice_next[lane] = pending_next[lane] & !(|pending_next[lane-1:0]);
       end
     end
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        choice <= '0;
+      end else begin
+        choice <= choice_next;
+      end
+    end
+
+    assign grant = choice & {LANES{has_credit}};
 
     always_comb begin
       chosen = '0;
       for (int lane = 0; lane < LANES; lane++) begin
-        chosen = chosen | ({UPDATE_WIDTH{grant[lane]}} & {position_index[lane], position_value[lane]});
+        chosen = chosen | ({UPDATE_WIDTH{choice[lane]}} & {position_index[lane], position_value[lane]});
       end
     end
 
     // credits
     // has_credit is kept as its own register to take the count compare off the path from
     // the grant back to the accept stage
+    assign credits_next = credits - CREDIT_WIDTH'(|grant) + CREDIT_WIDTH'(credit_return[slice]);
+
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         credits <= CREDIT_WIDTH'(UPDATE_CREDITS);

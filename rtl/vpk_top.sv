@@ -54,9 +54,6 @@ module vpk_top
   logic [LANES-1:0]             head_lane_valid;
   logic [LANES*INDEX_WIDTH-1:0] head_index;
   logic [LANES*VALUE_WIDTH-1:0] head_value;
-  logic [LANES-1:0]             head_in_window;
-  logic [PAIRS-1:0]             head_same_index;
-  logic [PAIRS-1:0]             head_later_smaller;
   logic                         head_take;
 
   vpk_spine_accept u_accept (
@@ -74,11 +71,7 @@ module vpk_top
     .head_lane_valid    (head_lane_valid),
     .head_index         (head_index),
     .head_value         (head_value),
-    .head_in_window     (head_in_window),
-    .head_same_index    (head_same_index),
-    .head_later_smaller (head_later_smaller),
     .head_take          (head_take),
-    .window_size        (window_size),
     .packet_done        (packet_done)
   );
 
@@ -102,10 +95,8 @@ module vpk_top
     .head_lane_valid     (head_lane_valid),
     .head_index          (head_index),
     .head_value          (head_value),
-    .head_in_window      (head_in_window),
-    .head_same_index     (head_same_index),
-    .head_later_smaller  (head_later_smaller),
     .head_take           (head_take),
+    .window_size         (window_size),
     .stage_valid         (stage_valid),
     .stage_config        (stage_config),
     .stage_lane_valid    (stage_lane_valid),
@@ -126,6 +117,8 @@ module vpk_top
   logic [LANES-1:0][NUM_SLICES-1:0]       position_slice;
   logic [LANES-1:0][LOCAL_INDEX_WIDTH-1:0] position_index;
   logic [LANES-1:0][VALUE_WIDTH-1:0]      position_value;
+  logic [LANES-1:0]                       position_next_valid;
+  logic [LANES-1:0][NUM_SLICES-1:0]       position_next_slice;
   logic [LANES-1:0]                       position_grant;
 
   vpk_spine_dispatch u_dispatch (
@@ -149,6 +142,8 @@ module vpk_top
     .position_slice      (position_slice),
     .position_index      (position_index),
     .position_value      (position_value),
+    .position_next_valid (position_next_valid),
+    .position_next_slice (position_next_slice),
     .position_grant      (position_grant)
   );
 
@@ -161,19 +156,19 @@ module vpk_top
   logic [NUM_SLICES-1:0][VALUE_WIDTH-1:0]      select_value;
 
   vpk_spine_select u_select (
-    .clk            (clk),
-    .rst_n          (reset_n),
-    .position_valid (position_valid),
-    .position_slice (position_slice),
-    .position_index (position_index),
-    .position_value (position_value),
-    .position_grant (position_grant),
-    .credit_return  (credit_return),
-    .flush_send     (flush_send),
-    .select_valid   (select_valid),
-    .select_flush   (select_flush),
-    .select_index   (select_index),
-    .select_value   (select_value)
+    .clk                 (clk),
+    .rst_n               (reset_n),
+    .position_index      (position_index),
+    .position_value      (position_value),
+    .position_next_valid (position_next_valid),
+    .position_next_slice (position_next_slice),
+    .position_grant      (position_grant),
+    .credit_return       (credit_return),
+    .flush_send          (flush_send),
+    .select_valid        (select_valid),
+    .select_flush        (select_flush),
+    .select_index        (select_index),
+    .select_value        (select_value)
   );
 
   // configuration packets
@@ -308,8 +303,10 @@ module vpk_top
       assign row_down_take[row-1] = row_up_take[row];
     end
 
+    // the middle row's spare register splits the write-back take chain in two
     vpk_spine_row #(
-      .ROW (row)
+      .ROW   (row),
+      .SPARE (row == ROWS / 2)
     ) u_row (
       .clk               (clk),
       .rst_n             (reset_n),

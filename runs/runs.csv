@@ -14,3 +14,4 @@ slice-signoff-1,slice,signoff,31.6,0,13.6,1,0,3356.6,2abb4aa,SRAM inputs 68 ps; 
 top-outline,top,floorplan,,,,,,,21e7699,slice 97.74 x 74.25 um; die 298.2 x 387.7 um from the aspect ratio; head band 60 um
 top-place-trial,top,place,-305.5,-121316.6,,,,,21e7699,trial slice outline 135 x 74 um; fences under the pins and above the column; soft blockages in the row gaps
 top-place-1,top,place,-1382.5,-1467479.4,-7.4,,,16303.5,21e7699,real slice views; long paths through skid load; merge take chain and select
+top-place-2,top,place,-644.4,-908193.1,-7.6,0.0925,,13194.6,84a0a34,spine pipeline fixes; routability mode off; xp cells barred in the repair hook

@@ -39,7 +39,10 @@ export PDN_TCL = $(VPK_ROOT)/flow/vpk_top/pdn.tcl
 export POST_PDN_TCL = $(VPK_ROOT)/flow/vpk_top/pdn_release.tcl
 
 # placement
+# the routability mode inflates the head band's cells and pushes them into the foot and the strips beside
+# the slices, which stretches the dispatch and select nets over the whole die
 export PLACE_DENSITY = 0.70
+export GPL_ROUTABILITY_DRIVEN = 0
 export POST_GLOBAL_PLACE_TCL = $(VPK_ROOT)/flow/vpk_top/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(VPK_ROOT)/flow/vpk_top/place_repair.tcl
 

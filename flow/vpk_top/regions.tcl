@@ -1,6 +1,6 @@
 # fences for the registers whose place the floorplan fixes: the accept registers under the request pins, the
 # select, configuration and memory-test registers above the
-# spine column, the window base beside the foot's adder, and the transport and merge registers of each row
+# spine column, the foot's copy of the window base beside its adder, and the transport and merge registers of each row
 # in the column beside that row
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -40,7 +40,7 @@ dict set fences {^u_accept\.} [fence $block accept [list [expr {[$die xMin] + [$
   [expr {[$die xMin] + 3 * [$die dx] / 4}] [$core yMax]]]
 lassign $::env(HEAD_CONTROL_FENCE) width height
 set control_top [expr {$head_bottom + round($height * $dbu)}]
-dict set fences {^u_config\.window_base} [fence $block window_base [list [expr {$middle - round($::env(SPINE_COLUMN) * $dbu)}] \
+dict set fences {^u_foot\.base} [fence $block window_base [list [expr {$middle - round($::env(SPINE_COLUMN) * $dbu)}] \
   [$core yMin] [expr {$middle + round($::env(SPINE_COLUMN) * $dbu)}] [expr {[[lindex $rows end] yMin] - $halo}]]]
 dict set fences {^u_(select|config|mbist)\.} [fence $block head_control [list [expr {$middle - round($width * $dbu / 2)}] \
   $head_bottom [expr {$middle + round($width * $dbu / 2)}] $control_top]]
