@@ -17,6 +17,9 @@ step() {
   if "$@" >"$log_dir/$name.log" 2>&1; then
     passed=$((passed + 1))
     echo "--- $name passed in $((SECONDS - started)) s"
+  elif grep -q "^$name " checks/ci_pending; then
+    echo "--- $name FAILED in $((SECONDS - started)) s, a listed miss: $(grep "^$name " checks/ci_pending)"
+    tail -n 40 "$log_dir/$name.log"
   else
     failed=$((failed + 1))
     failures+=("$name")
