@@ -34,7 +34,7 @@ Closed: the full-size RTL (8 slices, 40 macros), its testbench (12 runs, all pas
 Open:
 - The slice is not signed off: sign-off's gatesim fails the two injected-fault MBIST runs, because the macro model does not find its instance path in the flattened netlist (signoff/pending).
 - The top misses its placed timing by 644 ps (row 0's write-back merge behind the take of the rows below), and has not been through clock tree, routing or sign-off.
-- Top mutants: 25 of 30 caught before the last testbench case was added (tb/pending); not rerun.
+- Top mutants: 25 of 30 caught before the last testbench case was added (signoff/pending); not rerun.
 - Not run: eqcheck, flat timing of both levels, scan shift simulation of the netlists, the slice budgets in the eight contexts, the IR sum of both levels.
 
 ## Building and testing
