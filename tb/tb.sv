@@ -1240,12 +1240,12 @@ module tb;
     l2_ready = 1'b0;
 
     // the reset run starts from random inputs and no reset
-    // the design's assertions are held off until that first reset, because
-    // before it the state is unknown while the registered reset reads high.
+    // the design's assertions are held off until the first reset has passed every register
+    // stage, because before it the state is unknown while a registered reset can read high
     random_inputs = test_name == "reset";
     rst_n = random_inputs;
+    $assertoff;
     if (random_inputs) begin
-      $assertoff;
       tick(64);
     end
     apply_reset(random_inputs ? RESET_MIN_CYCLES : RESET_MIN_CYCLES + 4);
