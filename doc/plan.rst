@@ -299,11 +299,12 @@ Reset
 ~~~~~
 
 ``rst_n`` is synchronous and active low, so every register can be an ASAP7 scan flop, none of which has an asynchronous reset.
-It is registered at the port in the foot band and reaches each slice through a register beside its row and the slice's own port register, the same stages as the transport.
-A slice therefore enters and leaves reset two cycles after the spine.
+It is registered at the port in the foot band and once more before it is spread over the die.
+Each spine unit and each row registers it again beside its own registers, so that no reset net crosses the die in one cycle.
+A slice takes it through a register beside its row and the slice's own port register, the same stages as the transport, and therefore enters and leaves reset one cycle after the spine's units.
 
 A pulse that a slice sends just before its reset takes hold (a credit, a write-back line or a status pulse) reaches the spine's counters through the slice's output register and the spine's return register.
-It can arrive up to four cycles after the spine entered reset, and the spine must still be in reset to discard it.
+It can arrive up to three cycles after the spine's units entered reset, and the spine must still be in reset to discard it.
 The minimum reset length is set at 8 cycles, which covers that with margin.
 The testbench's reset runs use exactly that length.
 After reset ends, ``req_ready`` rises once every stage is out of reset.

@@ -20,6 +20,13 @@ module vpk_mbist_controller
   input  logic [MBIST_RESULTS-1:0]   mbist_fail
 );
 
+  // local copy of the reset, so that the spine's reset nets stay within each unit
+  logic reset_n;
+
+  always_ff @(posedge clk) begin
+    reset_n <= rst_n;
+  end
+
   localparam logic [DATA_ADDR_WIDTH-1:0] DATA_LAST = '1;
   localparam logic [DATA_ADDR_WIDTH-1:0] TAG_LAST = DATA_ADDR_WIDTH'(SETS - 1);
   localparam int LAST_ELEMENT = 5;
@@ -65,7 +72,7 @@ module vpk_mbist_controller
   assign next_start = ((element == 3'd2) | (element == 3'd3)) ? last_address : '0;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       state <= IDLE;
       timer <= '0;
       tag_phase <= 1'b0;
@@ -130,7 +137,7 @@ module vpk_mbist_controller
 
   // command register
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       mbist_mode <= 1'b0;
       mbist_valid <= 1'b0;
       mbist_write <= 1'b0;
@@ -151,7 +158,7 @@ module vpk_mbist_controller
 
   // results and length
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       results <= '0;
       cycles <= '0;
       done <= 1'b0;

@@ -24,6 +24,13 @@ module vpk_spine_accept
   input  logic                         packet_done
 );
 
+  // local copy of the reset, so that the spine's reset nets stay within each unit
+  logic reset_n;
+
+  always_ff @(posedge clk) begin
+    reset_n <= rst_n;
+  end
+
   localparam int ENTRY_WIDTH = 1 + LANES + LANES * (INDEX_WIDTH + VALUE_WIDTH);
   localparam int SKID_DEPTH = 2;
   localparam int CHUNK = 64;
@@ -43,7 +50,7 @@ module vpk_spine_accept
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       port_ready <= 1'b0;
     end else begin
       port_ready <= req_ready;
@@ -77,7 +84,7 @@ module vpk_spine_accept
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       skid_count <= 2'd0;
       skid_head <= 1'b0;
       skid_tail <= 1'b0;
@@ -100,7 +107,7 @@ module vpk_spine_accept
   assign head_next = skid_head ^ pop;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       from_port <= '1;
       from_first <= '0;
       from_second <= '0;
@@ -130,7 +137,7 @@ module vpk_spine_accept
   assign awake = wake_count == WAKE_WIDTH'(WAKE_CYCLES);
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       wake_count <= '0;
     end else if (!awake) begin
       wake_count <= wake_count + 1'b1;
@@ -144,7 +151,7 @@ module vpk_spine_accept
   assign holding_next = (holding | (taken & port_config)) & !packet_done;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       holding <= 1'b0;
     end else begin
       holding <= holding_next;
@@ -164,7 +171,7 @@ module vpk_spine_accept
   // the valid and ready outputs also take the reset straight from the pin, so they are low from the
   // first edge of a reset and not only once the registered reset arrives
   always_ff @(posedge clk) begin
-    if (!rst_n | !pin_rst_n) begin
+    if (!reset_n | !pin_rst_n) begin
       req_ready <= 1'b0;
     end else begin
       req_ready <= awake & room & !holding_next & !packet_at_pins;

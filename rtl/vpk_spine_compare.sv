@@ -26,6 +26,13 @@ module vpk_spine_compare
   input  logic                         advance
 );
 
+  // local copy of the reset, so that the spine's reset nets stay within each unit
+  logic reset_n;
+
+  always_ff @(posedge clk) begin
+    reset_n <= rst_n;
+  end
+
   // lane compares on the head
   logic [PAIRS-1:0] same_index;
   logic [PAIRS-1:0] later_smaller;
@@ -46,7 +53,7 @@ module vpk_spine_compare
   assign head_take = head_valid & (!stage_valid | advance);
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       stage_valid <= 1'b0;
     end else if (head_take) begin
       stage_valid <= 1'b1;

@@ -40,6 +40,13 @@ module vpk_spine_config
   output logic                         packet_done
 );
 
+  // local copy of the reset, so that the spine's reset nets stay within each unit
+  logic reset_n;
+
+  always_ff @(posedge clk) begin
+    reset_n <= rst_n;
+  end
+
   localparam int CYCLE_WIDTH = 48;
   localparam int ERROR_REFUSED = 16;
   localparam logic [WINDOW_SIZE_WIDTH-1:0] WINDOW_SIZE_RESET = WINDOW_SIZE_WIDTH'(1) << INDEX_WIDTH;
@@ -77,7 +84,7 @@ module vpk_spine_config
   logic [NUM_SLICES-1:0][COUNTER_WIDTH-1:0]   retired;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       cycles <= '0;
       dropped_pending <= '0;
       dropped <= '0;
@@ -92,7 +99,7 @@ module vpk_spine_config
     logic [COUNTER_WIDTH-1:0] count;
 
     always_ff @(posedge clk) begin
-      if (!rst_n) begin
+      if (!reset_n) begin
         count <= '0;
       end else begin
         count <= count + COUNTER_WIDTH'(retire[slice]);
@@ -196,7 +203,7 @@ module vpk_spine_config
   assign config_idle = state == IDLE;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       state <= IDLE;
     end else begin
       case (state)
@@ -222,7 +229,7 @@ module vpk_spine_config
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       done_seen <= '0;
     end else if (flush_send) begin
       done_seen <= '0;
@@ -233,7 +240,7 @@ module vpk_spine_config
 
   // registers and status
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       window_base <= '0;
       window_size <= WINDOW_SIZE_RESET;
       flushed <= 1'b1;
@@ -265,7 +272,7 @@ module vpk_spine_config
 
   // response register
   always_ff @(posedge clk) begin
-    if (!rst_n | !pin_rst_n) begin
+    if (!reset_n | !pin_rst_n) begin
       rsp_valid <= 1'b0;
       rsp_error <= 1'b0;
     end else begin

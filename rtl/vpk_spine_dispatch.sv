@@ -34,6 +34,13 @@ module vpk_spine_dispatch
   input  logic [LANES-1:0]                      position_grant
 );
 
+  // local copy of the reset, so that the spine's reset nets stay within each unit
+  logic reset_n;
+
+  always_ff @(posedge clk) begin
+    reset_n <= rst_n;
+  end
+
   localparam int ENTRY_WIDTH = NUM_SLICES + LOCAL_INDEX_WIDTH + VALUE_WIDTH;
   localparam int SLICE_LOW = WORD_BITS;
   localparam int TAG_LOW = WORD_BITS + SLICE_BITS;
@@ -114,7 +121,7 @@ module vpk_spine_dispatch
     assign dispatch_valid_next = waiting | enter | (dispatch_valid & !position_grant[lane]);
 
     always_ff @(posedge clk) begin
-      if (!rst_n) begin
+      if (!reset_n) begin
         dispatch_valid <= 1'b0;
         waiting <= 1'b0;
       end else begin

@@ -23,6 +23,13 @@ module vpk_spine_foot
   output logic [WORDS-1:0]             l2_mask
 );
 
+  // local copy of the reset, so that the spine's reset nets stay within each unit
+  logic reset_n;
+
+  always_ff @(posedge clk) begin
+    reset_n <= rst_n;
+  end
+
   localparam int WRITE_WIDTH = L2_ADDR_WIDTH + LINE_WIDTH + WORDS;
 
   // window base
@@ -48,7 +55,7 @@ module vpk_spine_foot
   assign spare_load = line_take & l2_valid & !l2_ready;
 
   always_ff @(posedge clk) begin
-    if (!rst_n | !pin_rst_n) begin
+    if (!reset_n | !pin_rst_n) begin
       l2_valid <= 1'b0;
     end else if (output_load) begin
       l2_valid <= spare_valid | line_take;
@@ -56,7 +63,7 @@ module vpk_spine_foot
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       spare_valid <= 1'b0;
     end else begin
       spare_valid <= (spare_valid & !l2_ready) | spare_load;

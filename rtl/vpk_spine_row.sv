@@ -67,6 +67,13 @@ module vpk_spine_row
   input  logic [1:0][MACROS_PER_SLICE-1:0]       slice_mbist_fail
 );
 
+  // local copy of the reset, so that the spine's reset nets stay within each unit
+  logic reset_n;
+
+  always_ff @(posedge clk) begin
+    reset_n <= rst_n;
+  end
+
   localparam int TURNS = 2 * ROW + 2;
   localparam int TURN_WIDTH = $clog2(TURNS);
   localparam int LINE_FIELDS = GLOBAL_LINE_WIDTH + LINE_WIDTH + WORDS;
@@ -80,7 +87,7 @@ module vpk_spine_row
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       slice_mbist_mode <= 1'b0;
       slice_mbist_valid <= 1'b0;
       slice_mbist_write <= 1'b0;
@@ -95,7 +102,7 @@ module vpk_spine_row
 
   // update transport
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       slice_in_valid <= 2'b00;
       slice_in_flush <= 2'b00;
     end else begin
@@ -111,7 +118,7 @@ module vpk_spine_row
 
   // status
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       credit_return <= 2'b00;
       retire <= 2'b00;
       flush_done <= 2'b00;
@@ -138,7 +145,7 @@ module vpk_spine_row
     logic [LINE_FIELDS-1:0] fields;
 
     always_ff @(posedge clk) begin
-      if (!rst_n) begin
+      if (!reset_n) begin
         held <= 1'b0;
       end else begin
         held <= slice_wb_valid[side] | (held & !line_take[side]);
@@ -156,7 +163,7 @@ module vpk_spine_row
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       slice_wb_credit <= 2'b00;
     end else begin
       slice_wb_credit <= line_take;
@@ -234,7 +241,7 @@ module vpk_spine_row
   assign output_load = output_free & (spare_valid | merge_load);
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       turn <= '0;
       merge_valid <= 1'b0;
     end else begin
@@ -260,7 +267,7 @@ module vpk_spine_row
     assign output_fields = spare_valid ? spare : incoming;
 
     always_ff @(posedge clk) begin
-      if (!rst_n) begin
+      if (!reset_n) begin
         spare_valid <= 1'b0;
       end else begin
         spare_valid <= spare_load | (spare_valid & !output_free);

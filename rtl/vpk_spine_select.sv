@@ -21,6 +21,13 @@ module vpk_spine_select
   output logic [NUM_SLICES-1:0][VALUE_WIDTH-1:0]     select_value
 );
 
+  // local copy of the reset, so that the spine's reset nets stay within each unit
+  logic reset_n;
+
+  always_ff @(posedge clk) begin
+    reset_n <= rst_n;
+  end
+
   localparam int CREDIT_WIDTH = $clog2(UPDATE_CREDITS + 1);
   localparam int UPDATE_WIDTH = LOCAL_INDEX_WIDTH + VALUE_WIDTH;
 
@@ -50,7 +57,7 @@ module vpk_spine_select
     end
 
     always_ff @(posedge clk) begin
-      if (!rst_n) begin
+      if (!reset_n) begin
         choice <= '0;
       end else begin
         choice <= choice_next;
@@ -72,7 +79,7 @@ module vpk_spine_select
     assign credits_next = credits - CREDIT_WIDTH'(|grant) + CREDIT_WIDTH'(credit_return[slice]);
 
     always_ff @(posedge clk) begin
-      if (!rst_n) begin
+      if (!reset_n) begin
         credits <= CREDIT_WIDTH'(UPDATE_CREDITS);
         has_credit <= 1'b1;
       end else begin
@@ -83,7 +90,7 @@ module vpk_spine_select
 
     // select register
     always_ff @(posedge clk) begin
-      if (!rst_n) begin
+      if (!reset_n) begin
         update_valid <= 1'b0;
       end else begin
         update_valid <= |grant;
@@ -107,7 +114,7 @@ module vpk_spine_select
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       select_flush <= 1'b0;
     end else begin
       select_flush <= flush_send;

@@ -35,7 +35,7 @@ module vpk_top
   localparam int PAIRS = LANES * (LANES - 1) / 2;
 
   // reset
-  // the spine runs on the port register and one more stage, and the transport rows add a
+  // the port register and one more stage; every spine unit adds a local third, and the rows a
   // third on the way to the slices
   logic reset_port_n;
   logic reset_n;
