@@ -43,7 +43,7 @@ export POST_PDN_TCL = $(VPK_ROOT)/flow/vpk_top/pdn_release.tcl
 # the slices, which stretches the dispatch and select nets over the whole die
 export PLACE_DENSITY = 0.70
 export GPL_ROUTABILITY_DRIVEN = 0
-export POST_GLOBAL_PLACE_TCL = $(VPK_ROOT)/flow/vpk_top/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(VPK_ROOT)/flow/vpk_top/global_place.tcl
 export POST_DETAIL_PLACE_TCL = $(VPK_ROOT)/flow/vpk_top/place_repair.tcl
 
 # routing layers: M8 and M9 carry power only
