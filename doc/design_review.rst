@@ -54,7 +54,7 @@ First review
      - high
      - A spine column 44 um wide sets the left and right slices of a row 44 um apart, against the 12 um limit on channels between slices.
      - The column is held to 12 um and holds only transport and merge registers. The spine's logic moves to the head and foot bands, and the column's buses also run on M7 over each slice's inner 30 um (plan, Floorplan).
-     - ``make floorplan_check`` (every gap between slices, the spine column included). Needs a routed layout, not run yet.
+     - ``make floorplan_check`` (every gap between slices, the spine column included): run on the placed top of runs/top-place-3.rst, widest gap 11.99 um. Not yet run on a routed layout.
    * - DR-8
      - high
      - The SRAMs alone put 104 mW into the slices. With a single feed point per bump on a 50 um lattice the top's drop is about 2.7%, so a 2% top share fails.

@@ -379,10 +379,11 @@ Top
 ===============  ================================  ==========================================================================
 Region           Size                              Contents
 ===============  ================================  ==========================================================================
-head band        282 x 40 um, north                port registers under the request pins, compare and survive, dispatch and select, configuration and response, MBIST controller
+head band        296 x 60 um, north                port registers under the request pins, compare and survive, dispatch and select, configuration and response, MBIST controller
 spine column     12 um wide, between the slices    transport and merge registers beside each row, clock trunk
 slice rows       4 rows of 2 slices                left column MY, right column R0, 6 um between rows
-foot band        282 x 12 um, south                L2 output stage and window add, scan and reset port registers
+side strips      44 um wide, beside the slices     taps, and buffers on long wires only
+foot band        296 x 12 um, south                L2 output stage and window add, scan and reset port registers
 ===============  ================================  ==========================================================================
 
 The left slices are mirrored (MY), so every slice's ports face the spine.
@@ -391,28 +392,31 @@ Slice ``s`` sits in row ``s/2`` (rounded down, counted from the north), in the l
 The spine column is a channel between slices, so it is held to the requirement's 12 um like the channels between rows.
 The spine's logic is placed in the head and foot bands, and the column holds only the registers that must sit beside each row (DR-7).
 
-The head band holds about 80% of the spine's 36,000 cells, roughly 3,800 um2.
-The all-pairs compare is limited by wiring rather than cell area, since each lane's 88 index and value bits reach 15 comparators, so the band is planned at about 35% density, which gives 40 um over the 282 um core width.
+The die width follows from the height and the required aspect ratio, and the height from the four slice rows and the bands.
+The slices came out narrower than planned (97.74 um against 135 um), so the die is wider than the two slice columns and the spine column need, and a strip of about 44 um is left beside each slice column.
+The strips are kept from the placer by soft blockages, so that head logic does not spread down beside the slices, away from the rest of its stage, but buffers on long wires may stand there.
+The head band is 60 um deep, which holds the spine's head logic at the placer's 70% density.
 The foot band's 12 um gives about 430 horizontal tracks on M4 and M6, enough to spread the 297 L2 signals from the column to their pins.
 
-The die width and height follow from the bands and the slices.
 The bands round to whole rows (0.27 um) and the spine column and the gaps between rows round down to whole sites and rows, so that they never exceed the 12 um limit.
+The core margin is 20 sites at each side and two rows at the top and bottom.
 
 ===========================================  =========  ==========
 Item                                         Width      Height
 ===========================================  =========  ==========
-core margin, both sides                      2.2        1.1
-slice columns, 2 x 135                       270
-spine column                                 12
-head band                                               40
-slice rows, 4 x 74                                      296
-channels between rows, 3 x 6                            18
-foot band                                               12
-die                                          284 um     367 um
+core margin, both sides                      2.16       1.08
+slice columns, 2 x 97.74                     195.48
+spine column                                 11.99
+side strips, 2 x 44.3                        88.61
+head band                                               59.94
+slice rows, 4 x 74.25                                   297.00
+channels between rows, 3 x 5.94                         17.82
+foot band                                               11.88
+die                                          298.24 um  387.72 um
 ===========================================  =========  ==========
 
-The die is about 0.104 mm2 and 1.29 times as tall as wide.
-These figures rest on an estimate of the cell area and are fixed from the real slice area at RTL freeze.
+The die is 0.1156 mm2 and 1.30 times as tall as wide (outline from the placement of runs/top-place-3.rst).
+These figures follow the slice's placed outline and are fixed from the routed slice at RTL freeze.
 
 The column's buses carry up to about 900 signals between the first and second rows (six slices' update ports, the 283-bit write-back bus, the first row's scan chains, and status and MBIST lines).
 The column's 12 um gives about 770 vertical tracks on M3, M5 and M7, and its own registers need a good part of them.

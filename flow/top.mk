@@ -3,36 +3,41 @@ TOP := vpk_top
 TOP_DIR := $(BUILD)/$(TOP)
 TOP_SYNTH := $(BUILD)/synth_$(TOP)/$(TOP).v
 TOP_RESULTS := $(abspath $(TOP_DIR))/results/asap7/$(TOP)/base
-TOP_VT := RVT LVT
+# synthesis maps to RVT and LVT; placement and repair may also swap late cells to SLVT, within the 32% share
+TOP_SYNTH_VT := RVT LVT
+TOP_VT := RVT LVT SLVT
 TOP_RTL ?= $(ROOT)/rtl/vpk_pkg.sv \
   $(filter-out $(ROOT)/rtl/vpk_pkg.sv $(ROOT)/rtl/vpk_top.sv,$(wildcard $(ROOT)/rtl/*.sv)) \
   $(ROOT)/rtl/vpk_top.sv
 TOP_SDC := $(ROOT)/constraints/$(TOP)_flow.sdc
-TOP_HOOKS := $(wildcard $(ROOT)/flow/$(TOP)/*.tcl) $(ROOT)/flow/scripts/scan_swap.tcl \
-  $(ROOT)/flow/$(TOP)/config.mk $(wildcard $(ROOT)/constraints/$(TOP)_*.sdc)
+TOP_FLOORPLAN_HOOKS := $(addprefix $(ROOT)/flow/$(TOP)/,config.mk outline.tcl pins.tcl slices.tcl regions.tcl taps.tcl \
+  pdn.tcl pdn_release.tcl rc.tcl) $(ROOT)/flow/scripts/scan_swap.tcl $(wildcard $(ROOT)/constraints/$(TOP)_*.sdc)
+TOP_PLACE_HOOKS := $(addprefix $(ROOT)/flow/$(TOP)/,global_place.tcl scan_stitch.tcl place_repair.tcl)
+TOP_CTS_HOOKS := $(addprefix $(ROOT)/flow/$(TOP)/,route.mk cts_post.tcl)
 
 # the slice's abstract and timing views
 TOP_SLICE_VIEWS := $(abspath $(BUILD))/vpk_slice/abstract
 TOP_SLICE_LEF ?= $(TOP_SLICE_VIEWS)/vpk_slice.lef
 TOP_SLICE_SS ?= $(TOP_SLICE_VIEWS)/vpk_slice_SS.lib
 TOP_SLICE_FF ?= $(TOP_SLICE_VIEWS)/vpk_slice_FF.lib
+TOP_SLICE_GDS ?= $(abspath $(BUILD))/vpk_slice/vpk_slice.gds
 
 # runs repeat exactly at this thread count
 TOP_THREADS := 8
 TOP_FLOW = $(call pnr_flow,$(ROOT)/flow/$(TOP)/config.mk,$(abspath $(TOP_DIR)),$(TOP_THREADS)) \
   VPK_ROOT=$(ROOT) ASAP7_USE_VT="$(TOP_VT)" DONT_USE_CELLS="$(SYNTH_DONT_USE)" \
-  SLICE_LEF=$(TOP_SLICE_LEF) SLICE_LIB_SLOW=$(TOP_SLICE_SS) SLICE_LIB_FAST=$(TOP_SLICE_FF) \
+  SLICE_LEF=$(TOP_SLICE_LEF) SLICE_LIB_SLOW=$(TOP_SLICE_SS) SLICE_LIB_FAST=$(TOP_SLICE_FF) SLICE_GDS=$(TOP_SLICE_GDS) \
   -o $(TOP_RESULTS)/1_2_yosys.v -o $(TOP_RESULTS)/1_2_yosys.sdc
 TOP_LAYOUT = LAYOUT_LIBS_SS="$(call asap7_libs,SS,$(TOP_VT)) $(TOP_SLICE_SS)" \
   LAYOUT_LIBS_FF="$(call asap7_libs,FF,$(TOP_VT)) $(TOP_SLICE_FF)" \
   $(call pnr_script,$(TOP_THREADS),$(TOP_DIR)/$(1).log) $(ROOT)/flow/scripts/$(1).tcl
 
-.PHONY: synth_top floorplan_top place_top early_top picture_top
+.PHONY: synth_top floorplan_top place_top early_top picture_top cts_top route_top gds_top signoff_top
 
 synth_top: $(TOP_SYNTH)
 
 # the slices are black boxes, since every slice port is registered on both sides
-$(eval $(call synth_rule,$(TOP),$(TOP_SDC),$(TOP_RTL),$(TOP_VT),,vpk_slice))
+$(eval $(call synth_rule,$(TOP),$(TOP_SDC),$(TOP_RTL),$(TOP_SYNTH_VT),,vpk_slice))
 
 # the flow starts from this netlist, with the constraints read from the checkout
 $(TOP_RESULTS)/1_2_yosys.v: $(TOP_SYNTH)
@@ -42,13 +47,13 @@ $(TOP_RESULTS)/1_2_yosys.v: $(TOP_SYNTH)
 
 floorplan_top: $(TOP_DIR)/floorplan.def
 
-$(TOP_DIR)/floorplan.def: $(TOP_RESULTS)/1_2_yosys.v $(TOP_HOOKS) $(TOP_SLICE_LEF)
+$(TOP_DIR)/floorplan.def: $(TOP_RESULTS)/1_2_yosys.v $(TOP_FLOORPLAN_HOOKS) $(TOP_SLICE_LEF)
 	$(TOP_FLOW) do-1_synth do-floorplan
 	LAYOUT_DB=$(TOP_RESULTS)/2_floorplan.odb LAYOUT_DEF=$@ $(call TOP_LAYOUT,write_def)
 
 place_top: $(TOP_DIR)/placed.def
 
-$(TOP_DIR)/placed.def: $(TOP_DIR)/floorplan.def
+$(TOP_DIR)/placed.def: $(TOP_DIR)/floorplan.def $(TOP_PLACE_HOOKS)
 	$(TOP_FLOW) do-place
 	cp $(TOP_RESULTS)/scan_chains.txt $(TOP_DIR)/scan_chains.txt
 	LAYOUT_DB=$(TOP_RESULTS)/3_place.odb LAYOUT_DEF=$@ $(call TOP_LAYOUT,write_def)
@@ -69,3 +74,37 @@ picture_top: $(TOP_DIR)/placed.def
 	LAYOUT_DEF=$< LAYOUT_IMAGE=$(ROOT)/doc/$(TOP)_placed.png LAYOUT_LEFS="$(call asap7_lefs,$(TOP_VT)) $(TOP_SLICE_LEF)" \
 	  QT_QPA_PLATFORM=offscreen openroad -exit -no_init -no_splash \
 	  -log $(TOP_DIR)/picture.log $(ROOT)/flow/vpk_top/picture.tcl
+
+# clock tree and repair against the built tree
+cts_top: $(TOP_DIR)/cts.def
+
+$(TOP_DIR)/cts.def: $(TOP_DIR)/placed.def $(TOP_CTS_HOOKS)
+	rm -f $(TOP_RESULTS)/4_* $(TOP_RESULTS)/5_* $(TOP_RESULTS)/6_*
+	$(TOP_FLOW) cts
+	LAYOUT_DB=$(TOP_RESULTS)/4_cts.odb LAYOUT_DEF=$@ $(call TOP_LAYOUT,write_def)
+	rm -f $(TOP_DIR)/cts_timing.txt
+	for mode in func mbist shift; do \
+	  LAYOUT_DB=$(TOP_RESULTS)/4_cts.odb LAYOUT_SDC=$(ROOT)/constraints/$(TOP) LAYOUT_MODE=$$mode LAYOUT_PROPAGATED=1 \
+	  LAYOUT_REPORT=$(TOP_DIR)/cts_timing.txt $(call TOP_LAYOUT,report_timing) || exit 1; \
+	done
+
+# global and detailed routing, then filler in every row
+route_top: $(TOP_DIR)/routed.def
+
+$(TOP_DIR)/routed.def: $(TOP_DIR)/cts.def
+	rm -f $(TOP_RESULTS)/5_* $(TOP_RESULTS)/6_*
+	$(TOP_FLOW) route
+	LAYOUT_DB=$(TOP_RESULTS)/5_route.odb LAYOUT_DEF=$@ $(call TOP_LAYOUT,write_def)
+
+# final database, netlist and GDS with the slices merged, and the DEF that sign-off reads
+gds_top: $(TOP_DIR)/$(TOP).gds
+
+$(TOP_DIR)/$(TOP).gds: $(TOP_DIR)/routed.def $(TOP_SLICE_GDS)
+	rm -f $(TOP_RESULTS)/6_*
+	$(TOP_FLOW) finish
+	LAYOUT_DB=$(TOP_RESULTS)/6_final.odb LAYOUT_DEF=$(TOP_DIR)/$(TOP).def $(call TOP_LAYOUT,write_def)
+	cp $(TOP_RESULTS)/6_final.v $(TOP_DIR)/$(TOP).v
+	cp $(TOP_RESULTS)/6_final.gds $@
+
+signoff_top: $(TOP_DIR)/$(TOP).gds
+	signoff run signoff/$(TOP).toml --out $(BUILD)/signoff_top

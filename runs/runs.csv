@@ -15,3 +15,6 @@ top-outline,top,floorplan,,,,,,,21e7699,slice 97.74 x 74.25 um; die 298.2 x 387.
 top-place-trial,top,place,-305.5,-121316.6,,,,,21e7699,trial slice outline 135 x 74 um; fences under the pins and above the column; soft blockages in the row gaps
 top-place-1,top,place,-1382.5,-1467479.4,-7.4,,,16303.5,21e7699,real slice views; long paths through skid load; merge take chain and select
 top-place-2,top,place,-644.4,-908193.1,-7.6,0.0925,,13194.6,84a0a34,spine pipeline fixes; routability mode off; xp cells barred in the repair hook
+top-place-3,top,place,-78.1,-6650.7,-10.0,,,13551.9,12e8df2,fences released after global placement; repair_design inserts 10668 buffers
+top-place-4,top,place,17.6,0,-9.4,,,13559.2,12e8df2,local reset register per spine unit and row; SLVT allowed in repair (6.4%); early sign-off passes
+top-cts-1,top,cts,-31.3,-329.7,-0.9,,,14890.3,12e8df2,tree skew 17.5 ps; worst paths slice scan_out of the upper rows to the south edge and dispatch clock-gate enables

@@ -17,7 +17,15 @@ foreach lib $::env(LAYOUT_LIBS_FF) {
 read_db $::env(LAYOUT_DB)
 source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
 set mode $::env(LAYOUT_MODE)
+# behind a built tree the port budgets follow it
+set built [info exists ::env(LAYOUT_PROPAGATED)]
+if {$built} {
+  set ::clock_tree_built 1
+}
 read_sdc $::env(LAYOUT_SDC)_$mode.sdc
+if {$built} {
+  set_propagated_clock [all_clocks]
+}
 estimate_parasitics -placement
 
 set report [open $::env(LAYOUT_REPORT) a]

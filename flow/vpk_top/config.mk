@@ -49,3 +49,6 @@ export POST_DETAIL_PLACE_TCL = $(VPK_ROOT)/flow/vpk_top/place_repair.tcl
 # routing layers: M8 and M9 carry power only
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+
+# clock tree, routing and stream out, kept apart so that their changes leave the placement
+include $(VPK_ROOT)/flow/vpk_top/route.mk

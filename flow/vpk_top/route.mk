@@ -1,0 +1,15 @@
+# clock tree: the slices' timing views carry their own insertion delay, which the tree builder counts,
+# so their clock pins are reached that much early and their registers line up with the spine's
+# The port registers must lie within 30 ps of the mean clock arrival, as in the slice.
+export CTS_ARGS = -no_inverters -max_skew 25 -max_slew 60
+
+# repair after the tree, with port budgets against the built tree
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(VPK_ROOT)/flow/vpk_top/cts_post.tcl
+export TOP_SDC = $(VPK_ROOT)/constraints/vpk_top_flow.sdc
+export SETUP_SLACK_MARGIN = 10
+export HOLD_SLACK_MARGIN = 15
+
+# stream out: the slices' layout is merged in; their register files have none of their own
+export ADDITIONAL_GDS = $(SLICE_GDS)
+export GDS_ALLOW_EMPTY = fake.*
