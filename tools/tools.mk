@@ -2,3 +2,4 @@
 -include tools/synth.mk
 -include tools/pnr.mk
 include tools/check.mk
+-include tools/equiv.mk
