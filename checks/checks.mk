@@ -38,3 +38,26 @@ floorplan_check_fault:
 # the reset check seen to fail on a planted fault
 reset_check_fault:
 	FOUR_STATE_SIM="$(FOUR_STATE_SIM)" checks/reset_check_fault.sh
+
+# scan chains of the top: the layout's lists traced in the netlists, then shifted through in simulation
+SCAN_TOP_NETLIST ?= $(BUILD)/vpk_top/vpk_top.v
+SCAN_SLICE_NETLIST ?= $(BUILD)/vpk_slice/vpk_slice.v
+SCAN_TOP_CHAINS ?= $(BUILD)/vpk_top/scan_chains.txt
+SCAN_SLICE_CHAINS ?= $(BUILD)/vpk_slice/results/asap7/vpk_slice/base/scan_chains.txt
+SCAN_DIR ?= $(CHECK_DIR)/scan
+SCAN_LIST := $(SCAN_DIR)/vpk_top_scan_chains.txt
+
+.PHONY: scan_chain_list scan_shift scan_shift_fault
+
+scan_chain_list:
+	mkdir -p $(SCAN_DIR)
+	python3 checks/scan_chain_list.py --top-chains $(SCAN_TOP_CHAINS) --slice-chains $(SCAN_SLICE_CHAINS) \
+	  --top-netlist $(SCAN_TOP_NETLIST) --slice-netlist $(SCAN_SLICE_NETLIST) --out $(SCAN_LIST)
+
+scan_shift: scan_chain_list
+	SIM_NETLIST="$(SIM_NETLIST)" checks/scan_shift.sh $(SCAN_TOP_NETLIST) $(SCAN_SLICE_NETLIST) $(SCAN_LIST) $(SCAN_DIR)/shift
+
+# the scan shift and the chain trace seen to fail on a bypassed flop
+scan_shift_fault: scan_chain_list
+	SIM_NETLIST="$(SIM_NETLIST)" checks/scan_shift_fault.sh $(SCAN_TOP_NETLIST) $(SCAN_SLICE_NETLIST) \
+	  $(SCAN_TOP_CHAINS) $(SCAN_SLICE_CHAINS) $(SCAN_LIST) $(SCAN_DIR)/fault
