@@ -43,7 +43,8 @@ The worst setup path in every mode runs from ``u_update.fetch_value[0]`` to ``u_
 Utilization is 61.9% at placement and 65.1% after the tree, 1,708 hold buffers and the repairs.
 
 The two failing checks come from the testbench, not the layout.
-The memory-test fault runs (``+test=mbist_fault``) fail on the synthesized and the final netlist alike, because the macro model matches ``+macro_fault`` against its own instance path, and the flattened netlist of the gate-level run has no ``g_data[2].`` or ``u_tag_ram`` in that path, so no fault is injected (``fail bits 0x0, expected 0x20000``).
+The memory-test fault runs (``+test=mbist_fault``) fail on the synthesized and the final netlist alike, because the macro model matches ``+macro_fault`` against its own instance path, and the flattened netlist of the gate-level run names those macros ``u_g_data[2].u_ram.u_macro`` and ``u_u_tag_ram.u_macro``, which the old substring match did not find, so no fault was injected (``fail bits 0x0, expected 0x20000``).
+The models now match the plusarg against whole names of the path, one added ``u_`` prefix allowed, and the gate-level runs pass in the sign-off gatesim check (24 items).
 The mutant check stops before its first mutant, because ``+test=workload`` fails on the RTL as Yosys reads it (20 L2 words written below every update).
 Both runs pass on the RTL in the testbench check itself.
 

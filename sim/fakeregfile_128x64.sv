@@ -15,7 +15,7 @@ module fakeregfile_128x64 (
   logic [63:0] stuck_value;
   string fault_name;
 
-  // optional stuck-at fault for the memory test: +macro_fault=<part of this instance's path>
+  // optional stuck-at fault for the memory test: +macro_fault=<whole names within this instance's path>
   initial begin
     stuck_mask = '0;
     stuck_value = '0;
@@ -27,21 +27,49 @@ module fakeregfile_128x64 (
     end
   end
 
-  // a flattened netlist escapes hierarchical names, so backslashes and spaces are left out
+  // a netlist flattens the macro's hierarchy into one escaped name (\g_data[2].u_ram.u_macro), and the
+  // gate-level run renames each netlist instance with a u_ prefix, so a name may carry one extra u_
   function automatic bit has_part(string path, string part);
-    string whole;
-    whole = "";
-    for (int index = 0; index < path.len(); index++) begin
-      if (path[index] != "\\" && path[index] != " ") begin
-        whole = {whole, path.substr(index, index)};
-      end
+    string path_names[$];
+    string part_names[$];
+    bit same;
+
+    split_names(path, path_names);
+    split_names(part, part_names);
+    if (part_names.size() == 0) begin
+      return 1'b0;
     end
-    for (int start = 0; start + part.len() <= whole.len(); start++) begin
-      if (whole.substr(start, start + part.len() - 1) == part) begin
+
+    for (int start = 0; start + part_names.size() <= path_names.size(); start++) begin
+      same = 1'b1;
+      for (int index = 0; index < part_names.size(); index++) begin
+        if (path_names[start + index] != part_names[index] && path_names[start + index] != {"u_", part_names[index]}) begin
+          same = 1'b0;
+        end
+      end
+      if (same) begin
         return 1'b1;
       end
     end
     return 1'b0;
+  endfunction
+
+  // some simulators print an escaped name with its backslash and closing space
+  function automatic void split_names(string path, ref string names[$]);
+    string name;
+
+    names.delete();
+    name = "";
+    for (int index = 0; index <= path.len(); index++) begin
+      if (index == path.len() || path[index] == ".") begin
+        if (name.len() > 0) begin
+          names.push_back(name);
+        end
+        name = "";
+      end else if (path[index] != "\\" && path[index] != " ") begin
+        name = {name, path.substr(index, index)};
+      end
+    end
   endfunction
 
   always_ff @(posedge wclk) begin
