@@ -318,7 +318,9 @@ Clock gating
 ~~~~~~~~~~~~
 
 Clock gates are ICG cells behind the wrapper ``vpk_clock_gate``, whose test enable is ``scan_en``.
-They gate the data fields of the spine's compare, dispatch and staging registers, of each combining-queue entry and of each write-back queue entry.
+They gate the data fields of the spine's compare register, of each combining-queue entry and of each write-back queue entry.
+The dispatch and staging registers load through multiplexers instead.
+Their load waits on the back-pressure of the whole vector, and a gate's enable must arrive before the clock edge at the gate, which stands early in the tree, so after the first clock tree those enables missed by up to 75 ps (run top-cts-2).
 
 Scan
 ~~~~
@@ -470,10 +472,16 @@ Direction           Outside       Inside        Hold (outside minimum)
 ==================  ============  ============  ==================================
 inputs              476 ps        446 ps        0
 outputs             476 ps        446 ps        0
+scan inputs         750 ps        172 ps        0
+scan outputs        750 ps        172 ps        0
 ==================  ============  ============  ==================================
 
 The same 476 ps apply in ``shift`` mode, where the 10 ns period leaves ample room inside.
 The budgets assume a ``BUFx2_ASAP7_75t_R`` driver and a 10 fF load at each pin, as at the top.
+
+The scan ports are the exception.
+They connect to the top's scan ports on the south edge, so a chain of the first row crosses about 300 um of the die outside the slice, which took about 215 ps of repeated wire after the first clock tree (run top-cts-1), against the 492 ps that the top's scan ports leave inside.
+The slice therefore keeps its scan paths to 172 ps, with each chain's first and last flop beside its pins.
 
 One set of budgets holds in all eight placed contexts because the spine's registers for a slice sit in the column beside that slice's own row.
 The path from such a register to any pin of the slice is at most about half the slice height along the column and the width of the column across it, about 45 um, in every row and in both orientations.

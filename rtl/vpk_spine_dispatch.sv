@@ -5,7 +5,6 @@ module vpk_spine_dispatch
 ) (
   input  logic                                  clk,
   input  logic                                  rst_n,
-  input  logic                                  scan_en,
 
   // compare stage
   input  logic                                  stage_valid,
@@ -99,8 +98,6 @@ module vpk_spine_dispatch
     logic                   dispatch_free;
     logic                   dispatch_load;
     logic                   staging_load;
-    logic                   dispatch_clk;
-    logic                   staging_clk;
     logic                   dispatch_valid;
     logic                   dispatch_valid_next;
     logic                   waiting;
@@ -130,26 +127,18 @@ module vpk_spine_dispatch
       end
     end
 
-    vpk_clock_gate u_dispatch_gate (
-      .clk         (clk),
-      .enable      (dispatch_load),
-      .test_enable (scan_en),
-      .gated_clk   (dispatch_clk)
-    );
-
-    vpk_clock_gate u_staging_gate (
-      .clk         (clk),
-      .enable      (staging_load),
-      .test_enable (scan_en),
-      .gated_clk   (staging_clk)
-    );
-
-    always_ff @(posedge dispatch_clk) begin
-      dispatch_entry <= waiting ? staging_entry : lane_entry;
+    // both load through multiplexers, not clock gates: the load waits on the back-pressure of the
+    // whole vector, which comes too late for a gate's enable, whose clock runs early in the tree
+    always_ff @(posedge clk) begin
+      if (dispatch_load) begin
+        dispatch_entry <= waiting ? staging_entry : lane_entry;
+      end
     end
 
-    always_ff @(posedge staging_clk) begin
-      staging_entry <= lane_entry;
+    always_ff @(posedge clk) begin
+      if (staging_load) begin
+        staging_entry <= lane_entry;
+      end
     end
 
     // next state of the position, from which the select stage picks a cycle ahead

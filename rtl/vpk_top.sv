@@ -124,7 +124,6 @@ module vpk_top
   vpk_spine_dispatch u_dispatch (
     .clk                 (clk),
     .rst_n               (reset_n),
-    .scan_en             (scan_en),
     .stage_valid         (stage_valid),
     .stage_config        (stage_config),
     .stage_lane_valid    (stage_lane_valid),
