@@ -65,3 +65,9 @@ set_input_delay {*}$outside -max 476 $slice_inputs
 set_input_delay {*}$outside -min 0 $slice_inputs
 set_output_delay {*}$outside -max 476 [all_outputs]
 set_output_delay {*}$outside -min 0 [all_outputs]
+# The top's scan ports are on its south edge, so the chains of the upper rows cross most of the die
+# outside the slice. The scan ports leave 750 ps outside and keep 952 - 750 - 30 = 172 ps inside.
+set scan_inputs [get_ports scan_in*]
+set scan_outputs [get_ports scan_out*]
+set_input_delay {*}$outside -max 750 $scan_inputs
+set_output_delay {*}$outside -max 750 $scan_outputs

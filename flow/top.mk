@@ -88,6 +88,11 @@ $(TOP_DIR)/cts.def: $(TOP_DIR)/placed.def $(TOP_CTS_HOOKS)
 	  LAYOUT_REPORT=$(TOP_DIR)/cts_timing.txt $(call TOP_LAYOUT,report_timing) || exit 1; \
 	done
 
+# global routing alone, to judge congestion and timing before detailed routing
+.PHONY: grt_top
+grt_top: $(TOP_DIR)/cts.def
+	$(TOP_FLOW) grt
+
 # global and detailed routing, then filler in every row
 route_top: $(TOP_DIR)/routed.def
 
@@ -108,3 +113,8 @@ $(TOP_DIR)/$(TOP).gds: $(TOP_DIR)/routed.def $(TOP_SLICE_GDS)
 
 signoff_top: $(TOP_DIR)/$(TOP).gds
 	signoff run signoff/$(TOP).toml --out $(BUILD)/signoff_top
+
+# the feed points of the IR analysis follow the M9 straps; the file is committed with its generator
+.PHONY: power_sources
+power_sources: $(TOP_DIR)/floorplan.def
+	python3 $(ROOT)/flow/scripts/power_sources.py $< signoff/$(TOP).power.toml

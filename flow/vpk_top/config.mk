@@ -33,6 +33,8 @@ export MACRO_ROWS_HALO_X = 1.08
 export MACRO_ROWS_HALO_Y = 1.08
 export ACCEPT_DEPTH = 24
 export HEAD_CONTROL_FENCE = 90 16
+# depth of the foot band that the last row's registers share, beside the column
+export ROW_FOOT_SHARE = 6
 export POST_MACRO_PLACE_TCL = $(VPK_ROOT)/flow/vpk_top/regions.tcl
 export TAPCELL_TCL = $(VPK_ROOT)/flow/vpk_top/taps.tcl
 export PDN_TCL = $(VPK_ROOT)/flow/vpk_top/pdn.tcl

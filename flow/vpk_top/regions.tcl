@@ -26,10 +26,12 @@ set column_right [expr {[[lindex $right 0] xMin] - $halo}]
 set head_bottom [expr {[[lindex $rows 0] yMax] + $halo}]
 set gap [expr {[[lindex $rows 0] yMin] - [[lindex $rows 1] yMax]}]
 
-proc fence {block name box} {
+proc fence {block name args} {
   set region [odb::dbRegion_create $block $name]
   $region setRegionType INCLUSIVE
-  odb::dbBox_create $region {*}$box
+  foreach box $args {
+    odb::dbBox_create $region {*}$box
+  }
   return [odb::dbGroup_create $region $name]
 }
 
@@ -41,13 +43,27 @@ dict set fences {^u_accept\.} [fence $block accept [list [expr {[$die xMin] + [$
 lassign $::env(HEAD_CONTROL_FENCE) width height
 set control_top [expr {$head_bottom + round($height * $dbu)}]
 dict set fences {^u_foot\.base} [fence $block window_base [list [expr {$middle - round($::env(SPINE_COLUMN) * $dbu)}] \
-  [$core yMin] [expr {$middle + round($::env(SPINE_COLUMN) * $dbu)}] [expr {[[lindex $rows end] yMin] - $halo}]]]
+  [$core yMin] [expr {$middle + round($::env(SPINE_COLUMN) * $dbu)}] \
+  [expr {[[lindex $rows end] yMin] - $halo - round($::env(ROW_FOOT_SHARE) * $dbu)}]]]
 dict set fences {^u_(select|config|mbist)\.} [fence $block head_control [list [expr {$middle - round($width * $dbu / 2)}] \
   $head_bottom [expr {$middle + round($width * $dbu / 2)}] $control_top]]
+# each row's registers stand in the column beside the row, in the gaps above and below it as far as
+# the slices reach (the nearer half of each gap), and the last row in the top of the foot band beside
+# the column; the column alone, at 12 um, was filled to 97% by the registers before any repair
+set reach [expr {[[lindex $left 0] xMax] - [[lindex $left 0] xMin]}]
+set foot_depth [expr {round($::env(ROW_FOOT_SHARE) * $dbu)}]
 for {set row 0} {$row < [llength $rows]} {incr row} {
   set box [lindex $rows $row]
-  dict set fences "^gen_row\\\\?\\\[$row\\\\?\\\]\\.u_row\\." [fence $block spine_row_$row [list $column_left [expr {[$box yMin] - $gap / 2}] \
-    $column_right [expr {[$box yMax] + $gap / 2}]]]
+  set boxes [list [list $column_left [expr {[$box yMin] - $gap / 2}] $column_right [expr {[$box yMax] + $gap / 2}]]]
+  if {$row > 0} {
+    lappend boxes [list [expr {$column_left - $reach}] [$box yMax] [expr {$column_right + $reach}] [expr {[$box yMax] + $gap / 2}]]
+  }
+  if {$row < [llength $rows] - 1} {
+    lappend boxes [list [expr {$column_left - $reach}] [expr {[$box yMin] - $gap / 2}] [expr {$column_right + $reach}] [$box yMin]]
+  } else {
+    lappend boxes [list [expr {$column_left - $reach / 2}] [expr {[$box yMin] - $halo - $foot_depth}] [expr {$column_right + $reach / 2}] [expr {[$box yMin] - $halo}]]
+  }
+  dict set fences "^gen_row\\\\?\\\[$row\\\\?\\\]\\.u_row\\." [fence $block spine_row_$row {*}$boxes]
 }
 
 # registers and clock gates keep their module's name, so they are the members
@@ -109,18 +125,11 @@ foreach level {1 2} {
 }
 utl::info FLW 920 "fenced cells: $counts"
 
-# the strips between slice rows and those beside the slice columns are kept from the placer, so that head
-# logic does not spill into them far from the rest of its stage; the blockages are soft, since taps stand
-# there and buffers on the column's long wires may need them
+# the strips beside the slice columns are kept from the placer, so that head logic does not spill into them
+# far from the rest of its stage; the blockages are soft, since taps stand there and buffers on long wires
+# may need them
 set array_bottom [[lindex $rows end] yMin]
 set array_top [[lindex $rows 0] yMax]
 [odb::dbBlockage_create $block [$core xMin] $array_bottom [[lindex $left 0] xMin] $array_top] setSoft
 [odb::dbBlockage_create $block [[lindex $right 0] xMax] $array_bottom [$core xMax] $array_top] setSoft
-for {set row 1} {$row < [llength $rows]} {incr row} {
-  set above [lindex $rows [expr {$row - 1}]]
-  set below [lindex $rows $row]
-  foreach span [list [list [[lindex $left 0] xMin] $column_left] [list $column_right [[lindex $right 0] xMax]]] {
-    lassign $span from to
-    [odb::dbBlockage_create $block $from [$below yMax] $to [$above yMin]] setSoft
-  }
-}
+
