@@ -61,3 +61,102 @@ scan_shift: scan_chain_list
 scan_shift_fault: scan_chain_list
 	SIM_NETLIST="$(SIM_NETLIST)" checks/scan_shift_fault.sh $(SCAN_TOP_NETLIST) $(SCAN_SLICE_NETLIST) \
 	  $(SCAN_TOP_CHAINS) $(SCAN_SLICE_CHAINS) $(SCAN_LIST) $(SCAN_DIR)/fault
+
+# the two levels' IR drops added against the 3% budget, from their last whole sign-off runs
+.PHONY: ir_sum ir_sum_fault
+IR_SLICE_REPORT ?= $(BUILD)/signoff_slice/report.json
+IR_TOP_REPORT ?= $(BUILD)/signoff_top/report.json
+ir_sum:
+	python3 checks/ir_sum.py $(IR_SLICE_REPORT) $(IR_TOP_REPORT)
+
+# the IR sum seen to fail: the top's report copied with 2.9% on VDD
+ir_sum_fault:
+	mkdir -p $(CHECK_DIR)
+	python3 -c "import json, sys; r = json.load(open(sys.argv[1])); r['checks']['ir']['items'][0]['text'] = '2.9 % planted'; json.dump(r, open(sys.argv[2], 'w'))" \
+	  $(IR_SLICE_REPORT) $(CHECK_DIR)/ir_planted.json
+	! python3 checks/ir_sum.py $(IR_SLICE_REPORT) $(CHECK_DIR)/ir_planted.json
+
+# flat timing of both levels, the slice netlist and its parasitics in every instance
+.PHONY: flat_timing flat_timing_fault slice_budgets slice_budgets_fault
+FLAT_DIR ?= $(CHECK_DIR)/flat
+FLAT_TOP_DB ?= $(TOP_RESULTS)/6_final.odb
+FLAT_TOP_NETLIST ?= $(TOP_DIR)/$(TOP).v
+FLAT_SLICE_DB ?= $(SLICE_RESULTS)/6_final.odb
+FLAT_SLICE_NETLIST ?= $(SLICE_DIR)/$(SLICE).v
+FLAT_TOP_SPEF ?= $(FLAT_DIR)/$(TOP).spef
+FLAT_SLICE_SPEF ?= $(FLAT_DIR)/$(SLICE).spef
+FLAT_SDC ?= $(ROOT)/constraints
+FLAT_MODES ?= func mbist shift
+FLAT_CORNERS ?= slow fast
+FLAT_THREADS ?= 4
+FLAT_ENV = FLAT_LIBS_slow="$(call asap7_libs,SS,$(TOP_VT),$(SLICE_MACROS))" \
+  FLAT_LIBS_fast="$(call asap7_libs,FF,$(TOP_VT),$(SLICE_MACROS))" FLAT_SDC=$(FLAT_SDC) \
+  FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_SLICE_NETLIST=$(FLAT_SLICE_NETLIST) \
+  FLAT_TOP_SPEF=$(FLAT_TOP_SPEF) FLAT_SLICE_SPEF=$(FLAT_SLICE_SPEF)
+
+# $(call flat_parasitics,DATABASE,LEVEL,LIBS): parasitics and netlist of a copy of the database
+flat_parasitics = mkdir -p $(FLAT_DIR) && cp $(1) $(FLAT_DIR)/$(2).odb && \
+  FLAT_DB=$(FLAT_DIR)/$(2).odb FLAT_SPEF=$(FLAT_DIR)/$(2).spef FLAT_NETLIST=$(FLAT_DIR)/$(2).v \
+  FLAT_RULES=$(FLOW_HOME)/platforms/asap7/rcx_patterns.rules FLAT_LIBS="$(3)" \
+  $(call pnr_script,$(FLAT_THREADS),$(FLAT_DIR)/$(2)_parasitics.log) checks/flat_timing.tcl > /dev/null
+
+$(FLAT_DIR)/$(TOP).spef: $(FLAT_TOP_DB)
+	$(call flat_parasitics,$<,$(TOP),$(call asap7_libs,SS,$(TOP_VT)) $(TOP_SLICE_SS))
+
+$(FLAT_DIR)/$(SLICE).spef: $(FLAT_SLICE_DB)
+	$(call flat_parasitics,$<,$(SLICE),$(call asap7_libs,SS,$(SLICE_VT),$(SLICE_MACROS)))
+
+# one run for each mode and corner; a run that stops leaves no line, and the count fails
+flat_timing: $(FLAT_TOP_SPEF) $(FLAT_SLICE_SPEF)
+	mkdir -p $(FLAT_DIR)
+	rm -f $(FLAT_DIR)/flat_timing.txt
+	@for mode in $(FLAT_MODES); do \
+	  for corner in $(FLAT_CORNERS); do \
+	    FLAT_MODE=$$mode FLAT_CORNER=$$corner $(FLAT_ENV) FLAT_REPORT=$(FLAT_DIR)/flat \
+	      FLAT_SUMMARY=$(FLAT_DIR)/flat_timing.txt \
+	      $(call pnr_script,$(FLAT_THREADS),$(FLAT_DIR)/flat_$${mode}_$$corner.log) checks/flat_timing.tcl > /dev/null \
+	      || { echo "$$mode $$corner: the timing run stopped"; grep -m 3 -E '^(\[ERROR|Error)' $(FLAT_DIR)/flat_$${mode}_$$corner.log; }; \
+	  done; \
+	done
+	touch $(FLAT_DIR)/flat_timing.txt
+	cat $(FLAT_DIR)/flat_timing.txt
+	awk -v runs=$$(( $(words $(FLAT_MODES)) * $(words $(FLAT_CORNERS)) )) \
+	  '{ count++; if ($$5 < 0) negative++ } \
+	  END { ok = count == runs && !negative; print ok ? "FLAT TIMING PASS" : "FLAT TIMING FAIL"; exit !ok }' \
+	  $(FLAT_DIR)/flat_timing.txt
+
+# a shift clock of 700 ps planted in a copy of the constraints, and a slice SPEF that is missing
+flat_timing_fault: $(FLAT_TOP_SPEF) $(FLAT_SLICE_SPEF)
+	checks/flat_timing_fault.sh $(FLAT_DIR)/fault "$(MAKE) --no-print-directory flat_timing \
+	  FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_SLICE_NETLIST=$(FLAT_SLICE_NETLIST) \
+	  FLAT_TOP_SPEF=$(abspath $(FLAT_TOP_SPEF)) FLAT_SLICE_SPEF=$(abspath $(FLAT_SLICE_SPEF)) \
+	  FLAT_MODES=shift FLAT_CORNERS=slow"
+
+# the slice's port budgets at every pin of every instance, in the top timed with the slice's views
+SLICE_BUDGET_MODES ?= func mbist shift
+SLICE_BUDGET_PINS ?= *
+slice_budgets: $(FLAT_TOP_SPEF) $(FLAT_SLICE_SPEF)
+	mkdir -p $(FLAT_DIR)
+	rm -f $(FLAT_DIR)/budget_pins.txt $(FLAT_DIR)/budget_*_*.tcl
+	@for mode in $(SLICE_BUDGET_MODES); do \
+	  for corner in slow fast; do \
+	    for step in slice latency top; do \
+	      BUDGET_STEP=$$step FLAT_MODE=$$mode FLAT_CORNER=$$corner $(FLAT_ENV) BUDGET_MATCH='$(SLICE_BUDGET_PINS)' \
+	        BUDGET_VIEW_slow=$(TOP_SLICE_SS) BUDGET_VIEW_fast=$(TOP_SLICE_FF) \
+	        BUDGET_FRAME=$(FLAT_DIR)/budget BUDGET_PINS=$(FLAT_DIR)/budget_pins.txt \
+	        $(call pnr_script,$(FLAT_THREADS),$(FLAT_DIR)/budget_$${step}_$${mode}_$$corner.log) checks/slice_budgets.tcl > /dev/null \
+	        || { echo "$$mode $$corner $$step: the timing run stopped"; \
+	          grep -m 3 -E '^(\[ERROR|Error)' $(FLAT_DIR)/budget_$${step}_$${mode}_$$corner.log; break; }; \
+	    done; \
+	  done; \
+	done
+	touch $(FLAT_DIR)/budget_pins.txt
+	BUDGET_STEP=verdict BUDGET_MODES="$(SLICE_BUDGET_MODES)" BUDGET_PINS=$(FLAT_DIR)/budget_pins.txt \
+	  $(call pnr_script,1,$(FLAT_DIR)/budget_verdict.log) checks/slice_budgets.tcl
+
+# the scan inputs' outside budget cut from 750 to 600 ps in a copy of the constraints, shift mode only
+slice_budgets_fault: $(FLAT_TOP_SPEF) $(FLAT_SLICE_SPEF)
+	checks/slice_budgets_fault.sh $(FLAT_DIR)/budget_fault "$(MAKE) --no-print-directory slice_budgets \
+	  FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_SLICE_NETLIST=$(FLAT_SLICE_NETLIST) \
+	  FLAT_TOP_SPEF=$(abspath $(FLAT_TOP_SPEF)) FLAT_SLICE_SPEF=$(abspath $(FLAT_SLICE_SPEF)) \
+	  SLICE_BUDGET_MODES=shift SLICE_BUDGET_PINS='scan_in*'"
