@@ -20,3 +20,4 @@ top-place-4,top,place,17.6,0,-9.4,,,13559.2,12e8df2,local reset register per spi
 top-cts-1,top,cts,-31.3,-329.7,-0.9,,,14890.3,12e8df2,tree skew 17.5 ps; worst paths slice scan_out of the upper rows to the south edge and dispatch clock-gate enables
 top-cts-2,top,cts,-75.4,-932.0,-2.9,,,14577.8,d235dc9,slice scan ports keep 172 ps; dispatch gate enables -75 ps; useful skew 80 ps gave the same
 top-grt-1,top,grt,,,,0.29,,,d235dc9,global route of top-cts-2 failed: 29% of the die over capacity along the spine column
+slice-signoff-2,slice,signoff,4.1,0,1.6,,0,3360.3,0e1894c,SIGNOFF PASS; scan ports keep 172 ps inside
