@@ -381,11 +381,12 @@ Top
 ===============  ================================  ==========================================================================
 Region           Size                              Contents
 ===============  ================================  ==========================================================================
-head band        296 x 60 um, north                port registers under the request pins, compare and survive, dispatch and select, configuration and response, MBIST controller
-spine column     12 um wide, between the slices    transport and merge registers beside each row, clock trunk
-slice rows       4 rows of 2 slices                left column MY, right column R0, 6 um between rows
-side strips      44 um wide, beside the slices     taps, and buffers on long wires only
-foot band        296 x 12 um, south                L2 output stage and window add, scan and reset port registers
+head band        310 x 60 um, north                port registers under the request pins, compare and survive, dispatch and select, configuration and response, MBIST controller
+spine column     12 um wide, between the slices    each row's merge stage beside the row, the write-back bus, clock trunk
+slice rows       4 rows of 2 slices                left column MY, right column R0, 11.88 um between rows
+row gaps         11.88 um, between slice rows      each row's transport, status and spare registers in the gap below it
+side strips      50 um wide, beside the slices     taps, and buffers on long wires only
+foot band        310 x 12 um, south                L2 output stage and window add, scan and reset port registers
 ===============  ================================  ==========================================================================
 
 The left slices are mirrored (MY), so every slice's ports face the spine.
@@ -393,9 +394,12 @@ Slice ``s`` sits in row ``s/2`` (rounded down, counted from the north), in the l
 
 The spine column is a channel between slices, so it is held to the requirement's 12 um like the channels between rows.
 The spine's logic is placed in the head and foot bands, and the column holds only the registers that must sit beside each row (DR-7).
+The rows stand the full 12 um apart that the requirement allows, less the rounding to whole rows, because the column alone cannot hold a row's registers and the wires that pass it.
+A row's merge stage stands in the column, where the two slices' write-back pins and the bus meet bit by bit, and its transport, status and spare registers stand in the gap below it, beside the slices' update pins.
+The updates for the lower rows can then run on M7 over the slices and turn into the gaps.
 
 The die width follows from the height and the required aspect ratio, and the height from the four slice rows and the bands.
-The slices came out narrower than planned (97.74 um against 135 um), so the die is wider than the two slice columns and the spine column need, and a strip of about 44 um is left beside each slice column.
+The slices came out narrower than planned (97.74 um against 135 um), so the die is wider than the two slice columns and the spine column need, and a strip of about 50 um is left beside each slice column.
 The strips are kept from the placer by soft blockages, so that head logic does not spread down beside the slices, away from the rest of its stage, but buffers on long wires may stand there.
 The head band is 60 um deep, which holds the spine's head logic at the placer's 70% density.
 The foot band's 12 um gives about 430 horizontal tracks on M4 and M6, enough to spread the 297 L2 signals from the column to their pins.
@@ -409,15 +413,15 @@ Item                                         Width      Height
 core margin, both sides                      2.16       1.08
 slice columns, 2 x 97.74                     195.48
 spine column                                 11.99
-side strips, 2 x 44.3                        88.61
+side strips, 2 x 51.2                        102.33
 head band                                               59.94
 slice rows, 4 x 74.25                                   297.00
-channels between rows, 3 x 5.94                         17.82
+channels between rows, 3 x 11.88                        35.64
 foot band                                               11.88
-die                                          298.24 um  387.72 um
+die                                          311.96 um  405.54 um
 ===========================================  =========  ==========
 
-The die is 0.1156 mm2 and 1.30 times as tall as wide (outline from the placement of runs/top-place-3.rst).
+The die is 0.1265 mm2 and 1.30 times as tall as wide (outline of runs/top-route-2.rst).
 These figures follow the slice's placed outline and are fixed from the routed slice at RTL freeze.
 
 The column's buses carry up to about 900 signals between the first and second rows (six slices' update ports, the 283-bit write-back bus, the first row's scan chains, and status and MBIST lines).

@@ -21,3 +21,9 @@ top-cts-1,top,cts,-31.3,-329.7,-0.9,,,14890.3,12e8df2,tree skew 17.5 ps; worst p
 top-cts-2,top,cts,-75.4,-932.0,-2.9,,,14577.8,d235dc9,slice scan ports keep 172 ps; dispatch gate enables -75 ps; useful skew 80 ps gave the same
 top-grt-1,top,grt,,,,0.29,,,d235dc9,global route of top-cts-2 failed: 29% of the die over capacity along the spine column
 slice-signoff-2,slice,signoff,4.1,0,1.6,,0,3360.3,0e1894c,SIGNOFF PASS; scan ports keep 172 ps inside
+top-grt-2,top,grt,12.7,0,-2.6,0.28,,14989.8,6bffa42,rows in column and half-gaps, last row partly in the foot; 28% of the die over capacity, worst beside the last row
+top-grt-3,top,grt,5.2,0,10.5,0.20,,14782.8,6bffa42,gaps between rows 11.88 um; 20% over, still beside the last row
+top-grt-4,top,grt,,,,0.24,,,6bffa42,all row registers in the gaps; 24% over, now along the upper column and the gaps
+top-grt-5,top,grt,9.6,0,8.1,0.16,,14351.5,6bffa42,merge stage in the column and transport in the gap below each row; 16% over, congestion total 146727
+top-grt-6,top,grt,,,,0.17,,,6bffa42,spare register moved to the gap as well; congestion total 170664, worse, taken back
+top-grt-7,top,grt,4.3,0,0.3,0.18,,14929.7,6bffa42,transport registers 20 um or more from the column; tracks over 115% 112751, congestion total 153370

@@ -18,7 +18,9 @@ export LAYER_PARASITICS_FILE = $(VPK_ROOT)/flow/vpk_top/rc.tcl
 # floorplan: head band, foot band, gaps between slice rows and the spine column, in um
 export HEAD_BAND = 60
 export FOOT_BAND = 12
-export ROW_GAP = 6
+# the gaps between slice rows take as much of the 12 um allowed as whole rows give, since each row's
+# registers and merge stage stand in the gaps beside it as well as in the column
+export ROW_GAP = 11.88
 export SPINE_COLUMN = 12
 export CORE_ASPECT_RATIO = 1.3
 export DIE_AREA = $(shell tclsh $(VPK_ROOT)/flow/vpk_top/outline.tcl die $(SLICE_LEF) $(HEAD_BAND) $(FOOT_BAND) $(ROW_GAP) $(SPINE_COLUMN) $(CORE_ASPECT_RATIO))
@@ -33,8 +35,10 @@ export MACRO_ROWS_HALO_X = 1.08
 export MACRO_ROWS_HALO_Y = 1.08
 export ACCEPT_DEPTH = 24
 export HEAD_CONTROL_FENCE = 90 16
-# depth of the foot band that the last row's registers share, beside the column
-export ROW_FOOT_SHARE = 6
+# depth of the foot band that the last row's transport registers take, beside the column
+export ROW_TRANSPORT_DEPTH = 5
+# distance of the transport registers from the spine column, in the gaps
+export ROW_TRANSPORT_OFFSET = 20
 export POST_MACRO_PLACE_TCL = $(VPK_ROOT)/flow/vpk_top/regions.tcl
 export TAPCELL_TCL = $(VPK_ROOT)/flow/vpk_top/taps.tcl
 export PDN_TCL = $(VPK_ROOT)/flow/vpk_top/pdn.tcl

@@ -44,26 +44,36 @@ lassign $::env(HEAD_CONTROL_FENCE) width height
 set control_top [expr {$head_bottom + round($height * $dbu)}]
 dict set fences {^u_foot\.base} [fence $block window_base [list [expr {$middle - round($::env(SPINE_COLUMN) * $dbu)}] \
   [$core yMin] [expr {$middle + round($::env(SPINE_COLUMN) * $dbu)}] \
-  [expr {[[lindex $rows end] yMin] - $halo - round($::env(ROW_FOOT_SHARE) * $dbu)}]]]
+  [expr {[[lindex $rows end] yMin] - $halo - round($::env(ROW_TRANSPORT_DEPTH) * $dbu)}]]]
 dict set fences {^u_(select|config|mbist)\.} [fence $block head_control [list [expr {$middle - round($width * $dbu / 2)}] \
   $head_bottom [expr {$middle + round($width * $dbu / 2)}] $control_top]]
-# each row's registers stand in the column beside the row, in the gaps above and below it as far as
-# the slices reach (the nearer half of each gap), and the last row in the top of the foot band beside
-# the column; the column alone, at 12 um, was filled to 97% by the registers before any repair
+# A row's merge stage stands in the column beside its slices, where the write-back pins of the two
+# slices meet the bus bit by bit, since the two columns mirror each other. Its transport and status
+# registers stand in the gap below the row (the last row's in the foot band), beside the update pins at
+# the slices' south ends; the updates for the rows below can then come down over the slices on M7 and
+# turn into the gaps, and leave the column to the bus. With every register of the row in the column, or
+# every one in the gaps, global routing overflowed along the column.
 set reach [expr {[[lindex $left 0] xMax] - [[lindex $left 0] xMin]}]
-set foot_depth [expr {round($::env(ROW_FOOT_SHARE) * $dbu)}]
+set foot_top [expr {[[lindex $rows end] yMin] - $halo}]
+set transport_depth [expr {round($::env(ROW_TRANSPORT_DEPTH) * $dbu)}]
+# The transport registers keep this far from the column, so that the updates from the head band come
+# down over the slices on M7 rather than in the column.
+set transport_offset [expr {round($::env(ROW_TRANSPORT_OFFSET) * $dbu)}]
 for {set row 0} {$row < [llength $rows]} {incr row} {
   set box [lindex $rows $row]
-  set boxes [list [list $column_left [expr {[$box yMin] - $gap / 2}] $column_right [expr {[$box yMax] + $gap / 2}]]]
-  if {$row > 0} {
-    lappend boxes [list [expr {$column_left - $reach}] [$box yMax] [expr {$column_right + $reach}] [expr {[$box yMax] + $gap / 2}]]
-  }
   if {$row < [llength $rows] - 1} {
-    lappend boxes [list [expr {$column_left - $reach}] [expr {[$box yMin] - $gap / 2}] [expr {$column_right + $reach}] [$box yMin]]
+    set bottom [expr {[$box yMin] - $gap / 2}]
+    set top [$box yMin]
   } else {
-    lappend boxes [list [expr {$column_left - $reach / 2}] [expr {[$box yMin] - $halo - $foot_depth}] [expr {$column_right + $reach / 2}] [expr {[$box yMin] - $halo}]]
+    set bottom [expr {$foot_top - $transport_depth}]
+    set top $foot_top
   }
-  dict set fences "^gen_row\\\\?\\\[$row\\\\?\\\]\\.u_row\\." [fence $block spine_row_$row {*}$boxes]
+  set below [list [list [expr {$column_left - $reach}] $bottom [expr {$column_left - $transport_offset}] $top] \
+    [list [expr {$column_right + $transport_offset}] $bottom [expr {$column_right + $reach}] $top]]
+  set prefix "^gen_row\\\\?\\\[$row\\\\?\\\]\\.u_row\\."
+  dict set fences "${prefix}(slice_in_|slice_mbist_|slice_rst_n|credit_return|retire|flush_done|error|mbist_fail|reset_n)" \
+    [fence $block row_transport_$row {*}$below]
+  dict set fences $prefix [fence $block spine_row_$row [list $column_left [$box yMin] $column_right [$box yMax]]]
 }
 
 # registers and clock gates keep their module's name, so they are the members
@@ -106,7 +116,7 @@ proc fenced_driver {iterm group} {
 }
 foreach level {1 2} {
   foreach group [$block getGroups] {
-    if {![regexp {^(spine_row_\d+|accept)$} [$group getName]]} {
+    if {![regexp {^(spine_row_\d+|row_transport_\d+|accept)$} [$group getName]]} {
       continue
     }
     foreach member [$group getInsts] {
