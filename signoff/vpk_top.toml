@@ -1,4 +1,4 @@
-include = "signoff/vpk_top.limits.toml"
+include = ["signoff/vpk_top.limits.toml", "signoff/vpk_top.power.toml"]
 design = "design.json"
 
 [[macro]]
@@ -18,7 +18,8 @@ reason = "scan flops are swapped in after the floorplan and stitched after the f
 
 [files]
 synth = "build/synth_vpk_top/vpk_top.v"
-def = "build/vpk_top/placed.def"
+def = "build/vpk_top/vpk_top.def"
+gds = "build/vpk_top/vpk_top.gds"
 
 [[mode]]
 name = "func"
