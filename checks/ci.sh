@@ -55,6 +55,15 @@ step place_top make place_top THREADS=8
 step early_top make early_top
 step floorplan_check make floorplan_check
 step floorplan_check_fault make floorplan_check_fault
+step equiv_slice make equiv_slice
+step equiv_fault make equiv_fault
+step cts_top make cts_top THREADS=8
+step route_top make route_top THREADS=8
+step gds_top make gds_top THREADS=8
+step equiv_top make equiv_top
+step scan_shift make scan_shift
+step scan_shift_fault make scan_shift_fault
+step signoff_top_layout signoff run signoff/vpk_top.toml --only routing,slack --out build/ci/signoff_top_layout
 
 wait $function_checks
 echo "=== signoff_top_function"
