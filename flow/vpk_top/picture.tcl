@@ -3,7 +3,7 @@ foreach lef $::env(LAYOUT_LEFS) {
   read_lef $lef
 }
 read_def $::env(LAYOUT_DEF)
-save_image -resolution 0.5 \
+save_image -resolution 0.25 \
   -display_option {Nets/Power false} \
   -display_option {Nets/Ground false} \
   -display_option {Instances/Physical/* false} \
