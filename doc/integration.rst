@@ -55,7 +55,7 @@ Reset
 ``rst_n`` is synchronous to ``clk`` and active low.
 The block registers it at the pin but does not synchronize it, so the chip must drive it from a register on ``clk``, or through a reset synchronizer of its own.
 It must be held low for at least 8 cycles.
-``req_ready``, ``rsp_valid`` and ``l2_valid`` stay low during reset and until every stage is out of reset, at most 8 cycles after ``rst_n`` is sampled high.
+``req_ready``, ``rsp_valid`` and ``l2_valid`` stay low during reset and until every stage is out of reset, and ``req_ready`` is first sampled high at the eighth rising edge after the edge that first samples ``rst_n`` high.
 
 Port timing
 -----------

@@ -156,7 +156,7 @@ It must be held low for at least 8 consecutive rising edges of ``clk``.
 Reset clears every valid bit, pointer, credit, counter and state machine in the spine and in every slice, sets the window to base 0 and size 0x1000000, and leaves the block flushed with every line invalid.
 It does not clear the data or tag macros, which are never read before they are written.
 While ``rst_n`` is low, and until every stage of the block is out of reset, ``req_ready``, ``rsp_valid`` and ``l2_valid`` are low.
-``req_ready`` rises at most 8 cycles after ``rst_n`` is sampled high.
+``req_ready`` is first sampled high at the eighth rising edge after the edge that first samples ``rst_n`` high.
 An update accepted in the first cycle that ``req_ready`` is high is applied like any other.
 
 Slice ports

@@ -19,6 +19,7 @@ module tb;
 
   localparam longint DEFAULT_WATCHDOG = 400000;
   localparam int WAIT_LIMIT = 60000;
+  localparam int READY_EDGE = 8;
 
   // ports
   logic                         clk;
@@ -87,7 +88,6 @@ module tb;
   int low_edges = 0;
   bit reset_seen = 0;
   bit waiting_ready = 0;
-  int ready_wait = 0;
   longint first_ready_cycle = -1;
   longint first_accept_cycle = -1;
 
@@ -194,7 +194,6 @@ module tb;
     if (low_edges >= RESET_MIN_CYCLES) begin
       reset_seen = 1;
       waiting_ready = 1;
-      ready_wait = 0;
       since_reset = 0;
       first_ready_cycle = -1;
       first_accept_cycle = -1;
@@ -208,16 +207,19 @@ module tb;
       if (rsp_valid !== 1'b0 || l2_valid !== 1'b0) begin
         fail($sformatf("after reset, before req_ready: rsp_valid %b, l2_valid %b", rsp_valid, l2_valid));
       end
+      // since_reset is 0 at the edge that first samples rst_n high
       if (req_ready === 1'b1) begin
         waiting_ready = 0;
         first_ready_cycle = since_reset;
+        if (since_reset != READY_EDGE) begin
+          fail($sformatf("req_ready first seen high %0d cycles after reset, not %0d", since_reset, READY_EDGE));
+        end
       end else begin
-        ready_wait++;
         if (req_ready !== 1'b0) begin
           fail($sformatf("req_ready is %b after reset", req_ready));
         end
-        if (ready_wait > RESET_MIN_CYCLES + 1) begin
-          fail($sformatf("req_ready still low %0d cycles after reset", ready_wait));
+        if (since_reset >= READY_EDGE) begin
+          fail($sformatf("req_ready still low %0d cycles after reset", since_reset));
           waiting_ready = 0;
         end
       end
@@ -584,6 +586,13 @@ module tb;
     wait_sent();
     flush();
     read_all_registers();
+
+    // idle gaps of every phase before the start; the model holds each length to the first
+    for (int gap = 0; gap < 4; gap++) begin
+      tick(gap);
+      run_mbist(cycles);
+    end
+    read_register(REG_STATUS, value);
   endtask
 
   task automatic test_mbist_fault();
@@ -779,7 +788,8 @@ module tb;
 
   // reset in mid-traffic, from a random start, and the first access after it
   task automatic test_reset();
-    for (int round = 0; round < 4; round++) begin
+    localparam int SWEEPS = SETS * WAYS * WORDS * NUM_SLICES / LANES;
+    for (int round = 0; round < 5; round++) begin
       case (round)
         0: begin
           random_burst(100, 16384);
@@ -804,10 +814,22 @@ module tb;
           send(config_request(OP_FLUSH, 8'd0, 64'd0));
           tick(150);
         end
+        4: begin
+          // every line of every slice resident and written, with more updates in flight
+          for (int number = 0; number < SWEEPS; number++) send(sweep_vector(number));
+          wait_sent();
+          tick(6);
+        end
       endcase
 
       apply_reset_with_access(round);
       l2_hold = 0;
+
+      // the same lines again: one that outlived the reset merges its old words
+      if (round == 4) begin
+        for (int number = 0; number < SWEEPS; number++) send(sweep_vector(number));
+        flush();
+      end
       read_all_registers();
       random_burst(50, 8192);
       flush();
@@ -1140,6 +1162,46 @@ module tb;
     if (value < 990) fail($sformatf("slice 0 sustains only %0d updates per 1,000 cycles after the stress", value));
     flush();
     read_all_registers();
+    compare_bits();
+  endtask
+
+  // two lanes of one pixel whose values differ in a single bit, for every bit,
+  // every pair of lane positions and both orders. the lane compare is a tree of
+  // spans, and only values equal above the bit make each span's low half decide.
+  task automatic compare_bits();
+    logic [VALUE_WIDTH-1:0] common;
+    logic [VALUE_WIDTH-1:0] value [2];
+    logic [INDEX_WIDTH-1:0] pixel;
+    int lane [2];
+    int round;
+    int order;
+    int position;
+    int line;
+    request_t request;
+
+    // fresh L2, so that every pixel below holds its pair's minimum alone
+    model.new_frame();
+
+    // one flat loop: the two-state build unrolls loops of up to 64 passes
+    for (int number = 0; number < VALUE_WIDTH * 2 * (LANES - 1); number++) begin
+      round = number % (LANES - 1);
+      order = (number / (LANES - 1)) % 2;
+      position = number / (2 * (LANES - 1));
+      line = number / WORDS;
+      request = new_vector();
+      for (int pair = 0; pair < LANES / 2; pair++) begin
+        lane[0] = (pair == 0) ? LANES - 1 : (round + pair) % (LANES - 1);
+        lane[1] = (round + LANES - 1 - pair) % (LANES - 1);
+        common = random_value();
+        value[order] = common & ~(VALUE_WIDTH'(1) << position);
+        value[1 - order] = common | (VALUE_WIDTH'(1) << position);
+        pixel = make_pixel(pair, line % SETS, 40 + line / SETS, number % WORDS);
+        request = with_lane(request, lane[0], pixel, value[0]);
+        request = with_lane(request, lane[1], pixel, value[1]);
+      end
+      send(request);
+    end
+    flush();
   endtask
 
   // directed cases from files: one request or step a line

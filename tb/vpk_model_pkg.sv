@@ -54,6 +54,7 @@ package vpk_model_pkg;
     logic [MBIST_RESULTS-1:0] mbist_result;
     logic [MBIST_RESULTS-1:0] injected_fail;
     bit packet_refused;
+    int mbist_length;
 
     // counts
     longint dropped;
@@ -83,6 +84,7 @@ package vpk_model_pkg;
       error_limit = 20;
       verbose = 1;
       injected_fail = '0;
+      mbist_length = 0;
       reset();
     endfunction
 
@@ -410,6 +412,11 @@ package vpk_model_pkg;
           end
           if (data[63:48] == 0 || data[63:48] > MBIST_CYCLE_LIMIT || longint'(data[63:48]) > now - response.accept_cycle) begin
             report($sformatf("%s: test length %0d cycles, %0d cycles from acceptance to response", name, data[63:48], now - response.accept_cycle));
+          end else if (mbist_length == 0) begin
+            mbist_length = int'(data[63:48]);
+          end else if (int'(data[63:48]) != mbist_length) begin
+            // the march is fixed, so every test has the length of the first, across resets too
+            report($sformatf("%s: test length %0d cycles, %0d in the first test", name, data[63:48], mbist_length));
           end
         end
       endcase
