@@ -27,3 +27,4 @@ top-grt-4,top,grt,,,,0.24,,,6bffa42,all row registers in the gaps; 24% over, now
 top-grt-5,top,grt,9.6,0,8.1,0.16,,14351.5,6bffa42,merge stage in the column and transport in the gap below each row; 16% over, congestion total 146727
 top-grt-6,top,grt,,,,0.17,,,6bffa42,spare register moved to the gap as well; congestion total 170664, worse, taken back
 top-grt-7,top,grt,4.3,0,0.3,0.18,,14929.7,6bffa42,transport registers 20 um or more from the column; tracks over 115% 112751, congestion total 153370
+top-mutants-1,top,function,,,,,,,bbdf059,27 of 30 mutants caught (18 of 20 control) after four testbench checks

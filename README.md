@@ -32,12 +32,11 @@ Figures of the top come from its placement and clock tree on commit 6bffa42 with
 
 ## Status
 
-Closed: the full-size RTL (8 slices, 40 macros), its testbench (12 runs, all passing in the simulator and in sign-off's bench check at both levels), the Murphi models (`make model`), the four-state reset check, the slice taken to GDS and signed off (SIGNOFF PASS, every check), equivalence of the routed slice and the synthesized top against the RTL, the top placed and its clock tree built with setup and hold met on the flow's estimate, the scan shift check through all 80 chains of the placed top.
+Closed: the full-size RTL (8 slices, 40 macros), its testbench (12 runs, all passing in the simulator and in sign-off's bench check at both levels), the Murphi models (`make model`), the four-state reset check, the slice taken to GDS and signed off (SIGNOFF PASS, every check), equivalence of the routed slice and the synthesized top against the RTL, the top placed and its clock tree built with setup and hold met on the flow's estimate, the scan shift check through all 80 chains of the placed top, and the top's mutation check (27 of 30 caught, runs/top-mutants-1.rst).
 
 Open (signoff/pending and checks/ci_pending list each with its figure):
 - The top does not route: global routing overflows along the spine column, 18% of the die over capacity in the last run (runs/top-route-2.rst). The top has no detailed route, GDS or whole sign-off, so its IR drop, the IR sum, flat timing and the slice budgets on the routed top are not measured.
 - Flat timing and the slice budgets on the top's clock-tree database with estimated wires miss by up to 11.5 ps of hold and 29.6 ps of output hold budget (signoff/pending).
-- Top mutants: 25 of 30 caught, 85% needed (signoff/pending).
 - RTL freeze is not declared, and the outline is not stated as a goal.
 - doc/vpk_top_placed.png is about 1 MB; at a coarser resolution the drawing leaves the cells out.
 
