@@ -28,3 +28,4 @@ top-grt-5,top,grt,9.6,0,8.1,0.16,,14351.5,6bffa42,merge stage in the column and 
 top-grt-6,top,grt,,,,0.17,,,6bffa42,spare register moved to the gap as well; congestion total 170664, worse, taken back
 top-grt-7,top,grt,4.3,0,0.3,0.18,,14929.7,6bffa42,transport registers 20 um or more from the column; tracks over 115% 112751, congestion total 153370
 top-mutants-1,top,function,,,,,,,bbdf059,27 of 30 mutants caught (18 of 20 control) after four testbench checks
+top-grt-8,top,grt,,,,0.22,,,bbdf059,select update registers fenced beside the control fence; congestion total 380692; taken back

@@ -27,6 +27,7 @@ every row register in the gaps                            24%          441,583  
 merge stage in the column, transport in the gap below     16%          118,372         146,727
 same, and the spare register in the gap                   17%          139,597         170,664
 same as the fifth, transport 20 um or more from column    18%          112,751         153,370
+same, select update registers beside the control fence    22%          321,884         380,692
 ========================================================  ===========  ==============  ===========
 
 What was learned:
@@ -34,6 +35,7 @@ What was learned:
 - In the first runs the column was 84% full after repair, and the legalizer pushed the last rows' registers and their multiplexers down the column into the foot band, which tied the slices' pins to the foot through the column's last stretch.
 - Placing every row register in the gaps moved the overflow to the gaps and the upper column, since the 566 write-back lines of each row then had to leave the column sideways.
 - The layout that keeps a row's merge stage in the column, bit by bit between the two mirrored slices' write-back pins, and its transport and status registers in the gap below the row, cut the overflow by three quarters.
+- Fencing the select stage's update registers beside the control fence, so that the updates would run straight down over the slices, spread the select multiplexers' wires over the head band and made the overflow at the first row's stretch of the column worse (4,584 crossings); it was taken back.
 - The remaining overflow lies in the upper three rows' stretches of the column and at the slices' pin edges, where about 2,300 to 3,100 nets cross a row's stretch against about 1,090 tracks.
 
 The timing after the tree stays met in these runs (last: setup +4.3 ps, hold +0.3 ps, 8.0% SLVT, 58.5% utilization).
