@@ -38,7 +38,7 @@ step reset_check_fault make reset_check_fault
 # sign-off's function checks at both levels, in the background beside the flow
 (
   step_status=0
-  signoff run signoff/vpk_top.toml --only lock,design,bench,mutants --out build/ci/signoff_top >"$log_dir/signoff_top.log" 2>&1 || step_status=$?
+  signoff run signoff/vpk_top.toml --only lock,design,bench,mutants,coverage --out build/ci/signoff_top >"$log_dir/signoff_top.log" 2>&1 || step_status=$?
   echo $step_status >"$log_dir/signoff_top.status"
 ) &
 function_checks=$!
@@ -76,7 +76,7 @@ else
   tail -n 60 "$log_dir/signoff_top.log"
 fi
 
-step signoff_slice_function signoff run signoff/vpk_slice.toml --only lock,design,bench,mutants --out build/ci/signoff_slice
+step signoff_slice_function signoff run signoff/vpk_slice.toml --only lock,design,bench,mutants,coverage --out build/ci/signoff_slice
 
 if [ $failed -gt 0 ]; then
   echo "failed steps: ${failures[*]}"

@@ -69,6 +69,8 @@ set macros {}
 set cell_area 0.0
 set flops 0
 set scan_flops 0
+set logic_cells 0
+set slvt_cells 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
@@ -87,6 +89,12 @@ foreach inst [$block getInsts] {
   }
   if {[regexp {^SDF} $name]} {
     incr scan_flops
+  }
+  if {![string match TAPCELL* $name]} {
+    incr logic_cells
+    if {[string match *_SL $name]} {
+      incr slvt_cells
+    }
   }
 }
 set utilization [expr {100.0 * $cell_area / $core_area}]
@@ -220,6 +228,9 @@ proc check_pins {name pattern side lower upper} {
   }
   judge $name [expr {[llength $wrong] == 0}] "$count pins $pattern on the $side edge within [format %.2f $lower]..[format %.2f $upper]; wrong: [lrange $wrong 0 4]"
 }
+
+set slvt_pct [expr {100.0 * $slvt_cells / max($logic_cells, 1)}]
+judge slvt_share [expr {$slvt_pct <= 32.0}] [format "%.1f%% of %d cells are SLVT, at most 32%%" $slvt_pct $logic_cells]
 
 if {$level eq "vpk_slice"} {
   judge utilization [expr {abs($utilization - 62.0) <= 3.0}] [format "%.1f%% of the core in cells, taps and macros, target 62%%" $utilization]

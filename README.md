@@ -23,7 +23,7 @@ Figures of the top come from its placement and clock tree on commit 6bffa42 with
 | Slice utilization | 62% | 61.9% placed | slice-outline |
 | Slice static IR | 0.8% | 0.67% VDD, 0.45% VSS | slice-signoff-2 |
 | Top static IR and sum | 2.2%, 3% together | not measured (top not routed) | |
-| SLVT share | 32% at most | slice 0%, top 8.0% | slice-signoff-2, top-grt-7 |
+| SLVT share | 32% at most | slice 0%, top 8.0% to 10.0% | slice-signoff-2, top-grt-7, floorplan check |
 | Scan chains | 1,000 flops at most | slice 8 chains, longest 577; spine 16, longest 985; 80 chains shift on the placed netlists | floorplan check, scan shift check |
 | Channels between slices | 12 um at most | 11.99 um widest (spine column), rows 11.88 um apart | floorplan check |
 | Die aspect | about 1.3 | 1.30 (311.96 x 405.54 um) | top-route-2 |
@@ -46,7 +46,7 @@ The test command, which CI runs, is
 
     make ci
 
-It lints the RTL at 8 and 4 slices, runs the four-state reset check, takes the slice to GDS and runs sign-off's routing and slack checks on it, synthesizes, places and builds the clock tree of the top at full size, runs the early sign-off on each placed level, holds the placed layouts to the floorplan and scan targets, proves both levels' last netlists equal to the RTL, and runs the sign-off command's lock, design, bench and mutant checks at both levels. The top's routing, GDS, scan shift check and routed sign-off checks run too, and stand as listed misses in checks/ci_pending until the top routes.
+It lints the RTL at 8 and 4 slices, runs the four-state reset check, takes the slice to GDS and runs sign-off's routing and slack checks on it, synthesizes, places and builds the clock tree of the top at full size, runs the early sign-off on each placed level, holds the placed layouts to the floorplan and scan targets, proves both levels' last netlists equal to the RTL, and runs the sign-off command's lock, design, bench, mutant and coverage checks at both levels. The top's routing, GDS, scan shift check and routed sign-off checks run too, and stand as listed misses in checks/ci_pending until the top routes.
 Other targets: `make tb` (every testbench run in the simulator), `make model` (the Murphi models, outside CI), `make synth_4slice` (the 4-slice build), `make route_slice gds_slice views_slice signoff_slice` (the slice to GDS, its views and its whole sign-off), `make cts_top grt_top route_top gds_top signoff_top`, `make floorplan_check`, `make reset_check`, `make scan_shift`, `make equiv_slice equiv_top`, `make flat_timing slice_budgets ir_sum` (each with a `_fault` twin that must fail), `make power_sources` (the IR analysis's feed points).
 
 The flow needs OpenROAD-flow-scripts with its ASAP7 platform, OpenROAD, Verilator, Yosys, the sign-off command `signoff` (the project's sign-off: only its SIGNOFF PASS counts as signed off), and the synthesis, layout, simulation and equivalence tools named in tools/README.rst, which also says which tool runs each step.
