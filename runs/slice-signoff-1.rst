@@ -23,21 +23,21 @@ The whole sign-off then ran on the final DEF and GDS, with the configuration add
    ERROR mutants      0 of 1 items passed
    SIGNOFF FAIL vpk_slice (not signed off): 25 passed; failed: mutants, gatesim
 
-==================================  ==================  ==================
-Figure                              before the margin   final
-==================================  ==================  ==================
-SRAM input setup slack, SS (ps)     26.2                68.0
-SRAM read-data setup slack, SS (ps) 175.4               179.7
-setup WNS, SS, sign-off (ps)        not run             31.6
-hold WNS, FF, sign-off (ps)         not run             13.6
-clock latency, skew (ps)            not run             248, 18.5
-port register skew (ps)             not run             7.1
-clock slew at TT (ps)               not run             36.8
-worst drop                          0.67%               0.67%
-global-route overflow (edges)       2                   1
-router and DRC violations           0, 0                0, 0
-cell area (um2), utilization        not run             3,356.6, 65.1%
-==================================  ==================  ==================
+====================================  ==================  ==================
+Figure                                before the margin   final
+====================================  ==================  ==================
+SRAM input setup slack, SS (ps)       26.2                68.0
+SRAM read-data setup slack, SS (ps)   175.4               179.7
+setup WNS, SS, sign-off (ps)          not run             31.6
+hold WNS, FF, sign-off (ps)           not run             13.6
+clock latency, skew (ps)              not run             248, 18.5
+port register skew (ps)               not run             7.1
+clock slew at TT (ps)                 not run             36.8
+worst drop                            0.67%               0.67%
+global-route overflow (edges)         2                   1
+router and DRC violations             0, 0                0, 0
+cell area (um2), utilization          not run             3,356.6, 65.1%
+====================================  ==================  ==================
 
 The worst setup path in every mode runs from ``u_update.fetch_value[0]`` to ``u_update.apply_settled`` (31.6 ps at SS), and the worst hold path ends at ``u_writeback.wb_addr[3]`` (13.6 ps at FF).
 Utilization is 61.9% at placement and 65.1% after the tree, 1,708 hold buffers and the repairs.
