@@ -29,3 +29,4 @@ top-grt-6,top,grt,,,,0.17,,,6bffa42,spare register moved to the gap as well; con
 top-grt-7,top,grt,4.3,0,0.3,0.18,,14929.7,6bffa42,transport registers 20 um or more from the column; tracks over 115% 112751, congestion total 153370
 top-mutants-1,top,function,,,,,,,bbdf059,27 of 30 mutants caught (18 of 20 control) after four testbench checks
 top-grt-8,top,grt,,,,0.22,,,bbdf059,select update registers fenced beside the control fence; congestion total 380692; taken back
+top-grt-9,top,grt,-1153.4,-1215394.5,,0.72,,,90c1535,global route of top-grt-7's settings let go on with its overflow; repair against the detours left 72% over; stopped before detailed routing

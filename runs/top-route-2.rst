@@ -36,6 +36,7 @@ What was learned:
 - Placing every row register in the gaps moved the overflow to the gaps and the upper column, since the 566 write-back lines of each row then had to leave the column sideways.
 - The layout that keeps a row's merge stage in the column, bit by bit between the two mirrored slices' write-back pins, and its transport and status registers in the gap below the row, cut the overflow by three quarters.
 - Fencing the select stage's update registers beside the control fence, so that the updates would run straight down over the slices, spread the select multiplexers' wires over the head band and made the overflow at the first row's stretch of the column worse (4,584 crossings); it was taken back.
+- Letting global routing go on with the overflow of the seventh run, so as to see what detailed routing could absorb, made it worse: the repair after global routing timed the detoured wires (WNS -1,153 ps), added buffers, and left 72% of the die over capacity (3,067,854 tracks over 115%). That run was stopped at the start of detailed routing.
 - The remaining overflow lies in the upper three rows' stretches of the column and at the slices' pin edges, where about 2,300 to 3,100 nets cross a row's stretch against about 1,090 tracks.
 
 The timing after the tree stays met in these runs (last: setup +4.3 ps, hold +0.3 ps, 8.0% SLVT, 58.5% utilization).
