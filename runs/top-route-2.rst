@@ -42,4 +42,4 @@ What was learned:
 The timing after the tree stays met in these runs (last: setup +4.3 ps, hold +0.3 ps, 8.0% SLVT, 58.5% utilization).
 The top has no detailed route, GDS or sign-off yet.
 
-Next steps, not yet tried: take the updates of the lower rows off the column altogether (an M7 routing rule for the transport nets, or transport registers that relay each row's updates from the gap above), shorten the slices' write-back pin span so that the merge stage's wires stay within the column, and let the router go on with the remaining overflow to see how much of it detailed routing can absorb.
+Next steps, not yet tried: take the updates of the lower rows off the column altogether (an M7 routing rule for the transport nets, or transport registers that relay each row's updates from the gap above), and shorten the slices' write-back pin span so that the merge stage's wires stay within the column.
