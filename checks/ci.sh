@@ -35,14 +35,6 @@ step rtl_lint make rtl
 step reset_check make reset_check
 step reset_check_fault make reset_check_fault
 
-# sign-off's function checks at both levels, in the background beside the flow
-(
-  step_status=0
-  signoff run signoff/vpk_top.toml --only lock,design,bench,mutants,coverage --out build/ci/signoff_top >"$log_dir/signoff_top.log" 2>&1 || step_status=$?
-  echo $step_status >"$log_dir/signoff_top.status"
-) &
-function_checks=$!
-
 step synth_slice make synth_slice THREADS=8
 step place_slice make place_slice THREADS=8
 step route_slice make route_slice THREADS=8
@@ -65,18 +57,24 @@ step scan_shift make scan_shift
 step scan_shift_fault make scan_shift_fault
 step signoff_top_layout signoff run signoff/vpk_top.toml --only routing,slack --out build/ci/signoff_top_layout
 
-wait $function_checks
-echo "=== signoff_top_function"
-grep -E '^SIGNOFF|FAIL|FIGURE' "$log_dir/signoff_top.log" | tail -n 40 || true
-if [ "$(cat "$log_dir/signoff_top.status" 2>/dev/null)" = "0" ] && grep -q '^SIGNOFF \(PASS\|PARTIAL\|OPEN\)' "$log_dir/signoff_top.log"; then
-  passed=$((passed + 1))
-else
-  failed=$((failed + 1))
-  failures+=(signoff_top_function)
-  tail -n 60 "$log_dir/signoff_top.log"
-fi
-
-step signoff_slice_function signoff run signoff/vpk_slice.toml --only lock,design,bench,mutants,coverage --out build/ci/signoff_slice
+# sign-off's function checks at both levels, after the flow: run beside the flow's eight threads,
+# the sign-off command's mutant runs once failed to start a generated script ("Text file busy", a
+# race inside the command between writing a script and starting it). Such a start failure, and only
+# that, gets one more whole run, and the log says so; any other failure stands.
+run_function() {
+  local toml=$1 out=$2 status=0
+  local first=$log_dir/$(basename "$out").first.log
+  signoff run "$toml" --only lock,design,bench,mutants,coverage --out "$out" >"$first" 2>&1 || status=$?
+  cat "$first"
+  if [ $status -ne 0 ] && grep -q 'did not start: .*Text file busy' "$first"; then
+    echo "tool: the sign-off command could not start one of its own scripts (Text file busy); one more whole run"
+    status=0
+    signoff run "$toml" --only lock,design,bench,mutants,coverage --out "$out" || status=$?
+  fi
+  return $status
+}
+step signoff_top_function run_function signoff/vpk_top.toml build/ci/signoff_top
+step signoff_slice_function run_function signoff/vpk_slice.toml build/ci/signoff_slice
 
 if [ $failed -gt 0 ]; then
   echo "failed steps: ${failures[*]}"
