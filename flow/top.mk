@@ -12,8 +12,8 @@ TOP_RTL ?= $(ROOT)/rtl/vpk_pkg.sv \
 TOP_SDC := $(ROOT)/constraints/$(TOP)_flow.sdc
 TOP_FLOORPLAN_HOOKS := $(addprefix $(ROOT)/flow/$(TOP)/,config.mk outline.tcl pins.tcl slices.tcl regions.tcl taps.tcl \
   pdn.tcl pdn_release.tcl rc.tcl) $(ROOT)/flow/scripts/scan_swap.tcl $(wildcard $(ROOT)/constraints/$(TOP)_*.sdc)
-TOP_PLACE_HOOKS := $(addprefix $(ROOT)/flow/$(TOP)/,global_place.tcl scan_stitch.tcl place_repair.tcl)
-TOP_CTS_HOOKS := $(addprefix $(ROOT)/flow/$(TOP)/,route.mk cts_post.tcl)
+TOP_PLACE_HOOKS := $(addprefix $(ROOT)/flow/$(TOP)/,global_place.tcl scan_stitch.tcl place_repair.tcl evict.tcl)
+TOP_CTS_HOOKS := $(addprefix $(ROOT)/flow/$(TOP)/,route.mk cts_post.tcl evict.tcl)
 
 # the slice's abstract and timing views
 TOP_SLICE_VIEWS := $(abspath $(BUILD))/vpk_slice/abstract

@@ -7,6 +7,8 @@ estimate_parasitics -placement
 report_clock_skew -digits 1
 
 repair_timing_helper
+source [file join $::env(VPK_ROOT) flow vpk_top evict.tcl]
+evict_column_buffers
 detailed_placement
 check_placement
 estimate_parasitics -placement

@@ -15,3 +15,13 @@ foreach region [$block getRegions] {
   odb::dbRegion_destroy $region
 }
 utl::info FLW 933 "fences released, $released cells"
+# the hard blockages over the gaps and the column (regions.tcl) go with the fences; the soft ones beside
+# the array stay
+set opened 0
+foreach blockage [$block getBlockages] {
+  if {![$blockage isSoft] && [$blockage getInstance] eq "NULL"} {
+    odb::dbBlockage_destroy $blockage
+    incr opened
+  }
+}
+utl::info FLW 934 "gaps and column opened again: $opened blockages"

@@ -5,5 +5,7 @@ set_dont_use $::env(DONT_USE_CELLS)
 # setup repair with ideal clocks before the tree, so that the tree starts from paths near their final length
 estimate_parasitics -placement
 repair_timing -setup -repair_tns $::env(TNS_END_PERCENT)
+source [file join $::env(VPK_ROOT) flow vpk_top evict.tcl]
+evict_column_buffers
 detailed_placement
 estimate_parasitics -placement

@@ -89,8 +89,9 @@ foreach inst [$block getInsts] {
 }
 
 # in the column and under the pins, the cells that load a member's D pin (enable and select muxes) follow
-# it, two levels deep, where they drive nothing outside the fence; otherwise the placer can leave a row's
-# hold muxes far from their registers
+# it, up to eight levels deep, where they drive nothing outside the fence; otherwise the placer can leave a
+# row's hold muxes far from their registers (at two levels, with the gaps closed, the third level of the
+# merge multiplexers went to the foot band)
 proc fenced_driver {iterm group} {
   set net [$iterm getNet]
   if {$net eq "NULL"} {
@@ -114,7 +115,7 @@ proc fenced_driver {iterm group} {
   }
   return NULL
 }
-foreach level {1 2} {
+foreach level {1 2 3 4 5 6 7 8} {
   foreach group [$block getGroups] {
     if {![regexp {^(spine_row_\d+|row_transport_\d+|accept)$} [$group getName]]} {
       continue
@@ -133,7 +134,89 @@ foreach level {1 2} {
     }
   }
 }
+# and the cells that a member drives alone (the inverters between a transport or merge register and a
+# slice pin or the next row) follow it, where every load of theirs is a member or a slice pin; with the gaps
+# closed they had no place in the fence and were legalized into the column
+proc fenced_load {iterm group} {
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    return {}
+  }
+  set found {}
+  foreach load [$net getITerms] {
+    set inst [$load getInst]
+    set master [$inst getMaster]
+    if {![$load isInputSignal] || [$master isBlock] || [$master isSequential] || [$inst getGroup] ne "NULL"} {
+      continue
+    }
+    set alone 1
+    foreach out [$inst getITerms] {
+      if {![$out isOutputSignal] || [$out getNet] eq "NULL"} {
+        continue
+      }
+      foreach far [[$out getNet] getITerms] {
+        if {[$far getInst] eq $inst} {
+          continue
+        }
+        if {![[[$far getInst] getMaster] isBlock] && [[$far getInst] getGroup] ne $group} {
+          set alone 0
+        }
+      }
+      if {[llength [[$out getNet] getBTerms]]} {
+        set alone 0
+      }
+    }
+    if {$alone} {
+      lappend found $inst
+    }
+  }
+  return $found
+}
+foreach level {1 2} {
+  foreach group [$block getGroups] {
+    if {![regexp {^(spine_row_\d+|row_transport_\d+)$} [$group getName]]} {
+      continue
+    }
+    foreach member [$group getInsts] {
+      foreach iterm [$member getITerms] {
+        if {![$iterm isOutputSignal]} {
+          continue
+        }
+        foreach load [fenced_load $iterm $group] {
+          if {[$load getGroup] eq "NULL"} {
+            $group addInst $load
+            dict incr counts [$group getName]
+          }
+        }
+      }
+    }
+  }
+}
 utl::info FLW 920 "fenced cells: $counts"
+
+# The rest of the gaps and of the spine column is closed to the global placer: with it open, the density
+# spreading pushed the head's select and configuration logic (about 2,000 cells) and 470 dispatch registers
+# down the column into the first gaps, and every one of their nets then ran along the column
+# (runs/top-route-3.rst). These blockages hold during global placement only; the global placement hook
+# removes them with the fences, so that repair buffers may use the gaps.
+set array_left [[lindex $left 0] xMin]
+set array_right [[lindex $right 0] xMax]
+set closed 0
+for {set row 0} {$row < [llength $rows] - 1} {incr row} {
+  set upper [lindex $rows $row]
+  set gap_bottom [[lindex $rows [expr {$row + 1}]] yMax]
+  set fence_bottom [expr {[$upper yMin] - $gap / 2}]
+  # the lower half of the gap, across the array
+  odb::dbBlockage_create $block $array_left $gap_bottom $array_right $fence_bottom
+  # the upper half between the two transport fences, the column included
+  odb::dbBlockage_create $block [expr {$column_left - $transport_offset}] $fence_bottom \
+    [expr {$column_right + $transport_offset}] [$upper yMin]
+  incr closed 2
+}
+# the column between the last row and the foot band
+odb::dbBlockage_create $block $column_left $foot_top $column_right [[lindex $rows end] yMin]
+incr closed
+utl::info FLW 921 "gaps and column closed to global placement: $closed blockages"
 
 # the strips beside the slice columns are kept from the placer, so that head logic does not spill into them
 # far from the rest of its stage; the blockages are soft, since taps stand there and buffers on long wires
