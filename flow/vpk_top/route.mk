@@ -10,6 +10,11 @@ export TOP_SDC = $(VPK_ROOT)/constraints/vpk_top_flow.sdc
 export SETUP_SLACK_MARGIN = 10
 export HOLD_SLACK_MARGIN = 15
 
+# no repair after global routing: on the routed estimate it buffered 101,547 of 104,327 nets (+12% area),
+# most for margins that no limit asks for (nets over the slices, limits met narrowly), and the timing
+# after the tree already meets; the routed top is repaired, where it must be, by a scripted ECO
+export SKIP_INCREMENTAL_REPAIR = 1
+
 # stream out: the slices' layout is merged in; their register files have none of their own
 export ADDITIONAL_GDS = $(SLICE_GDS)
 export GDS_ALLOW_EMPTY = fake.*
