@@ -30,3 +30,7 @@ top-grt-7,top,grt,4.3,0,0.3,0.18,,14929.7,6bffa42,transport registers 20 um or m
 top-mutants-1,top,function,,,,,,,bbdf059,27 of 30 mutants caught (18 of 20 control) after four testbench checks
 top-grt-8,top,grt,,,,0.22,,,bbdf059,select update registers fenced beside the control fence; congestion total 380692; taken back
 top-grt-9,top,grt,-1153.4,-1215394.5,,0.72,,,90c1535,global route of top-grt-7's settings let go on with its overflow; repair against the detours left 72% over; stopped before detailed routing
+top-grt-10,top,grt,19.5,0,8.1,0.23,,,fc908b6,gaps and column closed to global placement outside the fences (a step towards fc908b6); congestion total 528252
+top-grt-11,top,grt,14.2,0,4.5,0.18,,,fc908b6,fences take the logic in front of a register eight levels deep (a step towards fc908b6); congestion total 210653
+top-grt-12,top,grt,17.2,0,6.3,0.19,,,fc908b6,repair buffers with no pin in the column moved beside it (a step towards fc908b6); congestion total 199703
+top-grt-13,top,grt,11.4,0,3.8,0.11,,,fc908b6,fences take cells a member drives alone and buffer chains are followed; congestion total 56906 max 142%; global routing finishes
