@@ -18,3 +18,18 @@ The 4-slice build elaborates and maps with a 14-bit tag, 22-bit slice update ind
 The specification's sizes were corrected to these figures, and nothing was added or removed to approach the estimates.
 
 Slack reported by synthesis on its own wire estimate: slice +15.9 ps at 952 ps.
+
+At RTL freeze
+-------------
+
+Both builds were synthesized again on the RTL that is frozen (``make synth_slice synth_top`` and ``make synth_4slice``, same settings as above; the RTL is that of commit fc908b6, unchanged since 90c1535).
+
+=========  ===============  ==============  ===============  ================
+Build      Slice cells      Spine cells     Block cells      Registers
+=========  ===============  ==============  ===============  ================
+8 slices   17,288           71,048          209,352          52,634
+4 slices   17,178           59,510          128,222          31,516
+=========  ===============  ==============  ===============  ================
+
+The spine has about 1,600 more cells at 8 slices than at the first synthesis. The RTL changes since then are the fixes for the cases of the second review of the plan, the per-unit reset registers and the dispatch registers' load multiplexers; the growth was not split between them.
+The 4-slice build still elaborates and maps, with the widths that follow ``NUM_SLICES`` (DR-10).
