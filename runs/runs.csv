@@ -35,5 +35,5 @@ top-grt-11,top,grt,14.2,0,4.5,0.18,,,fc908b6,fences take the logic in front of a
 top-grt-12,top,grt,17.2,0,6.3,0.19,,,fc908b6,repair buffers with no pin in the column moved beside it (a step towards fc908b6); congestion total 199703
 top-grt-13,top,grt,11.4,0,3.8,0.11,,,fc908b6,fences take cells a member drives alone and buffer chains are followed; congestion total 56906 max 142%; global routing finishes
 top-drt-1,top,drt,11.4,0,3.8,0.11,1409,,fc908b6,detailed routing of top-grt-13 stalled at 1118 to 1409 violations after 16 passes in the head's north-west corner (hold buffers on request inputs); stopped after 40 min
-top-grt-14,top,grt,12.7,0,1.3,0.11,,,5cd2eac,hold repair with delay cells (3706 in place of 7004) and hold ends mended by buffers at D; congestion total 52310
-top-grt-15,top,grt,9.1,0,4.7,0.10,,,5cd2eac,accept fence 10 um past the request pins at each end; congestion total 68344 with the tightest spot in the column; taken back
+top-grt-14,top,grt,12.7,0,1.3,0.11,,,f4b1c7a,hold repair with delay cells (3706 in place of 7004) and hold ends mended by buffers at D; congestion total 52310
+top-grt-15,top,grt,9.1,0,4.7,0.10,,,f4b1c7a,accept fence 10 um past the request pins at each end; congestion total 68344 with the tightest spot in the column; taken back
