@@ -22,3 +22,10 @@ Changes
   A second repair round with buffers alone resized 9,097 cells for setup and left that end at -32.1 ps; it was dropped.
 - In its place a short procedure buffers each end that still misses hold in front of its D pin, one BUFx2 at a time, while that end keeps setup slack (two buffers for ``u_accept.holding``). After the tree the top then had +12.7 ps of setup and +1.3 ps of hold slack on the flow's estimate (top-grt-14), and global routing's congestion total fell from 56,906 to 52,310; its tightest spot stayed at the same corner (142% at 77.5, 396.7 um).
 - A trial that let the accept fence reach 10 um past the request pins at each end (top-grt-15) moved the tightest spot into the column (187% at 161.9, 99.2 um) and raised the congestion total to 68,344, with 5,269 hold cells; it was taken back.
+
+The head band
+-------------
+
+The router's first passes on top-grt-14 (top-drt-2) again left most violations in the head: the head band holds about 12,000 um2 of cells in 60 by 312 um, packed to 65-95% in every 10 um bin, and its north-west corner was the worst.
+The head band was raised from 60 to 68 um (the die follows at the aspect ratio of 1.3, 318.22 x 413.64 um). With that, global routing's congestion total fell from 52,310 to 24,349, with 7.1% of the die over capacity against 11% (top-grt-16).
+After the tree one end, ``u_accept.req_ready``, missed hold by 7.1 ps where a buffer at its D pin would have taken its setup slack; the mending procedure now tries a buffer in front of each input pin of the end's early path, from the end back, and keeps the first that improves hold while the worst setup slack stays above the margin (one buffer, then setup +11.4 ps and hold +3.5 ps).

@@ -16,7 +16,7 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(SLICE_LIB_FAST)
 export LAYER_PARASITICS_FILE = $(VPK_ROOT)/flow/vpk_top/rc.tcl
 
 # floorplan: head band, foot band, gaps between slice rows and the spine column, in um
-export HEAD_BAND = 60
+export HEAD_BAND = 68
 export FOOT_BAND = 12
 # the gaps between slice rows take as much of the 12 um allowed as whole rows give, since each row's
 # registers and merge stage stand in the gaps beside it as well as in the column
