@@ -27,5 +27,5 @@ The head band
 -------------
 
 The router's first passes on top-grt-14 (top-drt-2) again left most violations in the head: the head band holds about 12,000 um2 of cells in 60 by 312 um, packed to 65-95% in every 10 um bin, and its north-west corner was the worst.
-The head band was raised from 60 to 68 um (the die follows at the aspect ratio of 1.3, 318.22 x 413.64 um). With that, global routing's congestion total fell from 52,310 to 24,349, with 7.1% of the die over capacity against 11% (top-grt-16).
+The head band was raised from 60 to 68 um (the die follows at the aspect ratio of 1.3, 318.17 x 413.64 um). With that, global routing's congestion total fell from 52,310 to 24,349, with 7.1% of the die over capacity against 11% (top-grt-16).
 After the tree one end, ``u_accept.req_ready``, missed hold by 7.1 ps where a buffer at its D pin would have taken its setup slack; the mending procedure now tries a buffer in front of each input pin of the end's early path, from the end back, and keeps the first that improves hold while the worst setup slack stays above the margin (one buffer, then setup +11.4 ps and hold +3.5 ps).
