@@ -399,9 +399,9 @@ A row's merge stage stands in the column, where the two slices' write-back pins 
 The updates for the lower rows can then run on M7 over the slices and turn into the gaps.
 
 The die width follows from the height and the required aspect ratio, and the height from the four slice rows and the bands.
-The slices came out narrower than planned (97.74 um against 135 um), so the die is wider than the two slice columns and the spine column need, and a strip of about 50 um is left beside each slice column.
+The slices came out narrower than planned (97.74 um against 135 um), so the die is wider than the two slice columns and the spine column need, and a strip of about 54 um is left beside each slice column.
 The strips are kept from the placer by soft blockages, so that head logic does not spread down beside the slices, away from the rest of its stage, but buffers on long wires may stand there.
-The head band is 60 um deep, which holds the spine's head logic at the placer's 70% density.
+The head band is 68 um deep. At 60 um the placer held the head logic at 70% density, but its cells, with the hold cells on the request inputs, packed every part of the band to 65-95%, and the detailed router stalled there (runs/top-route-4.rst).
 The foot band's 12 um gives about 430 horizontal tracks on M4 and M6, enough to spread the 297 L2 signals from the column to their pins.
 
 The bands round to whole rows (0.27 um) and the spine column and the gaps between rows round down to whole sites and rows, so that they never exceed the 12 um limit.
@@ -413,15 +413,15 @@ Item                                         Width      Height
 core margin, both sides                      2.16       1.08
 slice columns, 2 x 97.74                     195.48
 spine column                                 11.99
-side strips, 2 x 51.2                        102.33
-head band                                               59.94
+side strips, 2 x 54.27                       108.54
+head band                                               68.04
 slice rows, 4 x 74.25                                   297.00
 channels between rows, 3 x 11.88                        35.64
 foot band                                               11.88
-die                                          311.96 um  405.54 um
+die                                          318.17 um  413.64 um
 ===========================================  =========  ==========
 
-The die is 0.1265 mm2 and 1.30 times as tall as wide (outline of runs/top-route-2.rst).
+The die is 131,607 um2 (0.1316 mm2) and 1.30 times as tall as wide (outline of runs/top-route-4.rst).
 These figures follow the slice's placed outline and are fixed from the routed slice at RTL freeze.
 
 The column's buses carry up to about 900 signals between the first and second rows (six slices' update ports, the 283-bit write-back bus, the first row's scan chains, and status and MBIST lines).
