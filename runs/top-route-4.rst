@@ -29,3 +29,7 @@ The head band
 The router's first passes on top-grt-14 (top-drt-2) again left most violations in the head: the head band holds about 12,000 um2 of cells in 60 by 312 um, packed to 65-95% in every 10 um bin, and its north-west corner was the worst.
 The head band was raised from 60 to 68 um (the die follows at the aspect ratio of 1.3, 318.17 x 413.64 um). With that, global routing's congestion total fell from 52,310 to 24,349, with 7.1% of the die over capacity against 11% (top-grt-16).
 After the tree one end, ``u_accept.req_ready``, missed hold by 7.1 ps where a buffer at its D pin would have taken its setup slack; the mending procedure now tries a buffer in front of each input pin of the end's early path, from the end back, and keeps the first that improves hold while the worst setup slack stays above the margin (one buffer, then setup +11.4 ps and hold +3.5 ps).
+
+With the 68 um head, the global route of the routing stage then failed on row 2's stretch of the column (GRT-1285: 1,226 nets must cross its edge against 1,089 tracks), where the upper slices' 128 scan-chain nets, on their way to the south edge's ports, had buffers in the column.
+The buffer move now keeps a buffer in the column only where an end of its net lies in the column within a row's height of it (a column register, or a slice pin on the column's edge), and counts ports and slice pins as ends; 2,692 buffers moved after placement and 358 after the tree.
+Global routing then passed with a congestion total of 19,173 and 5.3% of the die over capacity, at most 139% (top-grt-17; setup +12.7 ps, hold +6.8 ps after the tree).

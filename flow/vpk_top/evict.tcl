@@ -1,4 +1,4 @@
-# Buffers and inverters that repair leaves in the spine column, on nets with no pin in the column, go to
+# Buffers that repair leaves in the spine column, on nets with no pin in the column near them, go to
 # the nearest free band beside it (a gap between rows, the head or the foot band). In the column they
 # tie a net from the head to a lower row to the column's few vertical tracks; outside it the router can
 # take the net over the slices on M7. In the runs of runs/top-route-3.rst such buffers made most of the
@@ -32,6 +32,9 @@ proc evict_column_buffers {} {
     lappend bands [expr {($top + $bottom_row + $height) / 2}]
   }
   set offset [expr {round(4.0 * $dbu)}]
+  # an end within this of the column's edges and this far along it keeps a buffer in the column
+  set edge [expr {round(1.0 * $dbu)}]
+  set near $height
   set moved 0
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
@@ -44,12 +47,14 @@ proc evict_column_buffers {} {
     if {$x < $column_left || $x > $column_right || $y < $array_bottom || $y > $array_top} {
       continue
     }
-    # the net's far ends, through chains of buffers in both directions
+    # the net's far ends, through chains of buffers in both directions; the buffer stays where one of them
+    # lies in the column within a row's height of it (a register of the column, a slice pin on its edge)
     set far 1
     set sum_x 0
     set count 0
     set seen [dict create $inst 1]
     set queue [list $inst]
+    set ends {}
     while {$far && [llength $queue]} {
       set current [lindex $queue 0]
       set queue [lrange $queue 1 end]
@@ -58,9 +63,13 @@ proc evict_column_buffers {} {
         if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
           continue
         }
-        if {[$net getSigType] eq "CLOCK" || [string match *clk* [$net getName]] || [llength [$net getBTerms]]} {
+        if {[$net getSigType] eq "CLOCK" || [string match *clk* [$net getName]]} {
           set far 0
           break
+        }
+        foreach bterm [$net getBTerms] {
+          set box [$bterm getBBox]
+          lappend ends [list [$box xCenter] [$box yCenter]]
         }
         foreach other [$net getITerms] {
           set other_inst [$other getInst]
@@ -70,25 +79,34 @@ proc evict_column_buffers {} {
           dict set seen $other_inst 1
           set other_master [$other_inst getMaster]
           if {[$other_master isBlock]} {
-            set far 0
-            break
+            lassign [$other getAvgXY] found other_x other_y
+            if {!$found} {
+              set far 0
+              break
+            }
+            lappend ends [list $other_x $other_y]
+            continue
           }
           if {[regexp {^(BUF|HB)} [$other_master getName]]} {
             lappend queue $other_inst
             continue
           }
-          set other_x [[$other_inst getBBox] xCenter]
-          if {$other_x >= $column_left && $other_x <= $column_right} {
-            set far 0
-            break
-          }
-          incr sum_x $other_x
-          incr count
+          set other_box [$other_inst getBBox]
+          lappend ends [list [$other_box xCenter] [$other_box yCenter]]
         }
         if {!$far} {
           break
         }
       }
+    }
+    foreach end $ends {
+      lassign $end end_x end_y
+      if {$end_x >= $column_left - $edge && $end_x <= $column_right + $edge && abs($end_y - $y) <= $near} {
+        set far 0
+        break
+      }
+      incr sum_x $end_x
+      incr count
     }
     if {!$far || $count == 0} {
       continue
