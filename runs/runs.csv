@@ -39,4 +39,4 @@ top-grt-14,top,grt,12.7,0,1.3,0.11,,,f4b1c7a,hold repair with delay cells (3706 
 top-grt-15,top,grt,9.1,0,4.7,0.10,,,f4b1c7a,accept fence 10 um past the request pins at each end; congestion total 68344 with the tightest spot in the column; taken back
 top-drt-2,top,drt,12.7,0,1.3,0.11,634,,f4b1c7a,detailed routing of top-grt-14: 54463 to 634 violations after 16 passes (head's north-west corner and column); stopped for the 68 um head band
 top-grt-16,top,grt,11.4,0,3.5,0.07,,,7e5b009,head band 68 um; congestion total 24349; the global route of the routing stage (23229) then failed on row 2's stretch of the column (1226 nets must cross against 1089 tracks)
-top-grt-17,top,grt,12.7,0,6.8,0.05,,,HEAD,buffers moved out of the column unless a net end lies in the column within a row's height (the slices' scan chains no longer climb it); congestion total 19173; global routing passes
+top-grt-17,top,grt,12.7,0,6.8,0.05,,,421521e,buffers moved out of the column unless a net end lies in the column within a row's height (the slices' scan chains no longer climb it); congestion total 19173; global routing passes
