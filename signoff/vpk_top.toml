@@ -1,5 +1,7 @@
 include = ["signoff/vpk_top.limits.toml", "signoff/vpk_top.power.toml"]
 design = "design.json"
+# the top level is large (its own cells besides the eight slice abstracts): every tool gets three times its time-out
+patience = 3
 
 [[macro]]
 name = "fakeregfile_128x64"
