@@ -69,9 +69,9 @@ $(TOP_DIR)/placed.def: $(TOP_DIR)/floorplan.def $(TOP_PLACE_HOOKS)
 early_top: $(TOP_DIR)/placed.def
 	signoff run signoff/$(TOP).toml --early $(TOP_DIR)/placed.def --out $(BUILD)/signoff_early_top
 
-# the placed top's picture in the documents
-picture_top: $(TOP_DIR)/placed.def
-	LAYOUT_DEF=$< LAYOUT_IMAGE=$(ROOT)/doc/$(TOP)_placed.png LAYOUT_LEFS="$(call asap7_lefs,$(TOP_VT)) $(TOP_SLICE_LEF)" \
+# the routed top's picture in the documents
+picture_top: $(TOP_DIR)/$(TOP).gds
+	LAYOUT_DEF=$(TOP_DIR)/$(TOP).def LAYOUT_IMAGE=$(ROOT)/doc/$(TOP)_routed.png LAYOUT_LEFS="$(call asap7_lefs,$(TOP_VT)) $(TOP_SLICE_LEF)" \
 	  QT_QPA_PLATFORM=offscreen openroad -exit -no_init -no_splash \
 	  -log $(TOP_DIR)/picture.log $(ROOT)/flow/vpk_top/picture.tcl
 

@@ -5,7 +5,7 @@ It accepts a 16-lane vector of 64-bit atomic-min updates per cycle, combines lan
 In-band configuration packets set the buffer window, start a flush or the memory test (MBIST), and read status.
 The block is built on ASAP7 at 1.05 GHz (952 ps), with full scan and MBIST, as a top level `vpk_top` (the spine) and one hardened slice `vpk_slice` placed eight times.
 
-![Routed slice](doc/vpk_slice_routed.png) ![Placed top](doc/vpk_top_placed.png)
+![Routed top, the eight slices as abstracts](doc/vpk_top_routed.png)
 
 The specification is in doc/: the plan (`doc/plan.rst`), the interface (`doc/interface.rst`), the review table (`doc/design_review.rst`), the protocol models (`doc/model.rst`) and the integration notes (`doc/integration.rst`).
 
@@ -38,7 +38,6 @@ Open (signoff/pending and checks/ci_pending list each with its figure):
 - The top does not route: global routing overflows along the spine column, 18% of the die over capacity in the last run (runs/top-route-2.rst). The top has no detailed route, GDS or whole sign-off, so its IR drop, the IR sum, flat timing and the slice budgets on the routed top are not measured.
 - Flat timing and the slice budgets on the top's clock-tree database with estimated wires miss by up to 11.5 ps of hold and 29.6 ps of output hold budget (signoff/pending).
 - RTL freeze is not declared, and the outline is not stated as a goal.
-- doc/vpk_top_placed.png is about 1 MB; at a coarser resolution the drawing leaves the cells out.
 
 ## Building and testing
 
