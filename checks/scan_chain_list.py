@@ -8,7 +8,8 @@ SCRIPT = "checks/scan_chain_list.py"
 LIMIT = 1000
 SLICE_INSTANCE = "gen_slice[{}].u_slice"
 FLOP = re.compile(r"SDFH")
-BUFFER = re.compile(r"BUFx")
+# buffers and the delay cells that hold repair may use
+BUFFER = re.compile(r"(BUFx|HB[0-9]xp67)")
 INVERTER = re.compile(r"INVx")
 
 
