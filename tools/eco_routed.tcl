@@ -1,0 +1,53 @@
+# ECO stage on a routed database: setup and hold repaired on extracted parasitics, the changed nets
+# routed again, fillers laid again. Uses the layout tool's own repair of routed designs.
+# Inputs: ECO_IN (routed database with fillers), ECO_OUT, ECO_SDC, ECO_RULES (extraction rules),
+# ECO_SETUP_MARGIN and ECO_HOLD_MARGIN (ps), LAYOUT_LIBS_SS, LAYOUT_LIBS_FF, DONT_USE_CELLS.
+
+proc worst {label} {
+  with_output_to_variable setup {report_worst_slack -max -digits 1}
+  with_output_to_variable hold {report_worst_slack -min -digits 1}
+  with_output_to_variable tns {report_tns -digits 1}
+  puts "eco $label: [string trim $setup], [string trim $hold], [string trim $tns]"
+}
+
+define_corners slow fast
+foreach lib $::env(LAYOUT_LIBS_SS) {
+  read_liberty -corner slow $lib
+}
+foreach lib $::env(LAYOUT_LIBS_FF) {
+  read_liberty -corner fast $lib
+}
+read_db $::env(ECO_IN)
+source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
+set ::clock_tree_built 1
+read_sdc $::env(ECO_SDC)
+set_propagated_clock [all_clocks]
+set_dont_use $::env(DONT_USE_CELLS)
+unset_dont_use [get_lib_cells */HB*]
+
+# the fillers leave room for the repair, and come back after it with the same masters
+set fillers {}
+foreach inst [[ord::get_db_block] getInsts] {
+  set master [[$inst getMaster] getName]
+  if {[string match FILLER* $master] || [string match DECAP* $master]} {
+    dict set fillers $master 1
+  }
+}
+if {![dict size $fillers]} {
+  error "eco: the routed database holds no fillers"
+}
+remove_fillers
+
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(ECO_RULES)
+worst before
+
+repair_routed_timing -setup_margin $::env(ECO_SETUP_MARGIN) -hold_margin $::env(ECO_HOLD_MARGIN) \
+  -extract_args [list -ext_model_file $::env(ECO_RULES)]
+
+filler_placement [dict keys $fillers]
+check_placement
+global_connect
+extract_parasitics -ext_model_file $::env(ECO_RULES)
+worst after
+write_db $::env(ECO_OUT)
