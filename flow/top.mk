@@ -93,18 +93,35 @@ $(TOP_DIR)/cts.def: $(TOP_DIR)/placed.def $(TOP_CTS_HOOKS)
 grt_top: $(TOP_DIR)/cts.def
 	$(TOP_FLOW) grt
 
-# global and detailed routing, then filler in every row
+# global and detailed routing, then filler in every row; the routed database is kept for the ECO stage
 route_top: $(TOP_DIR)/routed.def
 
 $(TOP_DIR)/routed.def: $(TOP_DIR)/cts.def
 	rm -f $(TOP_RESULTS)/5_* $(TOP_RESULTS)/6_*
 	$(TOP_FLOW) route
+	cp $(TOP_RESULTS)/5_route.odb $(TOP_RESULTS)/5_4_routed.odb
+	LAYOUT_DB=$(TOP_RESULTS)/5_route.odb LAYOUT_DEF=$@ $(call TOP_LAYOUT,write_def)
+
+# ECO stage on the routed database: setup and hold repaired on extracted parasitics, changed nets routed
+# again; it writes the database that the finish step reads
+.PHONY: eco_top
+eco_top: $(TOP_DIR)/eco.def
+
+TOP_ECO_SCRIPT := $(ROOT)/tools/eco_routed.tcl
+$(TOP_DIR)/eco.def: $(TOP_DIR)/routed.def $(TOP_ECO_SCRIPT)
+	rm -f $(TOP_RESULTS)/6_*
+	ECO_IN=$(TOP_RESULTS)/5_4_routed.odb ECO_OUT=$(TOP_RESULTS)/5_route.odb ECO_SDC=$(TOP_SDC) \
+	  ECO_RULES=$(FLOW_HOME)/platforms/asap7/rcx_patterns.rules ECO_SETUP_MARGIN=10 ECO_HOLD_MARGIN=5 \
+	  DONT_USE_CELLS="$(SYNTH_DONT_USE)" LAYOUT_LIBS_SS="$(call asap7_libs,SS,$(TOP_VT)) $(TOP_SLICE_SS)" \
+	  LAYOUT_LIBS_FF="$(call asap7_libs,FF,$(TOP_VT)) $(TOP_SLICE_FF)" \
+	  $(call pnr_script,$(TOP_THREADS),$(TOP_DIR)/eco.log) $(TOP_ECO_SCRIPT)
+	grep '^eco ' $(TOP_DIR)/eco.log
 	LAYOUT_DB=$(TOP_RESULTS)/5_route.odb LAYOUT_DEF=$@ $(call TOP_LAYOUT,write_def)
 
 # final database, netlist and GDS with the slices merged, and the DEF that sign-off reads
 gds_top: $(TOP_DIR)/$(TOP).gds
 
-$(TOP_DIR)/$(TOP).gds: $(TOP_DIR)/routed.def $(TOP_SLICE_GDS)
+$(TOP_DIR)/$(TOP).gds: $(TOP_DIR)/eco.def $(TOP_SLICE_GDS)
 	rm -f $(TOP_RESULTS)/6_*
 	$(TOP_FLOW) finish
 	LAYOUT_DB=$(TOP_RESULTS)/6_final.odb LAYOUT_DEF=$(TOP_DIR)/$(TOP).def $(call TOP_LAYOUT,write_def)
