@@ -51,6 +51,7 @@ step equiv_slice make equiv_slice
 step equiv_fault make equiv_fault
 step cts_top make cts_top THREADS=8
 step route_top make route_top THREADS=8
+step eco_top make eco_top THREADS=8
 step gds_top make gds_top THREADS=8
 step equiv_top make equiv_top
 step scan_shift make scan_shift
