@@ -32,3 +32,9 @@ ECO stage
 
 In its place an ECO stage works on the routed database (``make eco_top``, tools/eco_routed.tcl): the fillers are taken out, setup and hold are repaired on extracted parasitics with the layout tool's repair of routed designs, which routes the changed nets again and takes back rounds that do not gain, and the fillers are laid again.
 The finish step then reads the ECO's database.
+
+The ECO stage on the first routed top (top-eco-1) measured -106.3 ps of setup, -5.7 ps of hold and 12,544 pins at or over a slew or load limit on its own extraction.
+It kept two rounds: hold rose to +0.5 ps, setup stayed at -106.2 ps (TNS -15.3 ns); each later round that repaired the limits or setup either did not route (its cells went back) or lost more than it won, and was undone.
+
+A trial with a 76 um head band and repairs that aim at 40 ps of setup slack after placement and after the tree (top-drt-4, top-eco-2) placed with +86.7 ps, but came out of the tree at +0.7 ps, routed clean in eight passes, and after its ECO stage stood at -104.4 ps of setup (TNS -6.6 ns) and +4.9 ps of hold.
+The worst slack did not move, so the 68 um head band and the 10 ps margin stay, and the trial is recorded only here.
