@@ -42,4 +42,4 @@ top-grt-16,top,grt,11.4,0,3.5,0.07,,,7e5b009,head band 68 um; congestion total 2
 top-grt-17,top,grt,12.7,0,6.8,0.05,,,421521e,buffers moved out of the column unless a net end lies in the column within a row's height (the slices' scan chains no longer climb it); congestion total 19173; global routing passes
 top-drt-3,top,drt,-106.6,-12614.1,-7.6,0.05,0,,7c7f698,first routed top: detailed routing clean after 8 passes in 11 min; timing from the flat check on extracted wires
 top-eco-1,top,eco,-106.2,-15256.4,0.5,,0,,c0950f4,ECO stage on the routed top: hold mended; setup and 12054 slew or load limits not repaired (later rounds undone)
-top-eco-2,top,eco,-104.4,-6561.6,4.9,,0,,c0950f4,trial: 76 um head band and 40 ps setup margin after placement and the tree; not kept
+top-eco-2,top,eco,-104.4,-6561.6,4.9,,0,,c0950f4 + trial settings (not committed),trial: 76 um head band and 40 ps setup margin after placement and the tree; not kept
