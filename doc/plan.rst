@@ -362,7 +362,7 @@ core at 62%                                        7,060
 
 The height is set by a stack of two data macros (67.2 um) with its halos and the core margin, which gives an outline 74.25 um tall and a core 73.17 um tall.
 The 7,060 um2 then need a core 96.5 um wide, so the outline is 97.74 x 74.25 um (1,810 sites wide).
-The clock tree and the repairs after it add cells, so the utilization at sign-off is somewhat above the placed figure, and the outline is fixed from the routed area at RTL freeze.
+The clock tree and the repairs after it add cells, so the utilization at sign-off is somewhat above the placed figure.
 
 The four data macros stand at the east edge (in R0) in two stacks of two, facing each other across a datapath channel of about 22 um that holds the update units and the collars.
 Above and below the stacks less than the tag macro's 6 um height is left, so the tag macro is placed beside the stacks on the south edge, near the queue and the hit logic.
@@ -422,7 +422,7 @@ die                                          318.17 um  413.64 um
 ===========================================  =========  ==========
 
 The die is 131,607 um2 (0.1316 mm2) and 1.30 times as tall as wide (outline of runs/top-route-4.rst).
-These figures follow the slice's placed outline and are fixed from the routed slice at RTL freeze.
+These figures follow the slice's outline and are fixed at RTL freeze (below).
 
 The column's buses carry up to about 900 signals between the first and second rows (six slices' update ports, the 283-bit write-back bus, the first row's scan chains, and status and MBIST lines).
 The column's 12 um gives about 770 vertical tracks on M3, M5 and M7, and its own registers need a good part of them.
@@ -553,3 +553,18 @@ The spine is about twice the estimate, because the all-pairs compare (about 23,0
 No logic was added or removed to approach the estimates.
 At 4 slices the block has 126,337 cells (57,625 in the spine and 17,178 a slice), farther from the planned total than the 8-slice build, so ``NUM_SLICES`` stays at 8.
 The counts, the scripts that made them and the choice are recorded in runs/.
+
+RTL freeze and outline
+----------------------
+
+The RTL is frozen at commit f808e9e; later RTL changes need a reason from a report, a review or a failing test.
+The 4-slice build was synthesized once more on the frozen RTL (runs/sizing.rst, DR-10).
+
+The outline that 62% slice utilization gives, for a goal on ``die_area_um2``:
+
+==========  ======================  ============  ==========================================
+Level       Outline                 Area          Run
+==========  ======================  ============  ==========================================
+vpk_slice   97.74 x 74.25 um        7,257 um2     slice-outline (61.9% placed utilization)
+vpk_top     318.17 x 413.64 um      131,607 um2   top-route-4 (68 um head band, 1.30 tall)
+==========  ======================  ============  ==========================================
