@@ -54,7 +54,7 @@ First review
      - high
      - A spine column 44 um wide sets the left and right slices of a row 44 um apart, against the 12 um limit on channels between slices.
      - The column is held to 12 um and holds only transport and merge registers. The spine's logic moves to the head and foot bands, and the column's buses also run on M7 over each slice's inner 30 um (plan, Floorplan).
-     - ``make floorplan_check`` (every gap between slices, the spine column included): run on the placed top of runs/top-place-3.rst, widest gap 11.99 um. Not yet run on a routed layout.
+     - ``make floorplan_check`` (every gap between slices, the spine column included): run on the placed top of runs/top-place-3.rst and on the first routed top (runs/top-route-5.rst): widest gap 11.99 um, rows 11.88 um apart.
    * - DR-8
      - high
      - The SRAMs alone put 104 mW into the slices. With a single feed point per bump on a 50 um lattice the top's drop is about 2.7%, so a 2% top share fails.
@@ -69,7 +69,7 @@ First review
      - medium
      - At 4 slices the tag grows to 14 bits, and two ways of tag and parity no longer fit the 28-bit macro. The slice ports widen as well.
      - The split and the port widths follow ``NUM_SLICES``, each way has a 14-bit field without parity, and the 4-slice build is synthesized once before RTL freeze (plan, Address split).
-     - ``make synth_4slice``
+     - ``make synth_4slice``: run again on the frozen RTL (runs/sizing.rst)
    * - DR-11
      - medium
      - Overlapping the write of address a with the read of a+1 hides an idempotent coupling fault from a to a+1, so the shortened test is not March C-.
