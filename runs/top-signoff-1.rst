@@ -55,4 +55,4 @@ Reading
 - Setup misses at SS in the functional and memory-test modes, by 97.1 ps at worst (413 of 32,384 ends, -7.47 ns in all). The worst ends are request inputs. On ``req_lane_value[87]`` to ``u_accept.port_entry[87]`` (timing/func/SS/setup.rpt of the run) the port delay of 620 ps counts from the reference register nearest the mean clock arrival, ``u_foot.l2_data[216]``, whose clock arrives at 582 ps, while the accept stage's port register gets its clock at about 499 ps; the input buffer and the HB4 delay cell that hold repair put on the input add 97 and 127 ps. The accept stage's port registers under the north edge thus sit about 83 ps early against the mean, outside the 30 ps port window that DR-12 asks for; the tree has to bring them to the mean (the clocks check had not reported when this was written). The head's paths from the accept stage into the compare stage come next (runs/top-route-5.rst).
 - Hold misses by 6.9 ps at FF in every mode (58 ends, from the dispatch positions into the compare stage's scan inputs). On the layout after the ECO stage, sign-off's slack check (CI in a clean clone, commit 27239ec) reads hold +3.0 ps at FF and setup -97.4 ps at SS (424 ends).
 - Static IR drop is 16.6% on VDD and 17.3% on VSS, against 2.2%, in the spine column beside the third row of slices. The grid keeps M7 straps off the column and the inner 30 um of each slice (left to the spine's buses) and M6 straps off the column beside the slices, so the column's cells draw their current through the M5 straps down the column to the gaps and through the gaps' M6 to the nearest M7 strap outside the bus zone; with the merge stage's registers packed in the column, that path drops about 120 mV. The grid needs straps over the column (an M7 pair inside it, or M6 across it between the slices' pins) before the next routing.
-- DRC had not reported when this was written. Its first 78 windows' markers (the deck's reports, read here, not sign-off's verdict) fall in the classes V5.M6.AUX.2, V7.M8.AUX.2, M4.S.5, V4.M5.AUX.2, V6.M7.AUX.2, V2.M3.AUX.2, M5.S.5, LIG.S.4-5, GATE.S.1 and a few others. The slice's signed-off run shows most of these classes too, but not V6.M7.AUX.2 and V7.M8.AUX.2 (the slice has no M7 or M8 wiring), nor M4.W.5 and M5.W.5. Whether sign-off counts them beyond a stock block's classes was not seen.
+- DRC had not reported when this was written. Its first 78 windows' markers (the deck's reports, read here, not sign-off's verdict) fall in the classes V5.M6.AUX.2, V7.M8.AUX.2, M4.S.5, V4.M5.AUX.2, V6.M7.AUX.2, V2.M3.AUX.2, M5.S.5, LIG.S.4-5, GATE.S.1 and a few others. The slice's signed-off run (its deck reports in build/signoff_slice) shows these classes too, but not V6.M7.AUX.2 and V7.M8.AUX.2 (the slice has no M7 or M8 wiring) nor V1.M2.EN.2. Whether sign-off counts them beyond a stock block's classes was not seen.
