@@ -42,7 +42,6 @@ export ROW_TRANSPORT_OFFSET = 20
 export POST_MACRO_PLACE_TCL = $(VPK_ROOT)/flow/vpk_top/regions.tcl
 export TAPCELL_TCL = $(VPK_ROOT)/flow/vpk_top/taps.tcl
 export PDN_TCL = $(VPK_ROOT)/flow/vpk_top/pdn.tcl
-export POST_PDN_TCL = $(VPK_ROOT)/flow/vpk_top/pdn_release.tcl
 
 # placement
 # the routability mode inflates the head band's cells and pushes them into the foot and the strips beside
