@@ -108,10 +108,11 @@ $(TOP_DIR)/routed.def: $(TOP_DIR)/cts.def
 eco_top: $(TOP_DIR)/eco.def
 
 TOP_ECO_SCRIPT := $(ROOT)/tools/eco_routed.tcl
-$(TOP_DIR)/eco.def: $(TOP_DIR)/routed.def $(TOP_ECO_SCRIPT)
+$(TOP_DIR)/eco.def: $(TOP_DIR)/routed.def $(TOP_ECO_SCRIPT) $(ROOT)/flow/scripts/vt_swap.tcl
 	rm -f $(TOP_RESULTS)/6_*
 	ECO_IN=$(TOP_RESULTS)/5_4_routed.odb ECO_OUT=$(TOP_RESULTS)/5_route.odb ECO_SDC=$(TOP_SDC) \
 	  ECO_RULES=$(FLOW_HOME)/platforms/asap7/rcx_patterns.rules ECO_SETUP_MARGIN=10 ECO_HOLD_MARGIN=5 \
+	  ECO_VT_SWAP=$(ROOT)/flow/scripts/vt_swap.tcl \
 	  DONT_USE_CELLS="$(SYNTH_DONT_USE)" LAYOUT_LIBS_SS="$(call asap7_libs,SS,$(TOP_VT)) $(TOP_SLICE_SS)" \
 	  LAYOUT_LIBS_FF="$(call asap7_libs,FF,$(TOP_VT)) $(TOP_SLICE_FF)" \
 	  $(call pnr_script,$(TOP_THREADS),$(TOP_DIR)/eco.log) $(TOP_ECO_SCRIPT)
