@@ -1,13 +1,19 @@
 # ECO stage on a routed database: setup and hold repaired on extracted parasitics, the changed nets
 # routed again, fillers laid again. Uses the layout tool's own repair of routed designs.
 # Inputs: ECO_IN (routed database with fillers), ECO_OUT, ECO_SDC, ECO_RULES (extraction rules),
-# ECO_SETUP_MARGIN and ECO_HOLD_MARGIN (ps), LAYOUT_LIBS_SS, LAYOUT_LIBS_FF, DONT_USE_CELLS.
+# ECO_SETUP_MARGIN and ECO_HOLD_MARGIN (ps), ECO_VT_SWAP (the project's threshold swap), LAYOUT_LIBS_SS,
+# LAYOUT_LIBS_FF, DONT_USE_CELLS.
 
 proc worst {label} {
   with_output_to_variable setup {report_worst_slack -max -digits 1}
   with_output_to_variable hold {report_worst_slack -min -digits 1}
   with_output_to_variable tns {report_tns -digits 1}
-  puts "eco $label: [string trim $setup], [string trim $hold], [string trim $tns]"
+  # the first timing update may print notes of its own: only the figures are kept
+  set figures {}
+  foreach text [list $setup $hold $tns] {
+    lappend figures [string trim [join [lsearch -all -inline -not [split $text "\n"] {\[*}] " "]]
+  }
+  puts "eco $label: [join $figures {, }]"
 }
 
 define_corners slow fast
@@ -39,8 +45,13 @@ if {![dict size $fillers]} {
 remove_fillers
 
 define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(ECO_RULES)
+extract_parasitics -for_timing -ext_model_file $::env(ECO_RULES)
 worst before
+
+# first the cells on late paths take the fast threshold flavour, which moves no wire
+source $::env(ECO_VT_SWAP)
+vt_swap_setup $::env(ECO_SETUP_MARGIN) $::env(ECO_HOLD_MARGIN)
+worst swapped
 
 repair_routed_timing -setup_margin $::env(ECO_SETUP_MARGIN) -hold_margin $::env(ECO_HOLD_MARGIN) \
   -extract_args [list -ext_model_file $::env(ECO_RULES)]
@@ -48,6 +59,6 @@ repair_routed_timing -setup_margin $::env(ECO_SETUP_MARGIN) -hold_margin $::env(
 filler_placement [dict keys $fillers]
 check_placement
 global_connect
-extract_parasitics -ext_model_file $::env(ECO_RULES)
+extract_parasitics -for_timing -ext_model_file $::env(ECO_RULES)
 worst after
 write_db $::env(ECO_OUT)
