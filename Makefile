@@ -27,3 +27,8 @@ rtl:
 
 ci:
 	checks/ci.sh
+
+# every level rebuilt from this checkout to GDS, each level's whole sign-off, then the project's own checks
+.PHONY: signoff
+signoff: signoff_slice signoff_top
+	$(MAKE) --no-print-directory reset_check floorplan_check scan_shift scan_ports flat_timing slice_budgets ir_sum

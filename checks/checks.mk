@@ -62,6 +62,15 @@ scan_shift_fault: scan_chain_list
 	SIM_NETLIST="$(SIM_NETLIST)" checks/scan_shift_fault.sh $(SCAN_TOP_NETLIST) $(SCAN_SLICE_NETLIST) \
 	  $(SCAN_TOP_CHAINS) $(SCAN_SLICE_CHAINS) $(SCAN_LIST) $(SCAN_DIR)/fault
 
+# the scan ports' ten-cycle paths outside the shift: every scan input reaches only scan flops' SI pins
+.PHONY: scan_ports scan_ports_fault
+scan_ports:
+	python3 checks/scan_ports.py --top-netlist $(SCAN_TOP_NETLIST) --slice-netlist $(SCAN_SLICE_NETLIST)
+
+# the proof seen to fail on a slice whose scan input also reaches a D pin
+scan_ports_fault:
+	checks/scan_ports_fault.sh $(CHECK_DIR)/scan_ports
+
 # the two levels' IR drops added against the 3% budget, from their last whole sign-off runs
 .PHONY: ir_sum ir_sum_fault
 IR_SLICE_REPORT ?= $(BUILD)/signoff_slice/report.json

@@ -56,6 +56,8 @@ step gds_top make gds_top THREADS=8
 step equiv_top make equiv_top
 step scan_shift make scan_shift
 step scan_shift_fault make scan_shift_fault
+step scan_ports make scan_ports
+step scan_ports_fault make scan_ports_fault
 step signoff_top_layout signoff run signoff/vpk_top.toml --only routing,slack --out build/ci/signoff_top_layout
 
 # sign-off's function checks at both levels, after the flow: run beside the flow's eight threads,

@@ -8,4 +8,13 @@ create_clock -name clk -period 952 [get_ports clk]
 set_multicycle_path -setup 10 -from [get_ports scan_en]
 set_multicycle_path -hold 9 -from [get_ports scan_en]
 
+# The scan ports likewise serve only the shift: the scan inputs reach nothing but scan flops' SI pins, at the
+# top and inside the slices (make scan_ports proves it on the netlists), so outside the shift they are never
+# taken, and the scan outputs carry no mission data. Ten cycles here, as in the mission and memory-test
+# modes; hold stays on the same edge, so the shift's hold is repaired.
+set_multicycle_path -setup 10 -from [get_ports {scan_in[*]}]
+set_multicycle_path -hold 9 -from [get_ports {scan_in[*]}]
+set_multicycle_path -setup 10 -to [get_ports {scan_out[*]}]
+set_multicycle_path -hold 9 -to [get_ports {scan_out[*]}]
+
 source [file join [file dirname [info script]] vpk_top_common.sdc]

@@ -6,3 +6,12 @@ set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 1 [get_pins {u_mbist.mbist_mode$_DFF_P_/QN}]
 
 source [file join [file dirname [info script]] vpk_top_common.sdc]
+
+# The scan ports serve only the shift, whose clock is 10 ns: with scan_en held at 0 above, every scan flop
+# takes its D input, the scan inputs reach nothing but scan flops' SI pins, at the top and inside the
+# slices (make scan_ports proves it on the netlists), and the scan outputs carry no mission data. Their
+# paths get ten cycles here; hold stays on the same edge, and the shift mode times them at their own period.
+set_multicycle_path -setup 10 -from [get_ports {scan_in[*]}]
+set_multicycle_path -hold 9 -from [get_ports {scan_in[*]}]
+set_multicycle_path -setup 10 -to [get_ports {scan_out[*]}]
+set_multicycle_path -hold 9 -to [get_ports {scan_out[*]}]
