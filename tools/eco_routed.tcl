@@ -16,6 +16,15 @@ proc worst {label} {
   puts "eco $label: [join $figures {, }]"
 }
 
+# The port budgets count from the register nearest the mean clock arrival, which the constraints pick when
+# they are read. Read before the extraction, they picked it on bare wires: on the second trial layout the
+# stage then ended with hold at +5.2 ps, where sign-off, with its own choice, read -5.7 ps on 151 request
+# inputs. So they are read again on the extracted wires, and after each change of the registers' flavours.
+proc reread_constraints {} {
+  read_sdc $::env(ECO_SDC)
+  set_propagated_clock [all_clocks]
+}
+
 define_corners slow fast
 foreach lib $::env(LAYOUT_LIBS_SS) {
   read_liberty -corner slow $lib
@@ -46,11 +55,13 @@ remove_fillers
 
 define_process_corner -ext_model_index 0 X
 extract_parasitics -for_timing -ext_model_file $::env(ECO_RULES)
+reread_constraints
 worst before
 
 # first the cells on late paths take the fast threshold flavour, which moves no wire
 source $::env(ECO_VT_SWAP)
 vt_swap_setup $::env(ECO_SETUP_MARGIN) $::env(ECO_HOLD_MARGIN)
+reread_constraints
 worst swapped
 
 repair_routed_timing -setup_margin $::env(ECO_SETUP_MARGIN) -hold_margin $::env(ECO_HOLD_MARGIN) \
@@ -60,5 +71,6 @@ filler_placement [dict keys $fillers]
 check_placement
 global_connect
 extract_parasitics -for_timing -ext_model_file $::env(ECO_RULES)
+reread_constraints
 worst after
 write_db $::env(ECO_OUT)
