@@ -16,8 +16,9 @@ proc vt_swap_flavour {cell vt} {
 }
 
 proc vt_swap_setup {setup_margin_ps hold_margin_ps {rounds 8}} {
-  set setup_margin [expr {$setup_margin_ps * 1e-12}]
-  set hold_margin [expr {$hold_margin_ps * 1e-12}]
+  # the timer's commands take times in the library's unit
+  set setup_margin [sta::time_sta_ui [expr {$setup_margin_ps * 1e-12}]]
+  set hold_margin [sta::time_sta_ui [expr {$hold_margin_ps * 1e-12}]]
   # instance name -> {original flavour, present flavour}, for the cells swapped
   set swapped {}
   # instances left alone from now on
