@@ -72,5 +72,12 @@ check_placement
 global_connect
 extract_parasitics -for_timing -ext_model_file $::env(ECO_RULES)
 reread_constraints
+worst repaired
+
+# The repair's own buffers come in their first flavour: the swap runs once more on the final wires, with
+# 15 ps more margin: on the trial layout sign-off read its two setup misses at SS at -3.8 and -1.7 ps, where
+# this stage's extraction read +6.3 and +7.8 ps on the same database.
+vt_swap_setup [expr {$::env(ECO_SETUP_MARGIN) + 15}] $::env(ECO_HOLD_MARGIN)
+reread_constraints
 worst after
 write_db $::env(ECO_OUT)
