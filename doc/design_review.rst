@@ -59,7 +59,7 @@ First review
      - high
      - The SRAMs alone put 104 mW into the slices. With a single feed point per bump on a 50 um lattice the top's drop is about 2.7%, so a 2% top share fails.
      - The top is fed on its M9 straps through pad-sized clusters of points, the assumption is stated, and the 3% is shared as 0.8% in the slice and 2.2% at the top (plan, Power and IR drop).
-     - ``signoff`` ir at both levels and ``make ir_sum``. Needs a routed layout, not run yet.
+     - ``signoff`` ir at both levels and ``make ir_sum``. The first routed top's grid, with no strap over the spine column, dropped 16.6% (runs/top-signoff-1.rst); with M7 over the whole block and a pair in the column the top drops 1.12% on VDD and 1.02% on VSS (runs/top-route-6.rst, trial P1), which with the slice's 0.67% is 1.79% of the 3%.
    * - DR-9
      - medium
      - The retire counters read in band lag the dispatch by about 10 cycles, and each read takes a dispatch slot, so a figure taken between two reads is always below 1,000.
@@ -79,7 +79,7 @@ First review
      - medium
      - The gated north port registers set the mean clock arrival, and the ungated ones beside them fall about 35 ps outside the 30 ps window at the slow corner.
      - Port registers are never gated, and the L2 output register loads under ``l2_ready`` through a multiplexer (plan, Clock).
-     - ``signoff`` clocks at the top (port skew window). Needs a routed layout, not run yet.
+     - ``signoff`` clocks at the top (port skew window). On the routed top, timed with sign-off's parasitics, the request inputs' port registers arrive at 575 to 587 ps and the registers that drive outputs at 575 to 587 ps (late arrivals, SS), among the other registers (runs/top-route-6.rst); an earlier reading of 83 ps early compared a late arrival with an early one.
 
 Second review
 -------------

@@ -43,3 +43,8 @@ top-grt-17,top,grt,12.7,0,6.8,0.05,,,421521e,buffers moved out of the column unl
 top-drt-3,top,drt,-106.6,-12614.1,-7.6,0.05,0,,7c7f698,first routed top: detailed routing clean after 8 passes in 11 min; timing from the flat check on extracted wires
 top-eco-1,top,eco,-106.2,-15256.4,0.5,,0,,c0950f4,ECO stage on the routed top: hold mended; setup and 12054 slew or load limits not repaired (later rounds undone)
 top-eco-2,top,eco,-104.4,-6561.6,4.9,,0,,c0950f4 + trial settings (not committed),trial: 76 um head band and 40 ps setup margin after placement and the tree; not kept
+top-grt-19,top,grt,-9.9,-59.8,10.4,,,,13b6fae,trial P1: M7 over the whole block with a pair in the spine column; congestion total 21917; setup and hold are the flow's estimate after the tree
+top-drt-5,top,drt,-146.3,,-2.0,,0,,13b6fae,trial P1: detailed routing clean in 20.8 min; sign-off after the ECO stage: IR 1.12% VDD and 1.02% VSS; setup misses on scan inputs into the upper rows
+top-eco-3,top,eco,1.6,0,-5.7,,0,,76742dc,trial P2: threshold swap before the repair; sign-off setup met; hold misses on 151 request inputs (reference register picked before extraction)
+top-eco-4,top,eco,-3.8,-5.5,0.7,,0,,68d5bb5,trial P3: constraints read again after extraction; sign-off two setup misses at SS
+top-eco-5,top,eco,4.07,0,0.66,,0,,0e86e96,trial P6: swap margins in ps and a last swap after the repair; sign-off slack passes in every mode

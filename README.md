@@ -12,20 +12,20 @@ The specification is in doc/: the plan (`doc/plan.rst`), the interface (`doc/int
 ## Targets and results
 
 Figures of the slice come from its whole sign-off run on the RTL of commit 0e1894c (runs/slice-signoff-2.rst, SIGNOFF PASS).
-Figures of the top come from its first routed layout (flow of commit 421521e, the same in CI on commit 7c7f698): its whole sign-off run (runs/top-signoff-1.rst), the project's checks on it, and the ECO stage that followed (runs/top-route-5.rst).
+Figures of the top come from the routed layout of the committed flow (trial P6 in runs/top-route-6.rst: flow of commit 0e86e96, built by the same make targets as CI) with sign-off's slack check on it, the project's checks on it, and sign-off's ir check on the same grid (trial P1 there); the top's last whole sign-off run is of its first routed layout (runs/top-signoff-1.rst).
 
 | Target | Requirement | Measured | Run |
 |---|---|---|---|
 | Clock, SS, slice | 952 ps | setup +4.1 ps, hold +1.6 ps at FF (sign-off, routed, extracted) | slice-signoff-2 |
-| Clock, SS, top | 952 ps | missed: setup -97.1 ps at SS (413 of 32,384 ends), hold -6.9 ps at FF (sign-off, first routed top); after the ECO stage setup -97.4 ps, hold +3.0 ps (sign-off's slack check in CI, commit 27239ec) | top-signoff-1, CI |
-| Flat timing, both levels | met in every mode | missed: setup -106.6 ps (func, SS), hold -7.6 ps (FF); across the slice boundary +14.7 ps and +3.9 ps | flat check on the first routed top |
-| Slice port budgets, eight contexts | one set that holds | missed: inputs up to 161.6 ps over their 476 ps, wb_valid 70.8 ps over, output hold 24.8 ps short | slice budgets check on the first routed top |
+| Clock, SS, top | 952 ps | setup +4.07 ps at SS, hold +0.66 ps at FF, every mode, none missing (sign-off's slack check, routed, extracted) | top-route-6 (P6) |
+| Flat timing, both levels | met in every mode | setup +6.2 ps (SS); missed: hold -19.4 ps at FF on the request inputs, with the slices' registers counted into the mean clock arrival; across the slice boundary +162.8 ps and +4.2 ps | flat check on P6 |
+| Slice port budgets, eight contexts | one set that holds | missed: scan ports up to 1,239.5 ps outside against 750 (mission mode, where the top gives them ten cycles), wb_valid 516.8 against 476, wb_data output hold 26.7 ps short | slice budgets check on P6 |
 | Throughput | 1,000 atomics per slice per kcycle | 1000 | bench test=workload |
 | MBIST | 4,000 cycles or fewer | 1,949 (RTL and both slice netlists) | bench test=mbist, slice gatesim |
 | Slice utilization | 62% | 61.9% placed | slice-outline |
 | Slice static IR | 0.8% | 0.67% VDD, 0.45% VSS | slice-signoff-2 |
-| Top static IR and sum | 2.2%, 3% together | missed: 16.6% VDD, 17.3% VSS in the spine column, so the sum fails too | top-signoff-1 |
-| SLVT share | 32% at most | slice 0%, top 7.8% of 95,612 cells | slice-signoff-2, floorplan check on the routed top |
+| Top static IR and sum | 2.2%, 3% together | 1.12% VDD, 1.02% VSS at the top; with the slice's 0.67%, 1.79% (sign-off's ir check on the new grid; `make ir_sum` waits for a whole run) | top-route-6 (P1) |
+| SLVT share | 32% at most | slice 0%, top 12.2% of 103,679 cells after the ECO stage's threshold swap | slice-signoff-2, final DEF of P6 |
 | Scan chains | 1,000 flops at most | slice 8 chains, longest 577; spine 16, longest 985; all 80 chains shift on the routed top's netlist | floorplan check, scan shift check |
 | Channels between slices | 12 um at most | 11.99 um widest (spine column), rows 11.88 um apart, on the routed top | floorplan check |
 | Die | about 1.3 tall as wide, outline at RTL freeze | 318.17 x 413.64 um = 131,607 um2 (1.30); slice 97.74 x 74.25 um = 7,257 um2 | top-route-4, slice-outline |
@@ -37,14 +37,14 @@ Figures of the top come from its first routed layout (flow of commit 421521e, th
 RTL freeze: the RTL is frozen at commit f808e9e (rtl/ has not changed since). Later RTL changes need a reason from a report, a review or a failing test.
 The outline that 62% slice utilization gives is 97.74 x 74.25 um for the slice (7,257 um2, runs/slice-outline.rst) and 318.17 x 413.64 um for the die (131,607 um2, runs/top-route-4.rst).
 
-Closed: the full-size RTL (8 slices, 40 macros), its testbench (12 runs, all passing in the simulator and in sign-off's bench check at both levels), the Murphi models (`make model`), the four-state reset check, the slice taken to GDS and signed off (SIGNOFF PASS, every check), the top taken to GDS with the slices merged (the router's detailed routing ends with no violation), equivalence of the routed slice and the routed top against the RTL, the scan shift check through all 80 chains of the routed top, the floorplan check on the routed top, the 4-slice build synthesized at RTL freeze (DR-10), and the top's mutation check (27 of 30 caught, runs/top-mutants-1.rst).
+Closed: the full-size RTL (8 slices, 40 macros), its testbench (12 runs, all passing in the simulator and in sign-off's bench check at both levels), the Murphi models (`make model`), the four-state reset check, the slice taken to GDS and signed off (SIGNOFF PASS, every check), the top taken to GDS with the slices merged (the router's detailed routing ends with no violation), equivalence of the routed slice and the routed top against the RTL, the scan shift check through all 80 chains of the routed top, sign-off's slack check on the routed top in every mode and corner (trial P6), its static IR drop on the new grid (trial P1), the proof that the scan inputs reach only scan flops' SI pins (`make scan_ports`, which their ten-cycle paths outside the shift rest on), the floorplan check on the routed top, the 4-slice build synthesized at RTL freeze (DR-10), and the top's mutation check (27 of 30 caught, runs/top-mutants-1.rst).
 
-Open (signoff/pending and checks/ci_pending list each with its figure):
-- The top's first whole sign-off (runs/top-signoff-1.rst) had, when this was written, 19 checks passed (routing with no violation, LVS by tracing, electrical limits, equivalence, gate-level simulation, power and more), 3 not applicable, and two failed: slack (setup -97.1 ps at SS, hold -6.9 ps at FF) and static IR drop (16.6% and 17.3% against 2.2%, in the spine column, whose grid has no M6 or M7 strap beside the slices). Its DRC (77 of 269 windows done), mutants, clocks and the remaining checks had not finished, so the top has no verdict yet. After the ECO stage, sign-off's slack check in CI reads hold +3.0 ps and setup -97.4 ps.
-- The top misses setup by about 100 ps at SS on its routed wires, where the flow's estimate after the clock tree had +12.7 ps. The worst ends are request inputs: the accept stage's port registers get their clock about 83 ps before the reference register at the mean arrival, and hold repair's delay cells on those inputs then cost setup; the head's paths from the accept stage into the compare stage come next (runs/top-signoff-1.rst, runs/top-route-5.rst). The tree must bring the port registers to the mean (DR-12). The ECO stage mends hold but not setup. A trial with a taller head band and larger repair margins moved the worst slack by 2 ps.
-- The top's static IR drop is 16.6% (VDD) and 17.3% (VSS) against 2.2%, in the spine column: the grid keeps M7 off the column and the slices' inner 30 um, and M6 off the column beside the slices, so the column's registers draw their current along M5 to the gaps. The grid needs straps over the column.
-- The slice port budgets do not hold in the routed contexts (inputs from the transport registers use up to 637.6 ps of the 476 ps outside budget), so the budgets or the transport registers' place must change.
-- The flat timing check counts the slices' registers into the mean clock arrival that the top's port budgets use (a decision that the check still needs); its hold figure on the input ports follows from it.
+Open (signoff/pending lists each with its figure):
+- The top has no whole sign-off run of its present layout. On it, sign-off's slack check passes in every mode (setup +4.07 ps at SS, hold +0.66 ps at FF), its routing check passes in CI, and its ir check on the same grid passes (1.12% and 1.02%, trial P1 of runs/top-route-6.rst). The last whole run (runs/top-signoff-1.rst, the first routed top) had 19 checks passed, slack and ir failed, and its DRC (77 of 269 windows), mutants, clocks and the last checks unfinished, so the top has no verdict yet. A whole run takes over two hours here, most of it in DRC and in the clock-arrival audit (about 95 minutes alone).
+- Flat timing (`make flat_timing`) meets setup but misses hold by 19.4 ps at FF on the request inputs, because it counts the slices' registers into the mean clock arrival from which the port budgets count; the top's sign-off counts its own registers. Which mean the flat view should use is not decided.
+- The slice port budgets do not hold in the routed contexts: the slices' scan ports (the top now gives them ten cycles outside the shift, while the slice's own mission constraints still budget them at 750 ps), wb_valid (516.8 against 476 ps) and output hold on wb_data (26.7 ps short).
+- `make ir_sum` reads the top's whole sign-off report, whose last run is of the first grid (17.3%); with the new grid's 1.12% the sum is 1.79% against 3%, but that waits for a whole run.
+- The first routed top's setup miss was read as port registers clocked 83 ps early; that compared a late arrival with an early one (runs/top-route-6.rst). The miss came from the head's wires, and is closed by the ECO stage's threshold swap (flow/scripts/vt_swap.tcl) before the layout tool's repair.
 - The sign-off command's mutant runs once failed to start a generated script ("Text file busy") under CI's load; CI now runs the function checks after the flow and gives such a start failure, and only that, one more whole run, which its log states.
 
 ## Building and testing
@@ -53,8 +53,8 @@ The test command, which CI runs, is
 
     make ci
 
-It lints the RTL at 8 and 4 slices, runs the four-state reset check, takes the slice to GDS and runs sign-off's routing and slack checks on it, takes the top at full size through placement, clock tree, routing, the ECO stage and GDS, runs the early sign-off on each placed level, holds the placed layouts to the floorplan and scan targets, proves both levels' last netlists equal to the RTL, runs the scan shift check through every chain of the routed top, runs sign-off's routing and slack checks on the routed top (a listed miss in checks/ci_pending while setup misses), and runs the sign-off command's lock, design, bench, mutant and coverage checks at both levels.
-Other targets: `make tb` (every testbench run in the simulator), `make model` (the Murphi models, outside CI), `make synth_4slice` (the 4-slice build), `make route_slice gds_slice views_slice signoff_slice` (the slice to GDS, its views and its whole sign-off), `make cts_top grt_top route_top eco_top gds_top signoff_top picture_top`, `make floorplan_check`, `make reset_check`, `make scan_shift`, `make equiv_slice equiv_top`, `make flat_timing slice_budgets ir_sum` (each with a `_fault` twin that must fail), `make power_sources` (the IR analysis's feed points).
+It lints the RTL at 8 and 4 slices, runs the four-state reset check, takes the slice to GDS and runs sign-off's routing and slack checks on it, takes the top at full size through placement, clock tree, routing, the ECO stage and GDS, runs the early sign-off on each placed level, holds the placed layouts to the floorplan and scan targets, proves both levels' last netlists equal to the RTL, runs the scan shift check through every chain of the routed top, runs the scan-port proof and its bad-input twin, runs sign-off's routing and slack checks on the routed top, and runs the sign-off command's lock, design, bench, mutant and coverage checks at both levels.
+Other targets: `make tb` (every testbench run in the simulator), `make model` (the Murphi models, outside CI), `make synth_4slice` (the 4-slice build), `make route_slice gds_slice views_slice signoff_slice` (the slice to GDS, its views and its whole sign-off), `make cts_top grt_top route_top eco_top gds_top signoff_top picture_top`, `make floorplan_check`, `make reset_check`, `make scan_shift`, `make scan_ports` (with `scan_ports_fault`), `make equiv_slice equiv_top`, `make flat_timing slice_budgets ir_sum` (each with a `_fault` twin that must fail), `make power_sources` (the IR analysis's feed points), and `make signoff`, which rebuilds both levels from the checkout, runs each level's whole sign-off and then the project's checks.
 
 The flow needs OpenROAD-flow-scripts with its ASAP7 platform, OpenROAD, Verilator, Yosys, the sign-off command `signoff` (the project's sign-off: only its SIGNOFF PASS counts as signed off), and the synthesis, layout, simulation and equivalence tools named in tools/README.rst, which also says which tool runs each step.
 `build/` is a link to a folder outside the checkout and is never committed.
