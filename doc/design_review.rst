@@ -79,7 +79,7 @@ First review
      - medium
      - The gated north port registers set the mean clock arrival, and the ungated ones beside them fall about 35 ps outside the 30 ps window at the slow corner.
      - Port registers are never gated, and the L2 output register loads under ``l2_ready`` through a multiplexer (plan, Clock).
-     - ``signoff`` clocks at the top (port skew window). On the routed top, timed with sign-off's parasitics, the request inputs' port registers arrive at 575 to 587 ps and the registers that drive outputs at 575 to 587 ps (late arrivals, SS), among the other registers (runs/top-route-6.rst); an earlier reading of 83 ps early compared a late arrival with an early one.
+     - ``signoff`` clocks at the top (port skew window). On the routed top, timed with sign-off's parasitics, the request inputs' port registers arrive at 575 to 587 ps and the registers that drive outputs at 575 to 587 ps (late arrivals, SS), among the other registers (runs/top-route-6.rst); an earlier reading of 83 ps early compared a late arrival with an early one. Sign-off's clocks check passes on the routed top (15 of 15 items, trial P2).
 
 Second review
 -------------

@@ -95,6 +95,10 @@ picked on bare wires. Read again on the extracted wires, the same database gave 
 in the flow's two-corner view (-11.2 ps with the reference picked on bare wires). A clean clone under CI of
 commit 76742dc gave the same figures (hold -5.747 ps on req_lane_value[669]), 28 CI steps passed, 0 failed.
 
+The same run's clocks check passed, 15 of 15 items (the built tree, clock-pin slew, and the port registers
+within the port window of the mean at every corner), after 11,886 s, most of it in the clock-arrival audit of
+each mode. The ECO stages of the later trials change no clock net.
+
 Trial P3 (commit 68d5bb5: constraints read again after the extraction and after the swap): the swap stepped
 296 cells back for hold (2,470 to SLVT, 75 to LVT), and swap and repair ended at setup +0.8 ps and hold +1.5 ps
 on the stage's own extraction. Sign-off (``--only slack``, run so_b3): hold at FF +0.7 ps, setup at SS -3.8 ps
@@ -148,7 +152,7 @@ the slices' registers into the mean clock arrival, which moves the reference of 
 budgets now fail on the scan ports by far more than before, since the top no longer repairs their paths
 against one cycle; the slice's own mission constraints still budget them, and they should follow the top's.
 
-Not run on P6: a whole sign-off (the clock-arrival audit of the clocks check alone ran about 95 minutes on P2,
+Not run on P6: a whole sign-off (the clocks check took 3.3 hours on P2,
 and DRC took 110 minutes for 151 of 269 windows in the last whole run), nor the ir check (its grid is P1's).
 
 Rows in runs/runs.csv: top-grt-19 and top-drt-5 (P1), top-eco-3 (P2), top-eco-4 (P3), top-eco-5 (P6).

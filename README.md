@@ -40,7 +40,7 @@ The outline that 62% slice utilization gives is 97.74 x 74.25 um for the slice (
 Closed: the full-size RTL (8 slices, 40 macros), its testbench (12 runs, all passing in the simulator and in sign-off's bench check at both levels), the Murphi models (`make model`), the four-state reset check, the slice taken to GDS and signed off (SIGNOFF PASS, every check), the top taken to GDS with the slices merged (the router's detailed routing ends with no violation), equivalence of the routed slice and the routed top against the RTL, the scan shift check through all 80 chains of the routed top, sign-off's slack check on the routed top in every mode and corner (trial P6), its static IR drop on the new grid (trial P1), the proof that the scan inputs reach only scan flops' SI pins (`make scan_ports`, which their ten-cycle paths outside the shift rest on), the floorplan check on the routed top, the 4-slice build synthesized at RTL freeze (DR-10), and the top's mutation check (27 of 30 caught, runs/top-mutants-1.rst).
 
 Open (signoff/pending lists each with its figure):
-- The top has no whole sign-off run of its present layout. On it, sign-off's slack check passes in every mode (setup +4.07 ps at SS, hold +0.66 ps at FF), its routing check passes in CI, and its ir check on the same grid passes (1.12% and 1.02%, trial P1 of runs/top-route-6.rst). The last whole run (runs/top-signoff-1.rst, the first routed top) had 19 checks passed, slack and ir failed, and its DRC (77 of 269 windows), mutants, clocks and the last checks unfinished, so the top has no verdict yet. A whole run takes over two hours here, most of it in DRC and in the clock-arrival audit (about 95 minutes alone).
+- The top has no whole sign-off run of its present layout. On it, sign-off's slack check passes in every mode (setup +4.07 ps at SS, hold +0.66 ps at FF), its routing check passes, its clocks check passes (port registers within the window at every corner, on trial P2, whose clock tree it shares), and its ir check on the same grid passes (1.12% and 1.02%, trial P1 of runs/top-route-6.rst). The last whole run (runs/top-signoff-1.rst, the first routed top) had 19 checks passed, slack and ir failed, and its DRC (77 of 269 windows), mutants, clocks and the last checks unfinished, so the top has no verdict yet. A whole run takes over three hours here: the clocks check alone took 3.3 hours, and DRC 110 minutes for 151 of its 269 windows in the last run.
 - Flat timing (`make flat_timing`) meets setup but misses hold by 19.4 ps at FF on the request inputs, because it counts the slices' registers into the mean clock arrival from which the port budgets count; the top's sign-off counts its own registers. Which mean the flat view should use is not decided.
 - The slice port budgets do not hold in the routed contexts: the slices' scan ports (the top now gives them ten cycles outside the shift, while the slice's own mission constraints still budget them at 750 ps), wb_valid (516.8 against 476 ps) and output hold on wb_data (26.7 ps short).
 - `make ir_sum` reads the top's whole sign-off report, whose last run is of the first grid (17.3%); with the new grid's 1.12% the sum is 1.79% against 3%, but that waits for a whole run.
