@@ -156,3 +156,7 @@ Not run on P6: a whole sign-off (the clocks check took 3.3 hours on P2,
 and DRC took 110 minutes for 151 of 269 windows in the last whole run), nor the ir check (its grid is P1's).
 
 Rows in runs/runs.csv: top-grt-19 and top-drt-5 (P1), top-eco-3 (P2), top-eco-4 (P3), top-eco-5 (P6).
+
+CI in a clean clone of commit c4c93d4 (empty HOME): 29 steps passed, 0 failed; its ECO stage ended at setup
++4.7 ps and hold +1.2 ps, as in P6, and its signoff_top_layout step (routing and slack) passed with nothing
+listed. Later commits change documents and the run record only.
