@@ -84,6 +84,75 @@ set ::clock_tree_built 1
 read_sdc $::env(FLAT_SDC)/vpk_top_$mode.sdc
 set_propagated_clock [all_clocks]
 
+# The top's port budgets count from the mean clock arrival at the top's own registers, as the top's sign-off
+# takes it with the slices as macros. Read flat, the constraints' mean also counts the slices' registers, which
+# lie behind the slices' own port registers; so the port delays are set again here against the top register
+# nearest the top's own mean (midway between early and late, at this corner).
+proc midway {pin} {
+  expr {([get_property $pin arrival_min_rise] + [get_property $pin arrival_max_rise]) / 2}
+}
+set inside [lmap slice $slices {get_full_name $slice}]
+set arrivals {}
+foreach pin [all_registers -rise_clock clk -edge_triggered -clock_pins] {
+  if {[lindex [split [get_full_name $pin] /] 0] in $inside} {
+    continue
+  }
+  set cell [get_property $pin instance]
+  if {[get_property $cell is_macro]} {
+    continue
+  }
+  if {[llength [get_pins -quiet -of_objects $cell -filter "direction == output && is_clock == 1"]]} {
+    continue
+  }
+  set time [midway $pin]
+  if {![string is double -strict $time] || abs($time) > 1e20} {
+    error "the top register [get_full_name $pin] has no clock arrival"
+  }
+  dict set arrivals [get_full_name $pin] $time
+}
+if {![dict size $arrivals]} {
+  error "no top register has a clock"
+}
+set mean [expr {[tcl::mathop::+ {*}[dict values $arrivals]] / [dict size $arrivals]}]
+set reference ""
+dict for {name time} $arrivals {
+  if {$reference eq "" || abs($time - $mean) < $nearest} {
+    set reference $name
+    set nearest [expr {abs($time - $mean)}]
+  }
+}
+set written $::env(FLAT_REPORT)_${mode}_${corner}_read.sdc
+write_sdc $written
+set file [open $written]
+set delays {}
+set former {}
+while {[gets $file line] >= 0} {
+  if {[regexp {^set_(input|output)_delay .*-reference_pin \[get_pins \{([^\}]+)\}\]} $line -> - pin]} {
+    lappend former $pin
+    regsub { -add_delay} $line {} line
+    lappend delays [regsub {(-reference_pin \[get_pins \{)[^\}]+(\}\])} $line "\\1$reference\\2"]
+  }
+}
+close $file
+set former [lsort -unique $former]
+if {![llength $delays]} {
+  error "no port delay counts from a reference register in $written"
+}
+foreach line $delays {
+  eval $line
+}
+write_sdc $written
+set file [open $written]
+set text [read $file]
+close $file
+foreach pin $former {
+  if {$pin ne $reference && [string first "\{$pin\}" $text] >= 0} {
+    error "the port delays still count from $pin"
+  }
+}
+set reference_note "port delays: [llength $delays] commands against $reference, [format %.1f $nearest] ps from the top registers' mean of [format %.1f $mean] ps ([dict size $arrivals] registers), in place of [join $former {, }]"
+puts $reference_note
+
 if {$corner eq "slow"} {
   set side max
   set check setup
@@ -108,6 +177,7 @@ if {![regexp -line $endpoint $ends -> worst_end]} {
 
 set report [open $::env(FLAT_REPORT)_${mode}_$corner.rpt w]
 puts $report "$mode $corner $check: [llength $slices] slices, WNS $wns ps, TNS $tns ps"
+puts $report $reference_note
 with_output_to_variable text {report_checks -path_delay $side -format end -group_path_count 20 -digits 1}
 puts $report $text
 with_output_to_variable text {report_checks -path_delay $side -group_path_count 5 -fields {slew cap fanout} -digits 1}
