@@ -102,8 +102,40 @@ if {$step eq "slice"} {
   if {![dict size $budgets]} {
     error "no port delay in $written"
   }
+
+  # A multicycle moves an output's capture edge, and the outside counts from that edge. The cycles come from
+  # the slice's own required time at the port, its budget, the setup uncertainty and the clock arrival at the
+  # budget's reference register.
+  set period [get_property [get_clocks clk] period]
+  set file [open $written]
+  set text [read $file]
+  close $file
+  if {![regexp -line {^set_clock_uncertainty -setup ([0-9.]+) clk$} $text -> uncertainty]} {
+    error "no setup uncertainty on clk in $written"
+  }
+  set cycles {}
+  foreach line [split $text \n] {
+    if {![regexp {^set_output_delay (-?[0-9.]+) .*-max .*-reference_pin \[get_pins \{([^\}]+)\}\] \[get_ports \{(.+)\}\]$} \
+      $line -> delay reference port]} {
+      continue
+    }
+    set latency [get_property [get_pins $reference] arrival_max_rise]
+    set object [get_ports $port]
+    set required [expr {min([get_property $object required_max_rise], [get_property $object required_max_fall])}]
+    set count [expr {($required + $delay + $uncertainty - $latency) / $period}]
+    if {$count < 0.75 || abs($count - round($count)) > 0.25} {
+      error "the setup cycles of $port cannot be told: [format %.2f $count] periods"
+    }
+    dict set cycles $port [expr {round($count)}]
+  }
+  foreach port [dict keys $budgets] {
+    if {[dict exists $budgets $port outputmax] && ![dict exists $cycles $port]} {
+      error "the output $port has no budget against a reference register in $written"
+    }
+  }
   set out [open $frame w]
   puts $out [list set budgets $budgets]
+  puts $out [list set cycles $cycles]
   close $out
   exit
 }
@@ -190,7 +222,7 @@ foreach slice [slices] {
         set outside [expr {$time - $reference}]
       } else {
         set time [expr {min([get_property $pin required_max_rise], [get_property $pin required_max_fall])}]
-        set outside [expr {$period + $reference - $uncertainty(setup) - $time}]
+        set outside [expr {[dict get $cycles $name] * $period + $reference - $uncertainty(setup) - $time}]
       }
       set margin [expr {$budget - $outside}]
     } else {

@@ -54,20 +54,60 @@ if {$slice_mode ne "abstract"} {
 }
 
 # port budgets
-# Every slice port is registered on both sides, by the spine's transport and
-# merge registers beside each row and by the slice's port registers. Each side
-# takes half of the 952 ps period, 476 ps, and the slice keeps 952 - 476 - 30
-# = 446 ps for its port paths, less the flop's setup. Minimum delays are 0 for hold.
+# Every slice port is registered on both sides, by the spine's transport and merge registers beside each row
+# and by the slice's port registers. The layout (modes flow and abstract) was built to the first split: half of
+# the 952 ps period, 476 ps, outside each way, and 0 for hold. The eight placed contexts of the routed top then
+# measured the outside (run slice-budgets-1): up to 500.6 ps before an input, 559.8 ps after an output, and the
+# spine's capture registers up to 30.0 ps behind the slice's mean clock arrival on the write-back outputs. The
+# split that sign-off holds gives the outside 520 ps before inputs and 580 ps after outputs, and asks the slice
+# to hold its outputs 32 ps past its mean clock arrival; the slice keeps 952 - 580 - 30 = 342 ps for its output
+# paths and 402 ps for its input paths, less the flop's setup. Minimum input delays are 0 for hold.
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
+if {$slice_mode in {flow abstract}} {
+  set input_budget 476
+  set output_budget 476
+  set output_hold 0
+} else {
+  set input_budget 520
+  set output_budget 580
+  set output_hold -32
+}
 set slice_inputs [all_inputs -no_clocks]
-set_input_delay {*}$outside -max 476 $slice_inputs
+set_input_delay {*}$outside -max $input_budget $slice_inputs
 set_input_delay {*}$outside -min 0 $slice_inputs
-set_output_delay {*}$outside -max 476 [all_outputs]
-set_output_delay {*}$outside -min 0 [all_outputs]
-# The top's scan ports are on its south edge, so the chains of the upper rows cross most of the die
-# outside the slice. The scan ports leave 750 ps outside and keep 952 - 750 - 30 = 172 ps inside.
+set_output_delay {*}$outside -max $output_budget [all_outputs]
+set_output_delay {*}$outside -min $output_hold [all_outputs]
+
+# The top's scan ports are on its south edge, so the chains of the upper rows cross most of the die outside
+# the slice, and the scan ports keep 172 ps inside in every mode. The layout was built with 750 ps outside,
+# 952 - 750 - 30 = 172. The routed top took up to 1,239.5 ps outside (run slice-budgets-1), which the shift's
+# 10 ns period holds: the outside there is 10000 - 172 - 30 = 9798 ps. The scan outputs hold 15 ps past the
+# mean clock arrival (the top's chains took up to 10.1 ps).
 set scan_inputs [get_ports scan_in*]
 set scan_outputs [get_ports scan_out*]
-set_input_delay {*}$outside -max 750 $scan_inputs
-set_output_delay {*}$outside -max 750 $scan_outputs
+switch $slice_mode {
+  flow -
+  abstract {
+    set_input_delay {*}$outside -max 750 $scan_inputs
+    set_output_delay {*}$outside -max 750 $scan_outputs
+  }
+  shift {
+    set_input_delay {*}$outside -max 9798 $scan_inputs
+    set_output_delay {*}$outside -max 9798 $scan_outputs
+    set_output_delay {*}$outside -min -15 $scan_outputs
+  }
+  default {
+    # The scan ports serve only the shift: with scan_en held at 0 above, every scan flop takes its D input, the
+    # scan inputs reach nothing but scan flops' SI pins (make scan_ports proves it on the netlists) and the
+    # scan outputs carry no mission data. As at the top, their paths get ten cycles in the mission and memory
+    # test modes, the outside 10 x 952 - 172 - 30 = 9318 ps of them; hold stays on the same edge.
+    set_multicycle_path -setup 10 -from $scan_inputs
+    set_multicycle_path -hold 9 -from $scan_inputs
+    set_multicycle_path -setup 10 -to $scan_outputs
+    set_multicycle_path -hold 9 -to $scan_outputs
+    set_input_delay {*}$outside -max 9318 $scan_inputs
+    set_output_delay {*}$outside -max 9318 $scan_outputs
+    set_output_delay {*}$outside -min -15 $scan_outputs
+  }
+}
