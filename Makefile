@@ -6,6 +6,19 @@ THREADS ?= 4
 FLOW_HOME ?= /opt/orfs/flow
 export FLOW_HOME
 
+# A stage is redone when the content of one of its source files changes, not its date: in a stage's
+# prerequisites each source file stands as a checksum under build/content, rewritten only when it changes.
+CONTENT := $(BUILD)/content
+content = $(patsubst $(ROOT)/%,$(CONTENT)/%.sha256,$(abspath $(1)))
+
+$(CONTENT)/%.sha256: FORCE
+	@mkdir -p $(@D)
+	@sha256sum < $(ROOT)/$* > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+.PHONY: FORCE
+FORCE:
+
 include tools/tools.mk
 -include model/model.mk
 -include tb/tb.mk

@@ -4,9 +4,9 @@ SIZE4_RTL := $(SIZE4_DIR)/vpk_pkg.sv $(filter-out $(ROOT)/rtl/vpk_pkg.sv,$(wildc
 
 .PHONY: synth_4slice
 
-$(SIZE4_DIR)/vpk_pkg.sv: $(ROOT)/rtl/vpk_pkg.sv
+$(SIZE4_DIR)/vpk_pkg.sv: $(call content,$(ROOT)/rtl/vpk_pkg.sv)
 	mkdir -p $(SIZE4_DIR)
-	sed 's/NUM_SLICES = 8;/NUM_SLICES = 4;/' $< > $@
+	sed 's/NUM_SLICES = 8;/NUM_SLICES = 4;/' $(ROOT)/rtl/vpk_pkg.sv > $@
 	grep -q 'NUM_SLICES = 4;' $@
 
 synth_4slice: $(SIZE4_DIR)/vpk_pkg.sv

@@ -43,14 +43,14 @@ floorplan_slice: $(SLICE_DIR)/floorplan.def
 
 # The flow cannot see the netlist (it is given with -o) nor some hooks change, so each
 # target clears the databases from its own stage on and the flow redoes them.
-$(SLICE_DIR)/floorplan.def: $(SLICE_RESULTS)/1_2_yosys.v $(SLICE_FLOORPLAN_HOOKS)
+$(SLICE_DIR)/floorplan.def: $(SLICE_RESULTS)/1_2_yosys.v $(call content,$(SLICE_FLOORPLAN_HOOKS))
 	rm -f $(SLICE_RESULTS)/1_synth.* $(SLICE_RESULTS)/2_* $(SLICE_RESULTS)/3_*
 	$(SLICE_FLOW) floorplan
 	LAYOUT_DB=$(SLICE_RESULTS)/2_floorplan.odb LAYOUT_DEF=$@ $(call SLICE_LAYOUT,$(ROOT)/flow/scripts/write_def.tcl)
 
 place_slice: $(SLICE_DIR)/placed.def
 
-$(SLICE_DIR)/placed.def: $(SLICE_DIR)/floorplan.def $(SLICE_PLACE_HOOKS)
+$(SLICE_DIR)/placed.def: $(SLICE_DIR)/floorplan.def $(call content,$(SLICE_PLACE_HOOKS))
 	rm -f $(SLICE_RESULTS)/3_*
 	$(SLICE_FLOW) place
 	cp $(SLICE_RESULTS)/scan_chains.txt $(SLICE_DIR)/scan_chains.txt
@@ -69,7 +69,7 @@ $(SLICE_DIR)/placed.def: $(SLICE_DIR)/floorplan.def $(SLICE_PLACE_HOOKS)
 # abstract and one timing view a corner, each from a session of its own
 abstract_slice: $(SLICE_DIR)/abstract/$(SLICE).lef
 
-$(SLICE_DIR)/abstract/$(SLICE).lef: $(SLICE_DIR)/placed.def $(ROOT)/flow/$(SLICE)/abstract.tcl
+$(SLICE_DIR)/abstract/$(SLICE).lef: $(SLICE_DIR)/placed.def $(call content,$(ROOT)/flow/$(SLICE)/abstract.tcl)
 	mkdir -p $(SLICE_DIR)/abstract
 	for corner in SS FF; do \
 	  LAYOUT_DB=$(SLICE_RESULTS)/3_place.odb LAYOUT_CORNER=$$corner LAYOUT_SDC=$(ROOT)/constraints/$(SLICE)_abstract.sdc \
@@ -82,7 +82,7 @@ early_slice: $(SLICE_DIR)/placed.def
 # clock tree and repair against the built tree
 cts_slice: $(SLICE_DIR)/cts.def
 
-$(SLICE_DIR)/cts.def: $(SLICE_DIR)/placed.def $(SLICE_CTS_HOOKS)
+$(SLICE_DIR)/cts.def: $(SLICE_DIR)/placed.def $(call content,$(SLICE_CTS_HOOKS))
 	rm -f $(SLICE_RESULTS)/4_* $(SLICE_RESULTS)/5_* $(SLICE_RESULTS)/6_*
 	$(SLICE_FLOW) cts
 	LAYOUT_DB=$(SLICE_RESULTS)/4_cts.odb LAYOUT_DEF=$@ $(call SLICE_LAYOUT,$(ROOT)/flow/scripts/write_def.tcl)
@@ -90,7 +90,7 @@ $(SLICE_DIR)/cts.def: $(SLICE_DIR)/placed.def $(SLICE_CTS_HOOKS)
 # global and detailed routing, then filler in every row
 route_slice: $(SLICE_DIR)/routed.def
 
-$(SLICE_DIR)/routed.def: $(SLICE_DIR)/cts.def $(SLICE_ROUTE_HOOKS)
+$(SLICE_DIR)/routed.def: $(SLICE_DIR)/cts.def $(call content,$(SLICE_ROUTE_HOOKS))
 	rm -f $(SLICE_RESULTS)/5_* $(SLICE_RESULTS)/6_*
 	$(SLICE_FLOW) route
 	LAYOUT_DB=$(SLICE_RESULTS)/5_route.odb LAYOUT_DEF=$@ $(call SLICE_LAYOUT,$(ROOT)/flow/scripts/write_def.tcl)
@@ -111,7 +111,7 @@ $(SLICE_DIR)/$(SLICE).gds: $(SLICE_DIR)/routed.def
 # routed abstract and one timing view a corner, each from a session of its own
 views_slice: $(SLICE_DIR)/abstract/$(SLICE)_TT.lib
 
-$(SLICE_DIR)/abstract/$(SLICE)_TT.lib: $(SLICE_DIR)/$(SLICE).gds $(ROOT)/flow/$(SLICE)/abstract.tcl
+$(SLICE_DIR)/abstract/$(SLICE)_TT.lib: $(SLICE_DIR)/$(SLICE).gds $(call content,$(ROOT)/flow/$(SLICE)/abstract.tcl)
 	mkdir -p $(SLICE_DIR)/abstract
 	for corner in SS TT FF; do \
 	  LAYOUT_DB=$(SLICE_RESULTS)/6_final.odb LAYOUT_CORNER=$$corner LAYOUT_SDC=$(ROOT)/constraints/$(SLICE)_abstract.sdc \

@@ -47,13 +47,13 @@ $(TOP_RESULTS)/1_2_yosys.v: $(TOP_SYNTH)
 
 floorplan_top: $(TOP_DIR)/floorplan.def
 
-$(TOP_DIR)/floorplan.def: $(TOP_RESULTS)/1_2_yosys.v $(TOP_FLOORPLAN_HOOKS) $(TOP_SLICE_LEF)
+$(TOP_DIR)/floorplan.def: $(TOP_RESULTS)/1_2_yosys.v $(call content,$(TOP_FLOORPLAN_HOOKS)) $(TOP_SLICE_LEF)
 	$(TOP_FLOW) do-1_synth do-floorplan
 	LAYOUT_DB=$(TOP_RESULTS)/2_floorplan.odb LAYOUT_DEF=$@ $(call TOP_LAYOUT,write_def)
 
 place_top: $(TOP_DIR)/placed.def
 
-$(TOP_DIR)/placed.def: $(TOP_DIR)/floorplan.def $(TOP_PLACE_HOOKS)
+$(TOP_DIR)/placed.def: $(TOP_DIR)/floorplan.def $(call content,$(TOP_PLACE_HOOKS))
 	$(TOP_FLOW) do-place
 	cp $(TOP_RESULTS)/scan_chains.txt $(TOP_DIR)/scan_chains.txt
 	LAYOUT_DB=$(TOP_RESULTS)/3_place.odb LAYOUT_DEF=$@ $(call TOP_LAYOUT,write_def)
@@ -78,7 +78,7 @@ picture_top: $(TOP_DIR)/$(TOP).gds
 # clock tree and repair against the built tree
 cts_top: $(TOP_DIR)/cts.def
 
-$(TOP_DIR)/cts.def: $(TOP_DIR)/placed.def $(TOP_CTS_HOOKS)
+$(TOP_DIR)/cts.def: $(TOP_DIR)/placed.def $(call content,$(TOP_CTS_HOOKS))
 	rm -f $(TOP_RESULTS)/4_* $(TOP_RESULTS)/5_* $(TOP_RESULTS)/6_*
 	$(TOP_FLOW) cts
 	LAYOUT_DB=$(TOP_RESULTS)/4_cts.odb LAYOUT_DEF=$@ $(call TOP_LAYOUT,write_def)
@@ -108,7 +108,7 @@ $(TOP_DIR)/routed.def: $(TOP_DIR)/cts.def
 eco_top: $(TOP_DIR)/eco.def
 
 TOP_ECO_SCRIPT := $(ROOT)/tools/eco_routed.tcl
-$(TOP_DIR)/eco.def: $(TOP_DIR)/routed.def $(TOP_ECO_SCRIPT) $(ROOT)/flow/scripts/vt_swap.tcl
+$(TOP_DIR)/eco.def: $(TOP_DIR)/routed.def $(call content,$(TOP_ECO_SCRIPT) $(ROOT)/flow/scripts/vt_swap.tcl)
 	rm -f $(TOP_RESULTS)/6_*
 	ECO_IN=$(TOP_RESULTS)/5_4_routed.odb ECO_OUT=$(TOP_RESULTS)/5_route.odb ECO_SDC=$(TOP_SDC) \
 	  ECO_RULES=$(FLOW_HOME)/platforms/asap7/rcx_patterns.rules ECO_SETUP_MARGIN=10 ECO_HOLD_MARGIN=5 \

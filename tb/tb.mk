@@ -10,7 +10,7 @@ TB_RUNS = python3 -c 'import json; print("\n".join(json.load(open("design.json")
 
 .PHONY: tb tb-build tb-two-state tb-one tb-model tb-random-start
 
-$(TB_DIR)/files.f: $(TB_RTL) $(TB_MODELS) $(TB_FILES)
+$(TB_DIR)/files.f: $(call content,$(TB_RTL) $(TB_MODELS) $(TB_FILES))
 	mkdir -p $(TB_DIR)
 	printf '%s\n' $(TB_RTL) $(TB_MODELS) $(TB_FILES) > $@
 
