@@ -22,7 +22,7 @@ SYNTH_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFASRHQN* DFFL* D
 # $(call synth_rule,TOP,SDC,SOURCES,THRESHOLDS,MACROS,BLACKBOXES)
 # writes $(BUILD)/synth_TOP/TOP.v with its reports and the stages for the equivalence check
 define synth_rule
-$(BUILD)/synth_$(1)/$(1).v: $(3) $(2) $(wildcard $(ROOT)/constraints/$(1)_*.sdc) $(ROOT)/tools/synth_vpk.tcl
+$(BUILD)/synth_$(1)/$(1).v: $(call content,$(3) $(2) $(wildcard $(ROOT)/constraints/$(1)_*.sdc) $(ROOT)/tools/synth_vpk.tcl)
 	mkdir -p $(BUILD)/synth_$(1)
 	SYNTH_THREADS=$(THREADS) \
 	SYNTH_DONT_USE="$(SYNTH_DONT_USE)" \
