@@ -58,6 +58,10 @@ step scan_shift make scan_shift
 step scan_shift_fault make scan_shift_fault
 step scan_ports make scan_ports
 step scan_ports_fault make scan_ports_fault
+step flat_timing make flat_timing
+step flat_timing_fault make flat_timing_fault
+step slice_budgets make slice_budgets
+step slice_budgets_fault make slice_budgets_fault
 step signoff_top_layout signoff run signoff/vpk_top.toml --only routing,slack --out build/ci/signoff_top_layout
 
 # sign-off's function checks at both levels, after the flow: run beside the flow's eight threads,
