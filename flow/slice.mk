@@ -118,8 +118,6 @@ $(SLICE_DIR)/abstract/$(SLICE)_TT.lib: $(SLICE_DIR)/$(SLICE).gds $(call content,
 	  LAYOUT_OUT=$(SLICE_DIR)/abstract/$(SLICE) LAYOUT_EXTRACT=$(FLOW_HOME)/platforms/asap7/rcx_patterns.rules \
 	  $(call SLICE_LAYOUT,$(ROOT)/flow/$(SLICE)/abstract.tcl) || exit 1; \
 	done
-	mkdir -p /tmp/vpk_signals
-	touch /tmp/vpk_signals/slice_routed_ready
 
 signoff_slice: $(SLICE_DIR)/abstract/$(SLICE)_TT.lib
 	signoff run signoff/$(SLICE).toml --out $(BUILD)/signoff_slice
