@@ -28,7 +28,7 @@ Figures that depend on the SRAMs' timing rest on typical-only models and are est
 Outline and pins
 ----------------
 
-The die is about 284 um wide and 367 um tall, and is fixed at RTL freeze.
+The die is 318.17 um wide and 413.64 um tall (131,607 um2, run top-route-4), fixed at RTL freeze.
 The request, ready and response pins take the middle half of the north edge.
 The L2 channel and the scan ports are on the south edge, with ``clk`` and ``rst_n`` at its middle.
 The block routes signals on M1 to M7, and M8 and M9 carry only its power mesh, so no chip signal may be routed over the block.
@@ -70,7 +70,7 @@ north (``req_*``, ``rsp_*``)               620 ps      BUFx2_ASAP7_75t_R   10 fF
 south (``l2_*``, ``scan_*``, ``rst_n``)    430 ps      BUFx2_ASAP7_75t_R   10 fF
 =========================================  ==========  ==================  ===========
 
-The same outside delays apply in every mode.
+The same outside delays apply in every mode. The scan ports serve only the shift, so in the functional and MBIST modes their paths get ten cycles (a multicycle of 10 for setup and 9 for hold, with ``scan_en`` held low).
 Every output is driven by a register, and every north input is captured by a port register under its pin.
 ``l2_ready`` drives the load enables of the L2 output register directly, and ``scan_en`` drives the scan flops and clock gates through a buffer tree.
 

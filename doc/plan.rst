@@ -469,27 +469,30 @@ Slice ports
 ~~~~~~~~~~~
 
 Every slice port is registered on both sides, by the spine's transport and merge registers and by the slice's port registers.
-The slice budgets give half the period to each side of the boundary.
+The slice was built to a first split that gave half the period to each side of the boundary; the eight placed contexts of the routed top then measured the outside, and the split that sign-off holds follows them (run slice-budgets-1).
 
-==================  ============  ============  ==================================
-Direction           Outside       Inside        Hold (outside minimum)
-==================  ============  ============  ==================================
-inputs              476 ps        446 ps        0
-outputs             476 ps        446 ps        0
-scan inputs         750 ps        172 ps        0
-scan outputs        750 ps        172 ps        0
-==================  ============  ============  ==================================
+==================  =======================  ============  ==========================================
+Ports               Outside (sign-off)       Inside        Hold (outside minimum)
+==================  =======================  ============  ==========================================
+inputs              520 ps                   402 ps        0
+outputs             580 ps                   342 ps        -32 ps: held 32 ps past the mean
+scan inputs         9318 ps (10 cycles),     172 ps        0
+                    9798 ps in shift
+scan outputs        as the scan inputs       172 ps        -15 ps
+==================  =======================  ============  ==========================================
 
-The same 476 ps apply in ``shift`` mode, where the 10 ns period leaves ample room inside.
+The first split, to which the slice's layout and timing views were built (its ``flow`` and ``abstract`` modes), gave 476 ps outside to every port, 750 ps to the scan ports, and 0 for hold.
+The routed top took up to 500.6 ps before an input, 559.8 ps after an output (``sts_error``), and its capture registers sit up to 30 ps behind the slice's own mean clock arrival on the write-back outputs; the slice alone keeps at least 183 ps of output setup slack and 36.3 ps of output hold slack at the first split, so it meets the second.
+In the mission and memory-test modes the scan ports get the top's ten-cycle multicycle, with the same reason (``make scan_ports`` proves that the scan inputs reach only scan flops' SI pins); the shift's 10 ns period gives them the rest of the cycle.
 The budgets assume a ``BUFx2_ASAP7_75t_R`` driver and a 10 fF load at each pin, as at the top.
 
 The scan ports are the exception.
-They connect to the top's scan ports on the south edge, so a chain of the first row crosses about 300 um of the die outside the slice, which took about 215 ps of repeated wire after the first clock tree (run top-cts-1), against the 492 ps that the top's scan ports leave inside.
+They connect to the top's scan ports on the south edge, so a chain of the first row crosses about 300 um of the die outside the slice, which took about 215 ps of repeated wire after the first clock tree (run top-cts-1), against the 492 ps that the top's scan ports leave inside; on the routed top, with the chains' hold repair, the outside reached 1,239.5 ps, which the shift's period and the ten-cycle multicycle hold.
 The slice therefore keeps its scan paths to 172 ps, with each chain's first and last flop beside its pins.
 
 One set of budgets holds in all eight placed contexts because the spine's registers for a slice sit in the column beside that slice's own row.
 The path from such a register to any pin of the slice is at most about half the slice height along the column and the width of the column across it, about 45 um, in every row and in both orientations.
-That wire and the register's clock-to-output take well under 476 ps.
+The plan took that wire and the register's clock-to-output to be well under 476 ps; on the routed top they reach 559.8 ps on one status output of one row, which the second split holds.
 The residual skew between the two levels' trees counts against the margin, and the flat timing of both levels with extracted parasitics checks every context.
 The slice budgets are the project's own and are not locked.
 

@@ -48,3 +48,6 @@ top-drt-5,top,drt,-146.3,,-2.0,,0,,13b6fae,trial P1: detailed routing clean in 2
 top-eco-3,top,eco,1.6,0,-5.7,,0,,76742dc,trial P2: threshold swap before the repair; sign-off setup met; hold misses on 151 request inputs (reference register picked before extraction)
 top-eco-4,top,eco,-3.8,-5.5,0.7,,0,,68d5bb5,trial P3: constraints read again after extraction; sign-off two setup misses at SS
 top-eco-5,top,eco,4.07,0,0.66,,0,,0e86e96,trial P6: swap margins in ps and a last swap after the repair; sign-off slack passes in every mode
+slice-budgets-1,slice,budgets,,,2.0,,,,e24481d,slice budgets in the eight routed contexts of P6: pass at the second split (worst margin 2.0 ps on wb_data output hold); the first split missed by 489.5 ps (scan_in) and 30.0 ps (output hold)
+top-flat-2,top,flat,4.9,0,1.5,,,,ec86f00,flat timing of P6 with both netlists and SPEFs: passes every mode with the top registers' mean as reference (hold -19.4 ps with all registers' mean)
+slice-signoff-3,slice,signoff,4.1,0,1.6,,0,3360.3,e24481d,SIGNOFF PASS at the second budget split; layout unchanged

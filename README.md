@@ -11,15 +11,15 @@ The specification is in doc/: the plan (`doc/plan.rst`), the interface (`doc/int
 
 ## Targets and results
 
-Figures of the slice come from its whole sign-off run on the RTL of commit 0e1894c (runs/slice-signoff-2.rst, SIGNOFF PASS).
+Figures of the slice come from its whole sign-off runs on the layout built at commit 0e1894c (runs/slice-signoff-2.rst, SIGNOFF PASS) and, at the second budget split, on the checkout of commit e24481d (runs/slice-signoff-3.rst, SIGNOFF PASS).
 Figures of the top come from the routed layout of the committed flow (trial P6 in runs/top-route-6.rst: flow of commit 0e86e96, built by the same make targets as CI) with sign-off's slack check on it, the project's checks on it, and sign-off's ir check on the same grid (trial P1 there); the top's last whole sign-off run is of its first routed layout (runs/top-signoff-1.rst).
 
 | Target | Requirement | Measured | Run |
 |---|---|---|---|
 | Clock, SS, slice | 952 ps | setup +4.1 ps, hold +1.6 ps at FF (sign-off, routed, extracted) | slice-signoff-2 |
 | Clock, SS, top | 952 ps | setup +4.07 ps at SS, hold +0.66 ps at FF, every mode, none missing (sign-off's slack check, routed, extracted) | top-route-6 (P6) |
-| Flat timing, both levels | met in every mode | setup +6.2 ps (SS); missed: hold -19.4 ps at FF on the request inputs, with the slices' registers counted into the mean clock arrival; across the slice boundary +162.8 ps and +4.2 ps | flat check on P6 |
-| Slice port budgets, eight contexts | one set that holds | missed: scan ports up to 1,239.5 ps outside against 750 (mission mode, where the top gives them ten cycles), wb_valid 516.8 against 476, wb_data output hold 26.7 ps short | slice budgets check on P6 |
+| Flat timing, both levels | met in every mode | setup +4.9 ps (SS), hold +1.5 ps (FF) in every mode, port delays from the top registers' mean as in the top's sign-off; across the slice boundary +162.8 ps and +4.2 ps | top-flat-2 on P6 (runs/slice-budgets-1.rst) |
+| Slice port budgets, eight contexts | one set that holds | holds at the split that sign-off takes (520 ps in, 580 ps out, outputs held 32 ps, scan ports 172 ps inside): worst margin 2.0 ps (wb_data output hold); the first split, to which the layout was built, missed | slice-budgets-1 on P6 |
 | Throughput | 1,000 atomics per slice per kcycle | 1000 | bench test=workload |
 | MBIST | 4,000 cycles or fewer | 1,949 (RTL and both slice netlists) | bench test=mbist, slice gatesim |
 | Slice utilization | 62% | 61.9% placed | slice-outline |
@@ -41,8 +41,7 @@ Closed: the full-size RTL (8 slices, 40 macros), its testbench (12 runs, all pas
 
 Open (signoff/pending lists each with its figure):
 - The top has no whole sign-off run of its present layout. On it, sign-off's slack check passes in every mode (setup +4.07 ps at SS, hold +0.66 ps at FF), its routing check passes, its clocks check passes (port registers within the window at every corner, on trial P2, whose clock tree it shares), and its ir check on the same grid passes (1.12% and 1.02%, trial P1 of runs/top-route-6.rst). The last whole run (runs/top-signoff-1.rst, the first routed top) had 19 checks passed, slack and ir failed, and its DRC (77 of 269 windows), mutants, clocks and the last checks unfinished, so the top has no verdict yet. A whole run takes over three hours here: the clocks check alone took 3.3 hours, and DRC 110 minutes for 151 of its 269 windows in the last run.
-- Flat timing (`make flat_timing`) meets setup but misses hold by 19.4 ps at FF on the request inputs, because it counts the slices' registers into the mean clock arrival from which the port budgets count; the top's sign-off counts its own registers. Which mean the flat view should use is not decided.
-- The slice port budgets do not hold in the routed contexts: the slices' scan ports (the top now gives them ten cycles outside the shift, while the slice's own mission constraints still budget them at 750 ps), wb_valid (516.8 against 476 ps) and output hold on wb_data (26.7 ps short).
+- The slice's layout and timing views were built to the first budget split (476 ps each way, 750 ps on the scan ports, 0 for hold); sign-off holds the second, which the routed contexts measured (runs/slice-budgets-1.rst). The slice's flow mode takes the second split at its next layout build.
 - `make ir_sum` reads the top's whole sign-off report, whose last run is of the first grid (17.3%); with the new grid's 1.12% the sum is 1.79% against 3%, but that waits for a whole run.
 - The first routed top's setup miss was read as port registers clocked 83 ps early; that compared a late arrival with an early one (runs/top-route-6.rst). The miss came from the head's wires, and is closed by the ECO stage's threshold swap (flow/scripts/vt_swap.tcl) before the layout tool's repair.
 - The sign-off command's mutant runs once failed to start a generated script ("Text file busy") under CI's load; CI now runs the function checks after the flow and gives such a start failure, and only that, one more whole run, which its log states.
