@@ -15,3 +15,19 @@ vpk_slice,setup_slack_ns,0.004113
 vpk_slice,synth_cells,17283
 vpk_slice,timed_endpoints,29674
 vpk_slice,wire_length_um,143305
+vpk_top,bench_mbist_cycles,1949
+vpk_top,bench_random_atomics_per_kcycle,556
+vpk_top,bench_slice_atomics_per_kcycle,1000
+vpk_top,cell_area_um2,14766.5
+vpk_top,core_area_um2,130372
+vpk_top,die_area_um2,131607
+vpk_top,excepted_endpoints,640
+vpk_top,exceptions,13
+vpk_top,hold_slack_ns,0.000664
+vpk_top,multicycles,19
+vpk_top,period_ns,0.952
+vpk_top,power_mw,48.1806
+vpk_top,setup_slack_ns,0.00407
+vpk_top,synth_cells,70775
+vpk_top,timed_endpoints,98490
+vpk_top,wire_length_um,1.38299e+06
