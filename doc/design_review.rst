@@ -59,7 +59,7 @@ First review
      - high
      - The SRAMs alone put 104 mW into the slices. With a single feed point per bump on a 50 um lattice the top's drop is about 2.7%, so a 2% top share fails.
      - The top is fed on its M9 straps through pad-sized clusters of points, the assumption is stated, and the 3% is shared as 0.8% in the slice and 2.2% at the top (plan, Power and IR drop).
-     - ``signoff`` ir at both levels and ``make ir_sum``. The first routed top's grid, with no strap over the spine column, dropped 16.6% (runs/top-signoff-1.rst); with M7 over the whole block and a pair in the column the top drops 1.12% on VDD and 1.02% on VSS (runs/top-route-6.rst, trial P1), which with the slice's 0.67% is 1.79% of the 3%.
+     - ``signoff`` ir at both levels and ``make ir_sum``. The first routed top's grid, with no strap over the spine column, dropped 16.6% (runs/top-signoff-1.rst); with M7 over the whole block and a pair in the column the top drops 1.161% on VDD and 0.979% on VSS in its whole sign-off run on the committed flow's layout (runs/top-signoff-2.rst), and ``make ir_sum`` adds the slice's 0.666% and 0.452%: 1.827% and 1.430% of the 3%.
    * - DR-9
      - medium
      - The retire counters read in band lag the dispatch by about 10 cycles, and each read takes a dispatch slot, so a figure taken between two reads is always below 1,000.
@@ -79,7 +79,7 @@ First review
      - medium
      - The gated north port registers set the mean clock arrival, and the ungated ones beside them fall about 35 ps outside the 30 ps window at the slow corner.
      - Port registers are never gated, and the L2 output register loads under ``l2_ready`` through a multiplexer (plan, Clock).
-     - ``signoff`` clocks at the top (port skew window). On the routed top, timed with sign-off's parasitics, the request inputs' port registers arrive at 575 to 587 ps and the registers that drive outputs at 575 to 587 ps (late arrivals, SS), among the other registers (runs/top-route-6.rst); an earlier reading of 83 ps early compared a late arrival with an early one. Sign-off's clocks check passes on the routed top (15 of 15 items, trial P2).
+     - ``signoff`` clocks at the top (port skew window). On the routed top, timed with sign-off's parasitics, the request inputs' port registers arrive at 575 to 587 ps and the registers that drive outputs at 575 to 587 ps (late arrivals, SS), among the other registers (runs/top-route-6.rst); an earlier reading of 83 ps early compared a late arrival with an early one. Sign-off's clocks check passes on the routed top of the committed flow in its whole run (runs/top-signoff-2.rst): 0 of 2,093 port registers outside the window, the farthest 25.0 ps from the mean at FF against 47.6 ps.
 
 Second review
 -------------

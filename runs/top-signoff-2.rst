@@ -1,0 +1,94 @@
+Whole sign-off of the routed top on the committed flow's layout
+===============================================================
+
+``signoff run signoff/vpk_top.toml -j 4 --record`` on the checkout of commit 5ea054f with the layout of
+trial P6 (runs/top-route-6.rst: the flow of commit 0e86e96, which CI rebuilds identically at 8 threads),
+every check, every mode (func, mbist, shift) and corner, with the eight slices as their routed abstracts
+and timing views. It ran from 09:00 to 12:40 on this machine, nothing heavy beside it but the slice's
+whole run (20 minutes) and one CI trial (57 minutes, out of memory's way by its OOM score).
+
+Verdict and checks
+------------------
+
+.. code-block:: text
+
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   PASS  lock         2 of 2 items passed, 0 s
+   N/A   frozen       the configuration freezes nothing
+   N/A   antenna      the kit has no antenna rules
+   PASS  size         2 of 2 items passed, 36 s
+   PASS  placement    4 of 4 items passed, 64 s
+   PASS  structure    6 of 6 items passed, 71 s
+   PASS  design       14 of 14 items passed, 85 s
+   PASS  equiv        6 of 6 items passed, 498 s
+   PASS  grid         7 of 7 items passed, 884 s
+   PASS  crossings    4 of 4 items passed, 941 s
+   PASS  lvs          7 of 7 items passed, 1073 s
+   PASS  macros       7 of 7 items passed, 1074 s
+   PASS  rtl          6 of 6 items passed, 1345 s
+   PASS  bench        15 of 15 items passed, 1351 s
+   PASS  coverage     3 of 3 items passed, 1359 s
+   PASS  power        3 of 3 items passed, 1527 s
+   PASS  parasitics   3 of 3 items passed, 1560 s
+   PASS  electrical   19 of 19 items passed, 1560 s
+   PASS  slack        54 of 54 items passed, 1566 s
+   PASS  corners      14 of 14 items passed, 1566 s
+   PASS  ir           2 of 2 items passed, 2599 s
+   PASS  routing      5 of 5 items passed, 3281 s
+   PASS  gatesim      24 of 24 items passed, 3826 s
+   PASS  drc          3 of 3 items passed, 9845 s
+   PASS  mutants      2 of 2 items passed, 10027 s
+   PASS  exceptions   3 of 3 items passed, 12958 s
+   PASS  constrained  26 of 26 items passed, 12958 s
+   PASS  clocks       15 of 15 items passed, 12958 s
+   PASS  sdc          29 of 29 items passed, 12961 s
+   FAIL  levels       0 of 1 items passed, 0 s
+   PASS  goals        2 of 2 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   N/A   record       16 figures were written to runs/signoff.csv, not compared
+   SIGNOFF FAIL vpk_top (not signed off): 28 passed; failed: levels; not applicable: frozen, antenna, rebuilt, faults, record
+
+The one failure, ``levels``: "vpk_slice: no run of its own has judged this GDS". The slice's whole run
+on the same GDS (runs/slice-signoff-3.rst, SIGNOFF PASS) started eight minutes after this run and ended
+before it; this run did not count it. ``signoff run signoff/vpk_top.toml --only levels`` afterwards, on
+the same checkout and build, passed (it found the slice's run and read PASS), so this run's FAIL rests on the order of the two runs
+alone. A second whole run of the top, at 8 cores on the checkout of commit 1cabd21 (the same layout and
+views), started at 12:40; its record is added here when it ends. In ``make signoff`` the slice's run comes
+first.
+
+Figures
+-------
+
+.. code-block:: text
+
+   slack        setup +4.07 ps at SS (req_lane_value[483] to u_accept.port_entry[483]), +103.5 ps at TT,
+                +147.7 ps at FF; hold +0.66 ps at FF, +9.0 ps at TT, +10.3 ps at SS; the same in every
+                mode, and setup +8,586.6 ps in the shift; 98,490 timed endpoints, 13 exceptions
+   clocks       15,762 clock pins; clock slew 42.9 ps at TT (at most 60); port registers within 15.1 ps
+                (SS), 21.8 ps (TT) and 25.0 ps (FF) of the mean clock arrival (at most 47.6), 0 of 2,093
+                over; mean arrival 520.2 ps at SS; skew 41.6 ps
+   ir           VDD 1.161% (8.13 mV at clkbuf_7_5__f_clk), VSS 0.979% (at most 2.2)
+   drc          0 violations; 285,090 markers in 14 rules that stock blocks break too; 269 of 1,344 windows
+   lvs          0 opens of 107,619 nets, 0 shorts, 0 unlabeled of 1,954 ports, 0 untied wells
+   routing      0 violations, 0 opens, 0 shorts, no net above M7
+   electrical   worst slew 229.7 ps (at most 320), worst capacitance 6.64 fF (at most 23.04)
+   mutants      27 of 30 caught (90%), control 18 of 20 (90%)
+   power        48.18 mW at TT on test=workload (the top's cells; the slices count as their Liberty states)
+   coverage     99.3% lines, 98.5% branches
+   cells        70,775 synthesized, 103,679 placed; utilization 56.1% of the core around the slices
+
+The three surviving mutants are on mbist_mode_before in a slice's lookup, and reset_n stuck at 0 on a
+collar's fail register and on the lookup's line_valid; the top's bench does not tell them apart.
+
+IR sum
+------
+
+``make ir_sum`` on this run's report and the slice's (runs/slice-signoff-3.rst):
+
+.. code-block:: text
+
+   pass VDD: slice 0.666% + top 1.161% = 1.827%, limit 3%
+   pass VSS: slice 0.452% + top 0.979% = 1.430%, limit 3%
+   IR SUM PASS
+
+(``make ir_sum_fault``, with 2.9% planted, fails as it must.)

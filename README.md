@@ -12,24 +12,24 @@ The specification is in doc/: the plan (`doc/plan.rst`), the interface (`doc/int
 ## Targets and results
 
 Figures of the slice come from its whole sign-off runs on the layout built at commit 0e1894c (runs/slice-signoff-2.rst, SIGNOFF PASS) and, at the second budget split, on the checkout of commit e24481d (runs/slice-signoff-3.rst, SIGNOFF PASS).
-Figures of the top come from the routed layout of the committed flow (trial P6 in runs/top-route-6.rst: flow of commit 0e86e96, built by the same make targets as CI) with sign-off's slack check on it, the project's checks on it, and sign-off's ir check on the same grid (trial P1 there); the top's last whole sign-off run is of its first routed layout (runs/top-signoff-1.rst).
+Figures of the top come from the routed layout of the committed flow (trial P6 in runs/top-route-6.rst: flow of commit 0e86e96, built by the same make targets as CI, which rebuilt it identically at commit ae3a868), with the top's whole sign-off run on it (runs/top-signoff-2.rst, checkout of commit 5ea054f) and the project's checks on it.
 
 | Target | Requirement | Measured | Run |
 |---|---|---|---|
 | Clock, SS, slice | 952 ps | setup +4.1 ps, hold +1.6 ps at FF (sign-off, routed, extracted) | slice-signoff-2 |
-| Clock, SS, top | 952 ps | setup +4.07 ps at SS, hold +0.66 ps at FF, every mode, none missing (sign-off's slack check, routed, extracted) | top-route-6 (P6) |
+| Clock, SS, top | 952 ps | setup +4.07 ps at SS, hold +0.66 ps at FF, every mode, none missing (sign-off's whole run, routed, extracted); port registers within 25.0 ps of the mean clock arrival (window 47.6 ps), clock slew 42.9 ps at TT | top-signoff-2 on P6 |
 | Flat timing, both levels | met in every mode | setup +4.9 ps (SS), hold +1.5 ps (FF) in every mode, port delays from the top registers' mean as in the top's sign-off; across the slice boundary +162.8 ps and +4.2 ps | top-flat-2 on P6 (runs/slice-budgets-1.rst) |
 | Slice port budgets, eight contexts | one set that holds | holds at the split that sign-off takes (520 ps in, 580 ps out, outputs held 32 ps, scan ports 172 ps inside): worst margin 2.0 ps (wb_data output hold); the first split, to which the layout was built, missed | slice-budgets-1 on P6 |
 | Throughput | 1,000 atomics per slice per kcycle | 1000 | bench test=workload |
 | MBIST | 4,000 cycles or fewer | 1,949 (RTL and both slice netlists) | bench test=mbist, slice gatesim |
 | Slice utilization | 62% | 61.9% placed | slice-outline |
-| Slice static IR | 0.8% | 0.67% VDD, 0.45% VSS | slice-signoff-2 |
-| Top static IR and sum | 2.2%, 3% together | 1.12% VDD, 1.02% VSS at the top; with the slice's 0.67%, 1.79% (sign-off's ir check on the new grid; `make ir_sum` waits for a whole run) | top-route-6 (P1) |
+| Slice static IR | 0.8% | 0.67% VDD, 0.45% VSS | slice-signoff-3 |
+| Top static IR and sum | 2.2%, 3% together | 1.161% VDD, 0.979% VSS at the top; with the slice's drop 1.827% VDD and 1.430% VSS (`make ir_sum`) | top-signoff-2, slice-signoff-3 |
 | SLVT share | 32% at most | slice 0%, top 12.2% of 103,679 cells after the ECO stage's threshold swap | slice-signoff-2, final DEF of P6 |
 | Scan chains | 1,000 flops at most | slice 8 chains, longest 577; spine 16, longest 985; all 80 chains shift on the routed top's netlist | floorplan check, scan shift check |
 | Channels between slices | 12 um at most | 11.99 um widest (spine column), rows 11.88 um apart, on the routed top | floorplan check |
 | Die | about 1.3 tall as wide, outline at RTL freeze | 318.17 x 413.64 um = 131,607 um2 (1.30); slice 97.74 x 74.25 um = 7,257 um2 | top-route-4, slice-outline |
-| Coverage | 90% lines and branches | 99.3% lines, 98.5% branches | sign-off coverage, top |
+| Coverage | 90% lines and branches | 99.3% lines, 98.5% branches | top-signoff-2 (coverage) |
 | Cells | about 310,000 | 209,352 synthesized (8 x 17,288 + 71,048) | runs/sizing.rst |
 
 ## Status
@@ -37,12 +37,11 @@ Figures of the top come from the routed layout of the committed flow (trial P6 i
 RTL freeze: the RTL is frozen at commit f808e9e (rtl/ has not changed since). Later RTL changes need a reason from a report, a review or a failing test.
 The outline that 62% slice utilization gives is 97.74 x 74.25 um for the slice (7,257 um2, runs/slice-outline.rst) and 318.17 x 413.64 um for the die (131,607 um2, runs/top-route-4.rst).
 
-Closed: the full-size RTL (8 slices, 40 macros), its testbench (12 runs, all passing in the simulator and in sign-off's bench check at both levels), the Murphi models (`make model`), the four-state reset check, the slice taken to GDS and signed off (SIGNOFF PASS, every check), the top taken to GDS with the slices merged (the router's detailed routing ends with no violation), equivalence of the routed slice and the routed top against the RTL, the scan shift check through all 80 chains of the routed top, sign-off's slack check on the routed top in every mode and corner (trial P6), its static IR drop on the new grid (trial P1), the proof that the scan inputs reach only scan flops' SI pins (`make scan_ports`, which their ten-cycle paths outside the shift rest on), the floorplan check on the routed top, the 4-slice build synthesized at RTL freeze (DR-10), and the top's mutation check (27 of 30 caught, runs/top-mutants-1.rst).
+Closed: the full-size RTL (8 slices, 40 macros), its testbench (12 runs, all passing in the simulator and in sign-off's bench check at both levels), the Murphi models (`make model`), the four-state reset check, the slice taken to GDS and signed off (SIGNOFF PASS, every check, at both budget splits: runs/slice-signoff-2.rst and runs/slice-signoff-3.rst), the top's whole sign-off on the committed flow's layout (runs/top-signoff-2.rst: 28 checks pass, among them slack, clocks, drc, lvs, ir, routing, mutants, gatesim and equiv; levels failed, see below), the IR sum of both levels (`make ir_sum`: 1.827% of 3%), flat timing of both levels in every mode and corner (`make flat_timing`), the slice budgets in all eight routed contexts (`make slice_budgets`), the top taken to GDS with the slices merged (the router's detailed routing ends with no violation), equivalence of the routed slice and the routed top against the RTL, the scan shift check through all 80 chains of the routed top, the proof that the scan inputs reach only scan flops' SI pins (`make scan_ports`, which their ten-cycle paths outside the shift rest on), the floorplan check on the routed top, the 4-slice build synthesized at RTL freeze (DR-10), and the top's mutation check (27 of 30 caught, runs/top-mutants-1.rst).
 
 Open (signoff/pending lists each with its figure):
-- The top has no whole sign-off run of its present layout. On it, sign-off's slack check passes in every mode (setup +4.07 ps at SS, hold +0.66 ps at FF), its routing check passes, its clocks check passes (port registers within the window at every corner, on trial P2, whose clock tree it shares), and its ir check on the same grid passes (1.12% and 1.02%, trial P1 of runs/top-route-6.rst). The last whole run (runs/top-signoff-1.rst, the first routed top) had 19 checks passed, slack and ir failed, and its DRC (77 of 269 windows), mutants, clocks and the last checks unfinished, so the top has no verdict yet. A whole run takes over three hours here: the clocks check alone took 3.3 hours, and DRC 110 minutes for 151 of its 269 windows in the last run.
+- The top's whole run (runs/top-signoff-2.rst) ends SIGNOFF FAIL on one check, levels: it began before the slice's whole run on the same GDS (runs/slice-signoff-3.rst, SIGNOFF PASS) and did not count it. Levels alone passes afterwards on the same checkout; a second whole run of the top was started for the verdict and is recorded there when it ends. A whole run of the top takes 3.7 hours here at 4 cores (its clocks audit 3.6 hours, DRC 2.7 hours for 269 of 1,344 windows).
 - The slice's layout and timing views were built to the first budget split (476 ps each way, 750 ps on the scan ports, 0 for hold); sign-off holds the second, which the routed contexts measured (runs/slice-budgets-1.rst). The slice's flow mode takes the second split at its next layout build.
-- `make ir_sum` reads the top's whole sign-off report, whose last run is of the first grid (17.3%); with the new grid's 1.12% the sum is 1.79% against 3%, but that waits for a whole run.
 - The first routed top's setup miss was read as port registers clocked 83 ps early; that compared a late arrival with an early one (runs/top-route-6.rst). The miss came from the head's wires, and is closed by the ECO stage's threshold swap (flow/scripts/vt_swap.tcl) before the layout tool's repair.
 - The sign-off command's mutant runs once failed to start a generated script ("Text file busy") under CI's load; CI now runs the function checks after the flow and gives such a start failure, and only that, one more whole run, which its log states.
 
