@@ -51,3 +51,4 @@ top-eco-5,top,eco,4.07,0,0.66,,0,,0e86e96,trial P6: swap margins in ps and a las
 slice-budgets-1,slice,budgets,,,2.0,,,,e24481d,slice budgets in the eight routed contexts of P6: pass at the second split (worst margin 2.0 ps on wb_data output hold); the first split missed by 489.5 ps (scan_in) and 30.0 ps (output hold)
 top-flat-2,top,flat,4.9,0,1.5,,,,ec86f00,flat timing of P6 with both netlists and SPEFs: passes every mode with the top registers' mean as reference (hold -19.4 ps with all registers' mean)
 slice-signoff-3,slice,signoff,4.1,0,1.6,,0,3360.3,e24481d,SIGNOFF PASS at the second budget split; layout unchanged
+top-signoff-2,top,signoff,4.07,0,0.66,,0,14766.5,5ea054f,whole sign-off of P6: 28 checks pass (drc 0 in 269 windows; IR 1.161%/0.979%; clocks 25.0 ps of 47.6); levels failed on run order only
