@@ -454,6 +454,8 @@ Top ports
 ~~~~~~~~~
 
 Port budgets count from the mean clock arrival at the registers, with minimum delays of 0 for hold at the fast corner.
+The registers are the top's own: the top's sign-off times the slices as macros, and the flat timing of both levels sets the port delays against the same mean, leaving out the slices' registers, which lie behind the slices' own port registers.
+In the functional and MBIST modes the scan ports' paths get ten cycles, since they serve only the 10 ns shift (a multicycle of 10 for setup and 9 for hold; ``make scan_ports`` proves that the scan inputs reach only scan flops' SI pins).
 
 ==============================================  =========  =========  =======================================================
 Ports                                           Outside    Inside     Use of the inside budget
