@@ -59,7 +59,7 @@ First review
      - high
      - The SRAMs alone put 104 mW into the slices. With a single feed point per bump on a 50 um lattice the top's drop is about 2.7%, so a 2% top share fails.
      - The top is fed on its M9 straps through pad-sized clusters of points, the assumption is stated, and the 3% is shared as 0.8% in the slice and 2.2% at the top (plan, Power and IR drop).
-     - ``signoff`` ir at both levels and ``make ir_sum``. The first routed top's grid, with no strap over the spine column, dropped 16.6% (runs/top-signoff-1.rst); with M7 over the whole block and a pair in the column the top drops 1.161% on VDD and 0.979% on VSS in its whole sign-off run on the committed flow's layout (runs/top-signoff-2.rst), and ``make ir_sum`` adds the slice's 0.666% and 0.452%: 1.827% and 1.430% of the 3%.
+     - ``signoff`` ir at both levels and ``make ir_sum``. The first routed top's grid, with no strap over the spine column, dropped 16.6% (runs/top-signoff-1.rst); with M7 over the whole block and a pair in the column the top drops 1.161% on VDD and 0.979% on VSS when the slices count only with their Liberty power (first whole run on the committed flow's layout, runs/top-signoff-2.rst). Counted at the 45.58 mW of the slice's own run (second whole run), the top drops 5.18% and 5.95%, and the sum is 5.85% and 6.40% of the 3%: open, with the analysis taking each slice's current at one M1 node on its edge, and the top's own cells up to 2.23% and 3.6%.
    * - DR-9
      - medium
      - The retire counters read in band lag the dispatch by about 10 cycles, and each read takes a dispatch slot, so a figure taken between two reads is always below 1,000.

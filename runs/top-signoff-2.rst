@@ -80,10 +80,44 @@ Figures
 The three surviving mutants are on mbist_mode_before in a slice's lookup, and reset_n stuck at 0 on a
 collar's fail register and on the lookup's line_valid; the top's bench does not tell them apart.
 
+Second whole run: the slices' current counted
+----------------------------------------------
+
+The second whole run (``-j 8 --record``, checkout of commit 1cabd21, same layout and views, started at
+12:40) found the slice's own run, and so counted each slice with the 45.58 mW of that run ("each vpk_slice
+counts with the 45.58 mW of its own run"), where the first counted only what the slice's Liberty states
+("the power of vpk_slice is only what Liberty and power.macro_mw state"). The grid's supply then carries
+413 mW in place of 48 mW, and the ir check fails:
+
+.. code-block:: text
+
+   FAIL  ir           0 of 2 items passed, 1384 s
+           fail drop/VDD: 5.1803 % (at most 2.2), 36.3 mV at gen_slice[4].u_slice (104.22, 135.129)
+           fail drop/VSS: 5.9494 % (at most 2.2), 41.6 mV at gen_slice[7].u_slice (213.948, 48.585)
+
+Read from the run's voltage and current files (ir/VDD.voltage.csv, ir/VSS.voltage.csv):
+
+- Each slice is one terminal in the analysis, on M1, at the middle of its spine-facing edge (x = 104.22 um
+  for the left slices, 213.948 um for the right), and takes its whole current (65 mA) there. The eight
+  worst VDD drops are those eight nodes (25.5 to 36.3 mV). The slice's supply pins are 14 M6 stripes
+  across its whole width, joined to the top's M7 straps over it, so the peak at one M1 node overstates
+  the drop at the slice's pins; how much was not measured.
+- The top's own cells read up to 15.6 mV (2.23%) on VDD, at the spine column beside the second row
+  (clkbuf_leaf_125_clk, 102.65 um, 265.95 um; 7 cells over 2.2%), and up to 25.2 mV (3.6%) on VSS at the
+  die's south edge beside slice 7 (13,763 cells over 2.2%). By 40 um tiles the VDD drop is 1 to 2 mV at
+  the die's east and west edges and 7 to 15 mV over the slices and the column.
+- At 413 mW on 0.1316 mm2 (3.1 W/mm2, and 6.3 W/mm2 inside a slice) the plan's feed model (pad-sized
+  clusters on a 50 um lattice of each rail's M9 straps) no longer holds the top to 2.2%; the plan's own
+  estimate for one point a bump was 2.7% (DR-8). The grid over the slices and the feed model need the
+  next pass; the items stand open in signoff/pending.
+
+The rest of this run is added when it ends.
+
 IR sum
 ------
 
-``make ir_sum`` on this run's report and the slice's (runs/slice-signoff-3.rst):
+``make ir_sum`` on the first run's report, where the slices' current is left out, and the slice's
+(runs/slice-signoff-3.rst):
 
 .. code-block:: text
 
@@ -92,3 +126,6 @@ IR sum
    IR SUM PASS
 
 (``make ir_sum_fault``, with 2.9% planted, fails as it must.)
+
+With the second run's top figures the sum is 0.666% + 5.180% = 5.85% on VDD and 0.452% + 5.949% = 6.40%
+on VSS, against 3%: the IR sum fails once the slices' current is counted.
