@@ -102,7 +102,7 @@ Read from the run's voltage and current files (ir/VDD.voltage.csv, ir/VSS.voltag
   worst VDD drops are those eight nodes (25.5 to 36.3 mV). The slice's supply pins are 14 M6 stripes
   across its whole width, joined to the top's M7 straps over it, so the peak at one M1 node overstates
   the drop at the slice's pins; how much was not measured.
-- The top's own cells read up to 15.6 mV (2.23%) on VDD, at the spine column beside the second row
+- The top's own cells read up to 15.6 mV (2.23%) on VDD, at the spine column's west edge
   (clkbuf_leaf_125_clk, 102.65 um, 265.95 um; 7 cells over 2.2%), and up to 25.2 mV (3.6%) on VSS at the
   die's south edge beside slice 7 (13,763 cells over 2.2%). By 40 um tiles the VDD drop is 1 to 2 mV at
   the die's east and west edges and 7 to 15 mV over the slices and the column.
