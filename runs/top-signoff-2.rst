@@ -111,6 +111,24 @@ Read from the run's voltage and current files (ir/VDD.voltage.csv, ir/VSS.voltag
   estimate for one point a bump was 2.7% (DR-8). The grid over the slices and the feed model need the
   next pass; the items stand open in signoff/pending.
 
+A diagnostic run, not a project check (its script was not kept): the layout tool's own IR solver on the
+flow's final database, with the cell powers and layer resistances that the sign-off run wrote into its
+solver scripts, the same feed points (signoff/vpk_top.power.toml) and each slice at 45.58 mW. It read:
+
+.. code-block:: text
+
+                          VDD worst            VSS worst
+   slices as one node     13.6 mV (1.94%)      20.6 mV (2.95%), 10,732 top cells over 2.2%
+   slices spread          14.0 mV (2.00%)      20.7 mV (2.96%)
+
+Here the slices' own nodes read about 11.5 mV on VDD, and the worst cells are the top's: on VDD the clock
+buffer at the spine column's middle (155.09 um, 162.81 um), on VSS the south edge of the spine column
+(127.17 um, 9.72 um). "Spread" places the slice's current on 126 points where the top's M7 straps cross
+its M6 stripes; for VDD they were read back at those points, for VSS the points were not checked. So the
+two solvers differ by a factor of about 2.6 at the slices' nodes, but both put the top's VSS over 2.2%,
+and the sum with the slice's drop over 3% on VSS (0.45% + 2.96% = 3.41% in the diagnostic); on VDD the
+diagnostic gives 0.67% + 2.00% = 2.67%.
+
 The rest of this run is added when it ends.
 
 IR sum
