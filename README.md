@@ -40,7 +40,7 @@ The outline that 62% slice utilization gives is 97.74 x 74.25 um for the slice (
 Closed: the full-size RTL (8 slices, 40 macros), its testbench (12 runs, all passing in the simulator and in sign-off's bench check at both levels), the Murphi models (`make model`), the four-state reset check, the slice taken to GDS and signed off (SIGNOFF PASS, every check, at both budget splits: runs/slice-signoff-2.rst and runs/slice-signoff-3.rst), the top's whole sign-off on the committed flow's layout (runs/top-signoff-2.rst: 28 checks pass in the first run, among them slack, clocks, drc, lvs, routing, mutants, gatesim and equiv; levels and ir are open, see below), flat timing of both levels in every mode and corner (`make flat_timing`), the slice budgets in all eight routed contexts (`make slice_budgets`), the top taken to GDS with the slices merged (the router's detailed routing ends with no violation), equivalence of the routed slice and the routed top against the RTL, the scan shift check through all 80 chains of the routed top, the proof that the scan inputs reach only scan flops' SI pins (`make scan_ports`, which their ten-cycle paths outside the shift rest on), the floorplan check on the routed top, the 4-slice build synthesized at RTL freeze (DR-10), and the top's mutation check (27 of 30 caught, runs/top-mutants-1.rst).
 
 Open (signoff/pending lists each with its figure):
-- Static IR drop at the top: counted with each slice at the 45.58 mW of its own run (the top's second whole run, which found the slice's run), the top drops 5.18% on VDD and 5.95% on VSS against 2.2%, and the sum with the slice's drop is 5.85% and 6.40% against 3%. The first run counted only the slices' Liberty power (413 mW against 48 mW in all) and read 1.161% and 0.979%. The analysis takes each slice's whole current at one M1 node on its spine-facing edge, where the worst drops sit, so that peak overstates the drop at the slice's M6 supply pins; but the top's own cells also read up to 2.23% (VDD) and 3.6% (VSS). At 3.1 W/mm2 the grid over the slices and the feed model need the next pass (runs/top-signoff-2.rst).
+- Static IR drop at the top: counted with each slice at the 45.58 mW of its own run (the top's second whole run, which found the slice's run), the top drops 5.18% on VDD and 5.95% on VSS against 2.2%, and the sum with the slice's drop is 5.85% and 6.40% against 3%. The first run counted only the slices' Liberty power (413 mW against 48 mW in all) and read 1.161% and 0.979%. The analysis takes each slice's whole current at one M1 node on its spine-facing edge, where the worst drops sit, so that peak overstates the drop at the slice's M6 supply pins; but the top's own cells also read up to 2.23% (VDD) and 3.6% (VSS), and a diagnostic run of the layout tool's own solver with the same powers and feed points, the slices' current spread over their M6 stripes, reads 2.00% on VDD and 2.96% on VSS. At 3.1 W/mm2 the grid and the feed model need the next pass (runs/top-signoff-2.rst).
 - The top's whole run (runs/top-signoff-2.rst) ends SIGNOFF FAIL on one check, levels: it began before the slice's whole run on the same GDS (runs/slice-signoff-3.rst, SIGNOFF PASS) and did not count it. Levels alone passes afterwards on the same checkout; a second whole run of the top was started for the verdict and is recorded there when it ends. A whole run of the top takes 3.7 hours here at 4 cores (its clocks audit 3.6 hours, DRC 2.7 hours for 269 of 1,344 windows).
 - The slice's layout and timing views were built to the first budget split (476 ps each way, 750 ps on the scan ports, 0 for hold); sign-off holds the second, which the routed contexts measured (runs/slice-budgets-1.rst). The slice's flow mode takes the second split at its next layout build.
 - The first routed top's setup miss was read as port registers clocked 83 ps early; that compared a late arrival with an early one (runs/top-route-6.rst). The miss came from the head's wires, and is closed by the ECO stage's threshold swap (flow/scripts/vt_swap.tcl) before the layout tool's repair.
