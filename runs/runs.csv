@@ -52,4 +52,4 @@ slice-budgets-1,slice,budgets,,,2.0,,,,e24481d,slice budgets in the eight routed
 top-flat-2,top,flat,4.9,0,1.5,,,,ec86f00,flat timing of P6 with both netlists and SPEFs: passes every mode with the top registers' mean as reference (hold -19.4 ps with all registers' mean)
 slice-signoff-3,slice,signoff,4.1,0,1.6,,0,3360.3,e24481d,SIGNOFF PASS at the second budget split; layout unchanged
 top-signoff-2,top,signoff,4.07,0,0.66,,0,14766.5,5ea054f,whole sign-off of P6: 28 checks pass (drc 0 in 269 windows; IR 1.161%/0.979%; clocks 25.0 ps of 47.6); levels failed on run order only
-top-signoff-3,top,signoff,4.07,0,0.66,,,14766.5,1cabd21,second whole run of P6 (running): ir fails with the slices' own-run power counted: 5.18% VDD and 5.95% VSS
+top-signoff-3,top,signoff,4.07,0,0.66,,,14766.5,1cabd21,second whole run of P6, stopped by a machine restart before its clocks and drc checks ended (no verdict): ir failed with the slices' own-run power counted: 5.18% VDD and 5.95% VSS; the checks through routing passed

@@ -53,7 +53,7 @@ on the same GDS (runs/slice-signoff-3.rst, SIGNOFF PASS) started eight minutes a
 before it; this run did not count it. ``signoff run signoff/vpk_top.toml --only levels`` afterwards, on
 the same checkout and build, passed (it found the slice's run and read PASS), so this run's FAIL rests on the order of the two runs
 alone. A second whole run of the top, at 8 cores on the checkout of commit 1cabd21 (the same layout and
-views), started at 12:40; its record is added here when it ends. In ``make signoff`` the slice's run comes
+views), started at 12:40; it is recorded below. In ``make signoff`` the slice's run comes
 first.
 
 Figures
@@ -129,7 +129,9 @@ two solvers differ by a factor of about 2.6 at the slices' nodes, but both put t
 and the sum with the slice's drop over 3% on VSS (0.45% + 2.96% = 3.41% in the diagnostic); on VDD the
 diagnostic gives 0.67% + 2.00% = 2.67%.
 
-The rest of this run is added when it ends.
+This second run did not end: the machine it ran on was restarted while its clocks audit and DRC were
+still running, about an hour and a half in, so it has no verdict. Every check that had ended by then
+passed but ir; its report was lost with the machine, and the figures above were read from it before.
 
 IR sum
 ------
