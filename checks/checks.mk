@@ -72,17 +72,38 @@ scan_ports_fault:
 	checks/scan_ports_fault.sh $(CHECK_DIR)/scan_ports
 
 # the two levels' IR drops added against the 3% budget, from their last whole sign-off runs
-.PHONY: ir_sum ir_sum_fault
+.PHONY: ir_sum ir_sum_fault ir_top ir_top_fault
 IR_SLICE_REPORT ?= $(BUILD)/signoff_slice/report.json
-IR_TOP_REPORT ?= $(BUILD)/signoff_top/report.json
+IR_TOP_DIR ?= $(CHECK_DIR)/ir_top
+IR_TOP_POWER ?= $(BUILD)/signoff_top/power/instances.tsv
+
+# The top's static IR drop with each slice's current at its own pins (checks/ir_top.py says why it stands
+# in for sign-off's ir check at the top); reads the top's and the slice's whole sign-off runs.
+IR_TOP_RUN = IR_LEFS="$(call asap7_lefs,$(TOP_VT)) $(TOP_SLICE_LEF)" IR_DEF=$(TOP_DIR)/$(TOP).def IR_DIR=$(1) \
+  $(call pnr_script,4,$(1)/ir_top.log) checks/ir_top.tcl
+ir_top:
+	rm -rf $(IR_TOP_DIR) && mkdir -p $(IR_TOP_DIR)
+	python3 checks/ir_top.py prepare $(IR_TOP_DIR) $(IR_TOP_POWER) $(IR_SLICE_REPORT) signoff/$(TOP).power.toml
+	$(call IR_TOP_RUN,$(abspath $(IR_TOP_DIR)))
+	python3 checks/ir_top.py judge $(IR_TOP_DIR)
+
+# seen to fail: the grid fed from one bump site of each rail in place of 48
+ir_top_fault:
+	rm -rf $(IR_TOP_DIR)_fault && mkdir -p $(IR_TOP_DIR)_fault
+	python3 checks/ir_top.py prepare $(IR_TOP_DIR)_fault $(IR_TOP_POWER) $(IR_SLICE_REPORT) signoff/$(TOP).power.toml 1
+	$(call IR_TOP_RUN,$(abspath $(IR_TOP_DIR)_fault))
+	! python3 checks/ir_top.py judge $(IR_TOP_DIR)_fault
+
+# slice and top together: the top's drop from the project's own check above (make ir_top first)
+IR_TOP_REPORT ?= $(IR_TOP_DIR)/ir_top.json
 ir_sum:
 	python3 checks/ir_sum.py $(IR_SLICE_REPORT) $(IR_TOP_REPORT)
 
-# the IR sum seen to fail: the top's report copied with 2.9% on VDD
+# the IR sum seen to fail: the top's figures copied with 2.9% on VDD
 ir_sum_fault:
 	mkdir -p $(CHECK_DIR)
-	python3 -c "import json, sys; r = json.load(open(sys.argv[1])); r['checks']['ir']['items'][0]['text'] = '2.9 % planted'; json.dump(r, open(sys.argv[2], 'w'))" \
-	  $(IR_SLICE_REPORT) $(CHECK_DIR)/ir_planted.json
+	python3 -c "import json, sys; r = json.load(open(sys.argv[1])); r['drops']['VDD'] = 2.9; json.dump(r, open(sys.argv[2], 'w'))" \
+	  $(IR_TOP_REPORT) $(CHECK_DIR)/ir_planted.json
 	! python3 checks/ir_sum.py $(IR_SLICE_REPORT) $(CHECK_DIR)/ir_planted.json
 
 # flat timing of both levels, the slice netlist and its parasitics in every instance

@@ -2,7 +2,8 @@
 """Adds the slice's and the top's static IR drop, each rail's worst, against the 3% budget.
 
 The slice's drop runs from its M6 pins to its cells and the top's from the feed points to the slice
-pins and the spine's cells, so the two add for a cell in a slice.
+pins and the spine's cells, so the two add for a cell in a slice. Each figure comes from a sign-off
+report (its ir check) or, for the top, from the project's own check (checks/ir_top.py, its ir_top.json).
 usage: ir_sum.py SLICE_REPORT.json TOP_REPORT.json
 """
 import json
@@ -18,6 +19,13 @@ def drops(path):
             report = json.load(text)
     except (OSError, ValueError) as error:
         sys.exit(f"IR SUM FAIL: cannot read {path}: {error}")
+    if "drops" in report:
+        # the project's own check of the top (checks/ir_top.py)
+        found = report["drops"]
+        for rail in ("VDD", "VSS"):
+            if not isinstance(found.get(rail), (int, float)):
+                sys.exit(f"IR SUM FAIL: {path} gives no drop on {rail}")
+        return found
     check = report.get("checks", {}).get("ir")
     if not check or not check.get("items"):
         sys.exit(f"IR SUM FAIL: {path} has no ir check")
