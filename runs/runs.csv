@@ -53,3 +53,6 @@ top-flat-2,top,flat,4.9,0,1.5,,,,ec86f00,flat timing of P6 with both netlists an
 slice-signoff-3,slice,signoff,4.1,0,1.6,,0,3360.3,e24481d,SIGNOFF PASS at the second budget split; layout unchanged
 top-signoff-2,top,signoff,4.07,0,0.66,,0,14766.5,5ea054f,whole sign-off of P6: 28 checks pass (drc 0 in 269 windows; IR 1.161%/0.979%; clocks 25.0 ps of 47.6); levels failed on run order only
 top-signoff-3,top,signoff,4.07,0,0.66,,,14766.5,1cabd21,second whole run of P6, stopped by a machine restart before its clocks and drc checks ended (no verdict): ir failed with the slices' own-run power counted: 5.18% VDD and 5.95% VSS; the checks through routing passed
+slice-signoff-4,slice,signoff,4.1,0,1.6,,0,3360.3,15ebd59,SIGNOFF PASS on a new machine from a clean build; figures as slice-signoff-3
+top-grid-1,top,route,-3.8,-9.1,-0.2,,,,15ebd59,M8 and M9 at 5.4 um a pair: own IR check 0.878%/1.466% (sign-off 3.32%/3.39% at the slices' nodes) but routing changed: hold -5.9 ps before a last hold step and setup -3.8 ps after it; slice budget mbist_data -53.9 ps; not committed
+top-ir-1,top,ir,,,,,,,9393e02,own IR check of P6 with each slice at 45.58 mW at its pins: 1.940% VDD (pass) and 2.945% VSS (fail); IR sum 2.61%/3.40%
