@@ -85,8 +85,9 @@ This stands in for the chip's bumps.
 The chip's own drop up to those points is outside the block's 3%, and a chip plan that feeds the block less evenly must be checked again with the block's current map.
 
 The SRAMs are taken as 3 mW for each of the 32 data macros and 1 mW for each of the 8 tag macros, 104 mW in all.
-The whole block is planned at about 160 mW.
-The measured power at the workload's activity is given with the sign-off results.
+The whole block was planned at about 160 mW.
+Sign-off's power check at the workload's activity, at the typical corner, reads about 413 mW for the block: 45.58 mW for each slice, 39.1 mW of it in its macros, and 48.2 mW for the spine's own cells (the slice's and the top's whole sign-off runs, runs/slice-signoff-3.rst and runs/top-signoff-2.rst), about 3.1 W/mm2 over the die.
+At that power the top's static drop with the present grid misses its 2.2% share on VSS (2.945% in the project's own check, runs/top-grid-1.rst); a denser M8 and M9 mesh meets it and goes with the next layout pass.
 
 Test
 ----
