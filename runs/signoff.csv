@@ -26,7 +26,7 @@ vpk_top,exceptions,13
 vpk_top,hold_slack_ns,0.000664
 vpk_top,multicycles,19
 vpk_top,period_ns,0.952
-vpk_top,power_mw,48.1806
+vpk_top,power_mw,412.806
 vpk_top,setup_slack_ns,0.00407
 vpk_top,synth_cells,70775
 vpk_top,timed_endpoints,98490

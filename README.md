@@ -12,7 +12,7 @@ The specification is in doc/: the plan (`doc/plan.rst`), the interface (`doc/int
 ## Targets and results
 
 Figures of the slice come from its whole sign-off runs on the layout built at commit 0e1894c (runs/slice-signoff-2.rst, SIGNOFF PASS) and, at the second budget split, on the checkout of commit e24481d (runs/slice-signoff-3.rst, SIGNOFF PASS).
-Figures of the top come from the routed layout of the committed flow (trial P6 in runs/top-route-6.rst: flow of commit 0e86e96, built by the same make targets as CI, which rebuilt it identically at commit ae3a868), with the top's whole sign-off run on it (runs/top-signoff-2.rst, checkout of commit 5ea054f) and the project's checks on it.
+Figures of the top come from the routed layout of the committed flow (trial P6 in runs/top-route-6.rst: flow of commit 0e86e96, built by the same make targets as CI, which rebuilt it identically at commit ae3a868), with the top's whole sign-off run on it (runs/top-signoff-2.rst, checkout of commit 5ea054f), a later whole run on the same layout rebuilt on a new machine that counted each slice at its own run's power (runs/top-signoff-4.rst, checkout of commit e8cd39c, SIGNOFF OPEN: 28 checks pass, ir open), and the project's checks on it.
 
 | Target | Requirement | Measured | Run |
 |---|---|---|---|
@@ -37,11 +37,11 @@ Figures of the top come from the routed layout of the committed flow (trial P6 i
 RTL freeze: the RTL is frozen at commit f808e9e (rtl/ has not changed since). Later RTL changes need a reason from a report, a review or a failing test.
 The outline that 62% slice utilization gives is 97.74 x 74.25 um for the slice (7,257 um2, runs/slice-outline.rst) and 318.17 x 413.64 um for the die (131,607 um2, runs/top-route-4.rst).
 
-Closed: the full-size RTL (8 slices, 40 macros), its testbench (12 runs, all passing in the simulator and in sign-off's bench check at both levels), the Murphi models (`make model`), the four-state reset check, the slice taken to GDS and signed off (SIGNOFF PASS, every check, at both budget splits: runs/slice-signoff-2.rst and runs/slice-signoff-3.rst), the top's whole sign-off on the committed flow's layout (runs/top-signoff-2.rst: 28 checks pass in the first run, among them slack, clocks, drc, lvs, routing, mutants, gatesim and equiv; levels and ir are open, see below), flat timing of both levels in every mode and corner (`make flat_timing`), the slice budgets in all eight routed contexts (`make slice_budgets`), the top taken to GDS with the slices merged (the router's detailed routing ends with no violation), equivalence of the routed slice and the routed top against the RTL, the scan shift check through all 80 chains of the routed top, the proof that the scan inputs reach only scan flops' SI pins (`make scan_ports`, which their ten-cycle paths outside the shift rest on), the floorplan check on the routed top, the 4-slice build synthesized at RTL freeze (DR-10), and the top's mutation check (27 of 30 caught, runs/top-mutants-1.rst).
+Closed: the full-size RTL (8 slices, 40 macros), its testbench (12 runs, all passing in the simulator and in sign-off's bench check at both levels), the Murphi models (`make model`), the four-state reset check, the slice taken to GDS and signed off (SIGNOFF PASS, every check, at both budget splits: runs/slice-signoff-2.rst and runs/slice-signoff-3.rst), the top's whole sign-off on the committed flow's layout (runs/top-signoff-2.rst: 28 checks pass in the first run, among them slack, clocks, drc, lvs, routing, mutants, gatesim and equiv; ir is open, see below, and levels failed there on run order alone), flat timing of both levels in every mode and corner (`make flat_timing`), the slice budgets in all eight routed contexts (`make slice_budgets`), the top taken to GDS with the slices merged (the router's detailed routing ends with no violation), equivalence of the routed slice and the routed top against the RTL, the scan shift check through all 80 chains of the routed top, the proof that the scan inputs reach only scan flops' SI pins (`make scan_ports`, which their ten-cycle paths outside the shift rest on), the floorplan check on the routed top, the 4-slice build synthesized at RTL freeze (DR-10), and the top's mutation check (27 of 30 caught, runs/top-mutants-1.rst).
 
 Open (signoff/pending lists each with its figure):
 - Static IR drop at the top (pending row with a 'tool:' reason): sign-off's ir check takes each hardened slice's whole current (65 mA) at one M1 node at the middle of its spine-facing edge, though the slice draws it through 14 M6 stripes across its width, so its worst figures (5.18% VDD, 5.95% VSS on the committed layout, at those eight nodes) are not the drop at the slice's pins. The project's own check stands in (`make ir_top`, checks/ir_top.py: the layout tool's static solver with sign-off's cell powers, each slice at its own run's power, the same feed points and the kit's resistances): on the committed layout it reads 1.940% on VDD and 2.945% on VSS (20.6 mV at the spine column's south edge, beyond the last row of VSS bump sites), and the IR sum 2.61% and 3.40%, so the top's VSS drop and the IR sum stay open. A grid with M8 and M9 at 5.4 um a pair read 0.878% and 1.466% in that check (3.32% and 3.39% in sign-off's, all at the slices' nodes), but changed the signal routing and opened hold, setup, flat timing and a slice budget on a layout that had met them; it goes with the next pass (runs/top-grid-1.rst).
-- The top's whole run (runs/top-signoff-2.rst) ended SIGNOFF FAIL on one check, levels, since it began before the slice's whole run on the same GDS; levels passes once the slice's run is there (as `make signoff` orders them, and as a later run on this machine showed). A second whole run, which counted the slices' own power in ir, was stopped by a machine restart before its clocks and DRC checks ended. A whole run of the top takes 3.7 hours at 4 cores (its clocks audit 3.6 hours, DRC 2.7 hours for 269 of 1,344 windows).
+- The top's whole run with each slice at its own run's power (runs/top-signoff-4.rst, the committed layout rebuilt on a new machine) ends SIGNOFF OPEN: 28 checks pass, levels among them, and ir is open under its 'tool:' row; so the top is not signed off. A whole run of the top takes 2.2 hours at 8 cores here.
 - The slice's layout and timing views were built to the first budget split (476 ps each way, 750 ps on the scan ports, 0 for hold); sign-off holds the second, which the routed contexts measured (runs/slice-budgets-1.rst). The slice's flow mode takes the second split at its next layout build.
 - The first routed top's setup miss was read as port registers clocked 83 ps early; that compared a late arrival with an early one (runs/top-route-6.rst). The miss came from the head's wires, and is closed by the ECO stage's threshold swap (flow/scripts/vt_swap.tcl) before the layout tool's repair.
 - The sign-off command's mutant runs once failed to start a generated script ("Text file busy") under CI's load; CI now runs the function checks after the flow and gives such a start failure, and only that, one more whole run, which its log states.
