@@ -4,8 +4,9 @@ read_db $::env(LAYOUT_DB)
 set block [ord::get_db_block]
 set limit 1000
 
+# timing repair also rebuffers with the clock inverters (CKINVDC), which are inverters as well
 proc repeater {master} {
-  expr {[string match BUF* $master] || [string match INV* $master] || [string match HB* $master]}
+  regexp {^(BUF|INV|HB|CKINV)} $master
 }
 
 proc follow {net} {
