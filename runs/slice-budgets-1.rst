@@ -3,7 +3,7 @@ Slice budgets in the eight routed contexts, and the flat view's reference
 
 Both project checks were run on the routed top of the committed flow (trial P6 of runs/top-route-6.rst,
 the layout that CI builds) with the slice's routed netlist in every instance and each level's SPEF
-extracted from its final database (``make flat_timing slice_budgets``, laypnr at 4 threads).
+extracted from its final database (``make flat_timing slice_budgets``, the layout tool's timer at 4 threads).
 
 Slice budgets before (first split)
 ----------------------------------
@@ -44,7 +44,7 @@ outside paths of a few rows (up to 559.8 ps on sts_error), and for hold the spin
 which sit up to 30 ps behind the slice's own mean clock arrival, so that the outside needs the slice's
 outputs held past that mean.
 
-The slice alone (its routed netlist and SPEF, mission constraints, laypnr) keeps, at the first split:
+The slice alone (its routed netlist and SPEF, mission constraints, the layout tool's timer) keeps, at the first split:
 output setup slack 183.0 ps or more (wb_data the least), input setup 214.5 ps or more, output hold 36.3 ps
 or more on wb_data, wb_addr and wb_mask, 43.6 on in_credit, 45.9 on the status outputs, 28.8 on scan_out.
 

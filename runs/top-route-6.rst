@@ -10,8 +10,8 @@ The port registers' clock: a reading corrected
 runs/top-signoff-1.rst read the request inputs' setup miss as the accept stage's port registers clocked about
 83 ps before the reference register at the mean arrival. That compared the reference register's late arrival
 (582 ps, with the 5% late derate) against the port register's early arrival (500 ps, with the 5% early derate).
-Timed again on the same routed database with sign-off's SS parasitics, one corner loaded (laypnr, late arrivals
-of every register's clock pin), the groups read:
+Timed again on the same routed database with sign-off's SS parasitics, one corner loaded (the layout tool's timer,
+late arrivals of every register's clock pin), the groups read:
 
 .. code-block:: text
 
