@@ -5,6 +5,7 @@
     "rtl/vpk_clock_gate.sv",
     "rtl/vpk_mbist_collar.sv",
     "rtl/vpk_mbist_controller.sv",
+    "rtl/vpk_mode_register.sv",
     "rtl/vpk_ram_data.sv",
     "rtl/vpk_ram_tag.sv",
     "rtl/vpk_slice.sv",

@@ -20,12 +20,12 @@ set_timing_derate -early -cell_delay 0.90 $slice_macros
 set_timing_derate -late -cell_delay 1.10 $slice_macros
 
 # test modes
-# The collar select is the registered mbist_mode (port_mbist_mode). ASAP7 flops
-# drive QN alone, so that pin is low while the collars own the macros.
+# The collar select is the registered mbist_mode, kept as the flop u_collar_select.u_flop. That
+# flop drives QN alone, so the pin is low while the collars own the macros.
 if {$slice_mode in {func mbist}} {
-  set collar_select [get_pins -of_objects [get_cells {port_mbist_mode$_*}] -filter "direction == output"]
+  set collar_select [get_pins -quiet {u_collar_select.u_flop/QN}]
   if {[llength $collar_select] != 1} {
-    error "the collar select register port_mbist_mode is not in the netlist"
+    error "the collar select register u_collar_select.u_flop is not in the netlist"
   }
 }
 switch $slice_mode {

@@ -2,8 +2,13 @@ create_clock -name clk -period 952 [get_ports clk]
 
 # memory test: scan shift is off
 set_case_analysis 0 [get_ports scan_en]
-# memory test: the memory-test controller's mode register (collar select) holds 1, and its only output is inverted
-set_case_analysis 0 [get_pins {u_mbist.mbist_mode$_DFF_P_/QN}]
+
+set mode_register [get_pins -quiet {u_mbist.u_mode_register.u_flop/QN}]
+if {[llength $mode_register] != 1} {
+  error "the memory-test mode register u_mbist.u_mode_register.u_flop is not in the netlist"
+}
+# memory test: the memory-test controller's mode register (collar select) holds 1, and its flop drives QN alone
+set_case_analysis 0 $mode_register
 
 source [file join [file dirname [info script]] vpk_top_common.sdc]
 

@@ -3,6 +3,7 @@
   "files": [
     "rtl/vpk_pkg.sv",
     "rtl/vpk_clock_gate.sv",
+    "rtl/vpk_mode_register.sv",
     "rtl/vpk_ram_data.sv",
     "rtl/vpk_ram_tag.sv",
     "rtl/vpk_mbist_collar.sv",

@@ -293,6 +293,8 @@ Mode         Period    Case analysis                     Paths timed
 ===========  ========  ================================  ==================================================
 
 The collar select is the output of the MBIST controller's mode register, and its copies in the slices follow ``mbist_mode``.
+Each of these registers is an ASAP7 flop instantiated behind the wrapper ``vpk_mode_register`` (``u_mbist.u_mode_register.u_flop`` at the top, ``u_collar_select.u_flop`` in a slice).
+The case analysis names that flop's QN pin, which keeps its name through every synthesis run, and a mode's constraints stop with an error when the pin is missing.
 Clock uncertainty is 30 ps for setup and 8 ps for hold in every mode.
 
 Reset

@@ -9,7 +9,7 @@ SLICE_RTL ?= $(ROOT)/rtl/vpk_pkg.sv \
   $(filter-out $(ROOT)/rtl/vpk_slice.sv,$(wildcard $(ROOT)/rtl/vpk_slice_*.sv)) \
   $(wildcard $(ROOT)/rtl/vpk_mbist_collar.sv) \
   $(ROOT)/rtl/vpk_ram_data.sv $(ROOT)/rtl/vpk_ram_tag.sv $(ROOT)/rtl/vpk_clock_gate.sv \
-  $(ROOT)/rtl/vpk_slice.sv
+  $(ROOT)/rtl/vpk_mode_register.sv $(ROOT)/rtl/vpk_slice.sv
 SLICE_FLOORPLAN_HOOKS := $(addprefix $(ROOT)/flow/$(SLICE)/,config.mk pins.tcl macros.tcl taps.tcl pdn.tcl scan_swap.tcl) \
   $(ROOT)/flow/scripts/scan_swap.tcl $(wildcard $(ROOT)/constraints/$(SLICE)_*.sdc)
 SLICE_PLACE_HOOKS := $(ROOT)/flow/$(SLICE)/scan_stitch.tcl $(ROOT)/flow/scripts/scan_stitch.tcl

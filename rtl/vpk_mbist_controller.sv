@@ -135,10 +135,19 @@ module vpk_mbist_controller
     end
   end
 
+  // mode register
+  // its flop is an instantiated cell, because the top's constraints hold the collar select by the
+  // flop's name, which synthesis would otherwise make up
+  vpk_mode_register u_mode_register (
+    .clk       (clk),
+    .reset_n   (reset_n),
+    .next_mode ((state == SETTLE) | (state == RUN) | (state == DRAIN)),
+    .mode      (mbist_mode)
+  );
+
   // command register
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      mbist_mode <= 1'b0;
       mbist_valid <= 1'b0;
       mbist_write <= 1'b0;
       mbist_clear <= 1'b0;
@@ -146,7 +155,6 @@ module vpk_mbist_controller
       mbist_addr <= '0;
       mbist_data <= 1'b0;
     end else begin
-      mbist_mode <= (state == SETTLE) | (state == RUN) | (state == DRAIN);
       mbist_valid <= state == RUN;
       mbist_write <= (state == RUN) & operation_write;
       mbist_clear <= (state == SETTLE) & (timer == TIMER_WIDTH'(SETTLE_CYCLES - 1));

@@ -66,7 +66,6 @@ module vpk_slice
       port_valid <= 1'b0;
       port_flush <= 1'b0;
       port_wb_credit <= 1'b0;
-      port_mbist_mode <= 1'b0;
       port_mbist_valid <= 1'b0;
       port_mbist_clear <= 1'b0;
       mbist_mode_before <= 1'b0;
@@ -74,12 +73,20 @@ module vpk_slice
       port_valid <= in_valid;
       port_flush <= in_flush;
       port_wb_credit <= wb_credit;
-      port_mbist_mode <= mbist_mode;
       port_mbist_valid <= mbist_valid;
       port_mbist_clear <= mbist_clear;
       mbist_mode_before <= port_mbist_mode;
     end
   end
+
+  // collar select
+  // its flop is an instantiated cell, because the slice's constraints hold it by the flop's name
+  vpk_mode_register u_collar_select (
+    .clk       (clk),
+    .reset_n   (reset_n),
+    .next_mode (mbist_mode),
+    .mode      (port_mbist_mode)
+  );
 
   always_ff @(posedge clk) begin
     port_index <= in_index;

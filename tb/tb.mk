@@ -1,7 +1,8 @@
 # top-level testbench: daily runs in the simulator, and the build that sign-off uses
 TB_DIR := $(BUILD)/tb
 TB_RTL = rtl/vpk_pkg.sv $(sort $(filter-out rtl/vpk_pkg.sv,$(wildcard rtl/*.sv)))
-TB_MODELS := sim/fakeregfile_128x64.sv sim/fakeram7_64x28.sv sim/ICGx1_ASAP7_75t_R.sv
+TB_MODELS := sim/fakeregfile_128x64.sv sim/fakeram7_64x28.sv sim/ICGx1_ASAP7_75t_R.sv \
+  sim/DFFHQNx1_ASAP7_75t_R.sv
 TB_FILES := tb/vpk_model_pkg.sv tb/tb.sv
 TB_PERIOD := +period_ns=0.952
 
