@@ -28,6 +28,8 @@ package vpk_pkg;
   localparam int DATA_ADDR_WIDTH = SET_BITS + 1;
   localparam int TAG_RAM_WIDTH = WAYS * TAG_FIELD;
   localparam int LINE_WIDTH = WORDS * VALUE_WIDTH;
+  localparam int PAIR_WORDS = 2;
+  localparam int WORD_PAIRS = WORDS / PAIR_WORDS;
 
   // credits
   localparam int UPDATE_CREDITS = QUEUE_DEPTH;

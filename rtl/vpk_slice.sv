@@ -180,11 +180,11 @@ module vpk_slice
   assign sts_flush_done = flush_done;
 
   // data read, read register and update
-  logic [WORDS-1:0][VALUE_WIDTH-1:0] macro_read_data;
-  logic [WORDS-1:0][VALUE_WIDTH-1:0] read_data;
-  logic [WORDS-1:0]                  data_write_enable;
-  logic [DATA_ADDR_WIDTH-1:0]        data_write_addr;
-  logic [VALUE_WIDTH-1:0]            data_write_data;
+  logic [WORDS-1:0][VALUE_WIDTH-1:0]          macro_read_data;
+  logic [WORDS-1:0][VALUE_WIDTH-1:0]          read_data;
+  logic [WORDS-1:0]                           data_write_enable;
+  logic [WORD_PAIRS-1:0][DATA_ADDR_WIDTH-1:0] data_write_addr;
+  logic [WORD_PAIRS-1:0][VALUE_WIDTH-1:0]     data_write_data;
 
   vpk_slice_update u_update (
     .clk               (clk),
@@ -237,7 +237,7 @@ module vpk_slice
     end
   end
 
-  // data macros behind their collars
+  // data macros behind their collars, each fed by its pair's write port
   for (genvar word = 0; word < WORDS; word++) begin : g_data
     logic                       ram_read_enable;
     logic [DATA_ADDR_WIDTH-1:0] ram_read_addr;
@@ -262,8 +262,8 @@ module vpk_slice
       .func_read_enable  (data_read_enable[word]),
       .func_read_addr    (data_read_addr),
       .func_write_enable (data_write_enable[word]),
-      .func_write_addr   (data_write_addr),
-      .func_write_data   (data_write_data),
+      .func_write_addr   (data_write_addr[word / PAIR_WORDS]),
+      .func_write_data   (data_write_data[word / PAIR_WORDS]),
       .ram_read_enable   (ram_read_enable),
       .ram_read_addr     (ram_read_addr),
       .ram_write_enable  (ram_write_enable),
