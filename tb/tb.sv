@@ -920,12 +920,13 @@ module tb;
 
     // DR-2: P-P, P-Q-P, P-P-P and P-Q-R-P in consecutive slots of one slice
     // each pattern takes fresh words, and an update that forwarding drops
-    // leaves a larger word in L2
+    // leaves a larger word in L2. the first round repeats word 1 and the
+    // second word 2, since each pair of data macros forwards on its own.
     for (int slice = 0; slice < NUM_SLICES; slice += 5) begin
       for (int set = 0; set < 2 * PATTERNS; set++) begin
-        p = make_pixel(slice, set, 0, 1);
-        q = make_pixel(slice, set, 1, 2);
-        r = make_pixel(slice, set, 0, 3);
+        p = make_pixel(slice, set, 0, set < PATTERNS ? 1 : 2);
+        q = make_pixel(slice, set, 1, set < PATTERNS ? 2 : 3);
+        r = make_pixel(slice, set, 0, set < PATTERNS ? 3 : 0);
         send_slot(p, 64'd100);
         send_slot(q, 64'd100);
         send_slot(r, 64'd100);
