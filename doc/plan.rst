@@ -132,6 +132,17 @@ Edge   Stage         Work
 The data write lands at edge 11.
 The requirement allows a lane to reach its data write at most 13 cycles after the port accepts it, which leaves two edges spare.
 
+Update datapath
+~~~~~~~~~~~~~~~
+
+The update stage, with the registers that feed it, is built once for each pair of data macros, words 0 and 1 and words 2 and 3.
+Each pair holds its own copy of the update's value, address and word enables, and has its own compares, select, forwarding multiplexer and kept results.
+Its write data and write address go only to the collars of its two macros.
+The read data registers stand one a word, and a pair compares only against its own two.
+The pair that holds the update's word applies it, and the write enables of the other pair stay low.
+A word's edge-11 loop therefore runs through its own pair's registers alone, and can be placed in the channel that the pair's macros face.
+A slice-wide copy of the update's valid bit and address sets the written bits and drives ``sts_retire``.
+
 Combining queue
 ~~~~~~~~~~~~~~~
 
@@ -171,7 +182,8 @@ The distance from a read to every write that it can miss is therefore fixed, and
 Stalls act at the hit stage and before it.
 
 Forwarding.
-The results of the last two updates at edge 11 are kept with their ``{set, way, word}`` and written bit.
+The results of the last two updates at edge 11 are kept with their ``{set, way, word}`` and written bit, each in the datapath of the pair that applied it.
+Since the match takes in the word, a kept result only serves a later update of its own word, in its own pair, and the split into pairs is not seen at the slice's ports.
 An update at edge 11 takes the younger kept result that matches its word in place of the read data and the written bit.
 This covers repeats one and two issue slots apart, as in P-P, P-Q-P and P-P-P (DR-2).
 A read and a write of one address at the same edge return an unknown value from the SRAM, and that read is always one of the forwarded cases.
