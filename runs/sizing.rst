@@ -33,3 +33,19 @@ Build      Slice cells      Spine cells     Block cells      Registers
 
 The spine has about 1,600 more cells at 8 slices than at the first synthesis. The RTL changes since then are the fixes for the cases of the second review of the plan, the per-unit reset registers and the dispatch registers' load multiplexers; the growth was not split between them.
 The 4-slice build still elaborates and maps, with the widths that follow ``NUM_SLICES`` (DR-10).
+
+After the update split
+----------------------
+
+The slice was synthesized again once its update datapath was split by pair of data macros (``make synth_slice``, same settings, RTL of commit 7e22e02).
+Each pair carries its own copy of the update's value and address registers, compares, select and kept results.
+The figures before the split come from the same command on commit d2db2a7 and equal those at RTL freeze.
+
+==============  ===============  ================  ==============
+Slice RTL       Slice cells      Slice registers   Area (um2)
+==============  ===============  ================  ==============
+before split    17,288           4,610             3,837.3
+after split     18,204           4,901             3,970.2
+==============  ===============  ================  ==============
+
+The spine, block and 4-slice figures above were not redone, because ``make synth_4slice`` and the block total also need the top's synthesis.
