@@ -44,4 +44,4 @@ ci:
 # every level rebuilt from this checkout to GDS, each level's whole sign-off, then the project's own checks
 .PHONY: signoff
 signoff: signoff_slice signoff_top
-	$(MAKE) --no-print-directory reset_check floorplan_check scan_shift scan_ports flat_timing slice_budgets ir_top ir_top_fault ir_sum ir_sum_fault
+	$(MAKE) --no-print-directory reset_check floorplan_check scan_shift scan_ports flat_timing slice_budgets sram_slack sram_slack_fault ir_top ir_top_fault ir_sum ir_sum_fault

@@ -190,3 +190,40 @@ slice_budgets_fault: $(FLAT_TOP_SPEF) $(FLAT_SLICE_SPEF)
 	  FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_SLICE_NETLIST=$(FLAT_SLICE_NETLIST) \
 	  FLAT_TOP_SPEF=$(abspath $(FLAT_TOP_SPEF)) FLAT_SLICE_SPEF=$(abspath $(FLAT_SLICE_SPEF)) \
 	  SLICE_BUDGET_MODES=shift SLICE_BUDGET_PINS='scan_in*'"
+
+# setup slack of every SRAM input and read-data path of the routed slice at SS, with the collars in
+# The 40 ps is the requirement that Maipure-VPK plan quotes under Hazards and stalls.
+.PHONY: sram_slack sram_slack_fault
+SRAM_DIR ?= $(CHECK_DIR)/sram
+SRAM_DB ?= $(FLAT_SLICE_DB)
+SRAM_SPEF ?= $(FLAT_SLICE_SPEF)
+SRAM_SDC ?= $(ROOT)/constraints
+SRAM_MODES ?= func mbist
+SRAM_LIMIT := 40
+sram_slack: $(FLAT_SLICE_SPEF)
+	mkdir -p $(SRAM_DIR)
+	rm -f $(SRAM_DIR)/sram_slack.txt
+	@for mode in $(SRAM_MODES); do \
+	  SRAM_STEP=measure SRAM_MODE=$$mode SRAM_LIBS="$(call asap7_libs,SS,$(SLICE_VT),$(SLICE_MACROS))" \
+	    SRAM_DB=$(SRAM_DB) SRAM_SPEF=$(SRAM_SPEF) SRAM_SDC=$(SRAM_SDC) \
+	    SRAM_ROWS=$(SRAM_DIR)/sram_slack.txt SRAM_REPORT=$(SRAM_DIR)/sram_$$mode.rpt \
+	    $(call pnr_script,$(FLAT_THREADS),$(SRAM_DIR)/sram_$$mode.log) checks/sram_slack.tcl > /dev/null \
+	    || { echo "$$mode: the timing run stopped"; grep -m 3 -E '^(\[ERROR|Error)' $(SRAM_DIR)/sram_$$mode.log; }; \
+	done
+	SRAM_STEP=verdict SRAM_MODES="$(SRAM_MODES)" SRAM_LIMIT=$(SRAM_LIMIT) SRAM_ROWS=$(SRAM_DIR)/sram_slack.txt \
+	  $(call pnr_script,1,$(SRAM_DIR)/sram_verdict.log) checks/sram_slack.tcl
+
+# seen to fail: the clock cut from 952 to 852 ps in a copy of the constraints, and the slice's SPEF missing
+sram_slack_fault: $(FLAT_SLICE_SPEF)
+	rm -rf $(SRAM_DIR)_fault && mkdir -p $(SRAM_DIR)_fault
+	cp -r constraints $(SRAM_DIR)_fault/constraints
+	sed -i 's/set slice_period 952$$/set slice_period 852/' $(SRAM_DIR)_fault/constraints/vpk_slice_common.sdc
+	! cmp -s constraints/vpk_slice_common.sdc $(SRAM_DIR)_fault/constraints/vpk_slice_common.sdc
+	! $(MAKE) --no-print-directory sram_slack SRAM_DIR=$(SRAM_DIR)_fault/planted \
+	  SRAM_SDC=$(abspath $(SRAM_DIR)_fault/constraints) > $(SRAM_DIR)_fault/planted.log 2>&1
+	grep -qE '^FAIL (func|mbist) .*: inputs slack -?[0-9.]+ ps, under' $(SRAM_DIR)_fault/planted.log
+	! $(MAKE) --no-print-directory sram_slack SRAM_DIR=$(SRAM_DIR)_fault/missing \
+	  SRAM_SPEF=$(abspath $(SRAM_DIR)_fault/none.spef) > $(SRAM_DIR)_fault/missing.log 2>&1
+	grep -qE '^FAIL (func|mbist): 0 macros measured' $(SRAM_DIR)_fault/missing.log
+	awk '/^macro /{ table = 1 } /^(FAIL|SRAM)/{ table = 0 } table' $(SRAM_DIR)_fault/planted.log
+	@echo "the SRAM slack check failed on the 852 ps clock and on the missing SPEF, as it must"

@@ -42,6 +42,8 @@ step gds_slice make gds_slice THREADS=8
 step views_slice make views_slice THREADS=8
 step early_slice make early_slice
 step signoff_slice_layout signoff run signoff/vpk_slice.toml --only routing,slack --out build/ci/signoff_slice_layout
+step sram_slack make sram_slack
+step sram_slack_fault make sram_slack_fault
 step synth_top make synth_top THREADS=8
 step place_top make place_top THREADS=8
 step early_top make early_top
