@@ -51,7 +51,7 @@
     "plusargs": [
       "+test=workload",
       "+test=mbist",
-      "+test=mbist_fault +macro_fault=gen_slice[3].u_slice.g_data[2]. +fault_bit=17",
+      "+test=mbist_fault +macro_fault=u_macro +fault_bit=all",
       "+test=mbist_fault +macro_fault=gen_slice[6].u_slice.u_tag_ram +fault_bit=34",
       "+test=random +seed=1",
       "+test=random +seed=2 +l2_stall=50 +rsp_stall=50",

@@ -595,19 +595,29 @@ module tb;
     read_register(REG_STATUS, value);
   endtask
 
+  // +fault_bit=all when +macro_fault names every macro (u_macro)
   task automatic test_mbist_fault();
-    int bit_number;
+    string bit_text;
     longint cycles;
     logic [VALUE_WIDTH-1:0] value;
     string part;
 
-    if (!$value$plusargs("fault_bit=%d", bit_number) || !$value$plusargs("macro_fault=%s", part)) begin
+    if (!$value$plusargs("fault_bit=%s", bit_text) || !$value$plusargs("macro_fault=%s", part)) begin
       fail("the fault run needs +macro_fault and +fault_bit");
       return;
     end
-    $display("fault held in the macro matching %s, expected fail bit %0d", part, bit_number);
-    model.injected_fail = MBIST_RESULTS'(1) << bit_number;
+    if (bit_text == "all") begin
+      model.injected_fail = '1;
+    end else if (bit_text.atoi() >= 0 && bit_text.atoi() < MBIST_RESULTS && $sformatf("%0d", bit_text.atoi()) == bit_text) begin
+      model.injected_fail = MBIST_RESULTS'(1) << bit_text.atoi();
+    end else begin
+      fail($sformatf("+fault_bit=%s is neither a fail bit nor all", bit_text));
+      return;
+    end
+    $display("fault held in every macro matching %s, expected fail bits 0x%010h", part, model.injected_fail);
     run_mbist(cycles);
+    $display("memory test with faults: %0d cycles from acceptance to response", cycles);
+    if (cycles > MBIST_CYCLE_LIMIT) fail($sformatf("memory test took %0d cycles", cycles));
     $display("memory test reported fail bits 0x%010h", last_rsp_data[MBIST_RESULTS-1:0]);
     read_register(REG_MBIST_RESULT, value);
     read_register(REG_STATUS, value);
