@@ -9,6 +9,13 @@ model = ["sim/fakeregfile_128x64.sv"]
 name = "fakeram7_64x28"
 model = ["sim/fakeram7_64x28.sv"]
 
+# the slice's memory-test ports are driven directly, where the top only starts a test when every line is already invalid
+[[extra_bench]]
+top = "tb_slice"
+files = ["tb/tb_slice.sv"]
+plusargs = ["+test=mbist_flush", "+test=mbist_lookup +seed=2"]
+timescale = "1ns/1ps"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]

@@ -8,7 +8,7 @@ TB_PERIOD := +period_ns=0.952
 # the runs are the plusargs of design.json, one a line
 TB_RUNS = python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))'
 
-.PHONY: tb tb-build tb-two-state tb-one tb-model tb-random-start
+.PHONY: tb tb-build tb-two-state tb-one tb-model tb-random-start tb-slice tb-slice-two-state
 
 $(TB_DIR)/files.f: $(call content,$(TB_RTL) $(TB_MODELS) $(TB_FILES))
 	mkdir -p $(TB_DIR)
@@ -61,3 +61,43 @@ tb-model:
 	mkdir -p $(TB_DIR)
 	set -o pipefail; $(SIM_RUN) rtl/vpk_pkg.sv tb/vpk_model_pkg.sv tb/vpk_model_test.sv --top vpk_model_test 2>&1 | tee $(TB_DIR)/model_test.log
 	grep -qx 'MODEL SELFTEST PASS' $(TB_DIR)/model_test.log
+
+# the slice's own bench, whose memory-test ports the top never drives with lines still valid
+# its runs are the plusargs of the slice's [[extra_bench]] in signoff/vpk_slice.toml
+TB_SLICE_DIR := $(BUILD)/tb_slice
+TB_SLICE_RTL = rtl/vpk_pkg.sv rtl/vpk_clock_gate.sv rtl/vpk_ram_data.sv rtl/vpk_ram_tag.sv rtl/vpk_mbist_collar.sv \
+  rtl/vpk_slice_lookup.sv rtl/vpk_slice_queue.sv rtl/vpk_slice_update.sv rtl/vpk_slice_writeback.sv rtl/vpk_slice.sv
+TB_SLICE_RUNS = python3 -c 'import tomllib; print("\n".join(b for t in tomllib.load(open("signoff/vpk_slice.toml", "rb"))["extra_bench"] if t["top"] == "tb_slice" for b in t["plusargs"]))'
+
+$(TB_SLICE_DIR)/files.f: $(call content,$(TB_SLICE_RTL) $(TB_MODELS) tb/tb_slice.sv)
+	mkdir -p $(TB_SLICE_DIR)
+	printf '%s\n' $(TB_SLICE_RTL) $(TB_MODELS) tb/tb_slice.sv > $@
+
+tb-slice: $(TB_SLICE_DIR)/files.f
+	@failed=0; \
+	while read -r args; do \
+	  name=$$(echo "$$args" | sed 's/^+//; s/ +/,/g; s/[^A-Za-z0-9=_,.-]/_/g'); \
+	  $(SIM_RUN) -f $(TB_SLICE_DIR)/files.f --top tb_slice $$args $(TB_PERIOD) > $(TB_SLICE_DIR)/$$name.log 2>&1; \
+	  status=$$?; \
+	  if [ $$status -eq 0 ] && [ "$$(tail -n 1 $(TB_SLICE_DIR)/$$name.log)" = "BENCH PASS" ]; then \
+	    echo "pass  $$name"; \
+	  else \
+	    echo "FAIL  $$name (exit $$status, see $(TB_SLICE_DIR)/$$name.log)"; failed=1; \
+	  fi; \
+	done < <($(TB_SLICE_RUNS)); \
+	exit $$failed
+
+tb-slice-two-state: $(TB_SLICE_DIR)/files.f
+	$(SIM_BUILD) --top-module tb_slice -Mdir $(TB_SLICE_DIR)/obj $(TB_SLICE_RTL) $(TB_MODELS) tb/tb_slice.sv > $(TB_SLICE_DIR)/build.log 2>&1 || (tail -n 30 $(TB_SLICE_DIR)/build.log; exit 1)
+	@failed=0; \
+	while read -r args; do \
+	  name=$$(echo "$$args" | sed 's/^+//; s/ +/,/g; s/[^A-Za-z0-9=_,.-]/_/g'); \
+	  $(TB_SLICE_DIR)/obj/Vtb_slice $$args $(SIM_BUILD_RUN) $(TB_PERIOD) > $(TB_SLICE_DIR)/$$name.two-state.log 2>&1; \
+	  status=$$?; \
+	  if [ $$status -eq 0 ] && $(SIM_BUILD_LOG_FILTER) $(TB_SLICE_DIR)/$$name.two-state.log | tail -n 1 | grep -qx 'BENCH PASS'; then \
+	    echo "pass  $$name"; \
+	  else \
+	    echo "FAIL  $$name (exit $$status, see $(TB_SLICE_DIR)/$$name.two-state.log)"; failed=1; \
+	  fi; \
+	done < <($(TB_SLICE_RUNS)); \
+	exit $$failed
