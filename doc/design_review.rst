@@ -74,7 +74,7 @@ First review
      - medium
      - Overlapping the write of address a with the read of a+1 hides an idempotent coupling fault from a to a+1, so the shortened test is not March C-.
      - Operations keep March C- order, 10 a word, for about 1,950 cycles in all (plan, Memories and MBIST).
-     - ``test=mbist`` on RTL and netlist (prints the cycle figure), ``test=mbist_fault``
+     - ``test=mbist`` on RTL and netlist (prints the cycle figure), ``test=mbist_fault`` with a stuck bit in all 40 macros and in slice 6's tag macro alone
    * - DR-12
      - medium
      - The gated north port registers set the mean clock arrival, and the ungated ones beside them fall about 35 ps outside the 30 ps window at the slow corner.

@@ -266,6 +266,8 @@ The testbench's MBIST run prints ``FIGURE mbist_cycles N``.
 Results are read as the 40-bit MBIST results register, in which bit ``5s+w`` is data macro ``w`` of slice ``s`` and bit ``5s+4`` is the tag macro of slice ``s``.
 That bit order is the macro test-order list given to integration.
 The slice clears its valid bits when ``mbist_mode`` rises, so every line is invalid after a test.
+At the top a test starts only on a flushed block, where every line is already invalid, so this is verified by the slice's own testbench (``tb_slice``).
+Its runs ``test=mbist_flush`` and ``test=mbist_lookup`` make every line valid and dirty, run a test through the slice's ports, and then require that a flush writes nothing back and that updates after the test allocate free ways.
 
 Clock, reset and test
 ---------------------
