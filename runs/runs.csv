@@ -57,3 +57,4 @@ slice-signoff-4,slice,signoff,4.1,0,1.6,,0,3360.3,15ebd59,SIGNOFF PASS on a new 
 top-grid-1,top,route,-3.8,-9.1,-0.2,,,,15ebd59,M8 and M9 at 5.4 um a pair: own IR check 0.878%/1.466% (sign-off 3.32%/3.39% at the slices' nodes) but routing changed: hold -5.9 ps before a last hold step and setup -3.8 ps after it; slice budget mbist_data -53.9 ps; not committed
 top-ir-1,top,ir,,,,,,,9393e02,own IR check of P6 with each slice at 45.58 mW at its pins: 1.940% VDD (pass) and 2.945% VSS (fail); IR sum 2.61%/3.40%
 top-signoff-4,top,signoff,4.07,0,0.66,,0,14767,e8cd39c,whole sign-off of P6 rebuilt on a new machine with the slices' own power (412.81 mW): SIGNOFF OPEN, 28 checks pass incl. levels and drc (0 in 269 windows); ir open under its tool row (5.18%/5.95% at the slices' nodes)
+mbist-faults-1,top,function,,,,,,,6c2fd74,28 of 30 mutants caught (19 of 20 control) with a fault in every macro; slice 29 of 30 (19 of 20) with its own memory-test bench
