@@ -104,5 +104,6 @@ Not run
 -------
 
 Gatesim of the new runs was not run: the fault run on the synthesized and final netlists, and ``tb_slice`` on any netlist.
-The design and lock checks were not run at either level, nor a whole sign-off, nor CI.
+Sign-off's design check passes at both levels on commit 8fac26e (``--only design``, 14 of 14 items each).
+The lock check was not run at either level, nor a whole sign-off, nor CI.
 At a release the slice's extra bench does not count, and mutants 6 and 19 stay uncaught at the top.
