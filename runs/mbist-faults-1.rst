@@ -59,13 +59,12 @@ Both runs fail on both copies:
    set 13 kept, mbist_flush
    ERROR at 1356000: write-back of line 0x0000d, which holds no update since the memory test
    set 13 kept, mbist_lookup
-   ERROR: build/bad_valid/vpk_slice_lookup.sv:392: [ProcAssertFail] concurrent assertion failed
    ERROR at 1359000: write-back of line 0x0000d: mask 1110, expected 0001
    ERROR at 1575000: 1 write-backs before the flush, where every update took a free way
    no invalidation, mbist_flush: 128 errors, the first
    ERROR at 1307000: write-back of line 0x00000, which holds no update since the memory test
 
-The failed assertion is ``one_way_per_tag``.
+In ``mbist_lookup`` the lookup's assertion ``one_way_per_tag`` fails as well, since tag 0 matches both ways of the kept set.
 Sign-off's mutants run without assertions, and the port checks fail the run without it.
 
 Mutation scores
