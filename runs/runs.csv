@@ -58,3 +58,4 @@ top-grid-1,top,route,-3.8,-9.1,-0.2,,,,15ebd59,M8 and M9 at 5.4 um a pair: own I
 top-ir-1,top,ir,,,,,,,9393e02,own IR check of P6 with each slice at 45.58 mW at its pins: 1.940% VDD (pass) and 2.945% VSS (fail); IR sum 2.61%/3.40%
 top-signoff-4,top,signoff,4.07,0,0.66,,0,14767,e8cd39c,whole sign-off of P6 rebuilt on a new machine with the slices' own power (412.81 mW): SIGNOFF OPEN, 28 checks pass incl. levels and drc (0 in 269 windows); ir open under its tool row (5.18%/5.95% at the slices' nodes)
 slice-sram-1,slice,sram,60.0,,,,,,8461b9a,SRAM path setup slack at SS on the slice of slice-signoff-4 (make sram_slack): worst 60.0 ps into data macro inputs in func and 300.8 ps in mbist; read data 235.2 ps; limit 40 ps
+mbist-faults-1,top,function,,,,,,,6c2fd74,28 of 30 mutants caught (19 of 20 control) with a fault in every macro; slice 29 of 30 (19 of 20) with its own memory-test bench
