@@ -55,24 +55,15 @@ if {$slice_mode ne "abstract"} {
 
 # port budgets
 # Every slice port is registered on both sides, by the spine's transport and merge registers beside each row
-# and by the slice's port registers. The layout (modes flow and abstract) was built to the first split: half of
-# the 952 ps period, 476 ps, outside each way, and 0 for hold. The eight placed contexts of the routed top then
-# measured the outside (run slice-budgets-1): up to 500.6 ps before an input, 559.8 ps after an output, and the
-# spine's capture registers up to 30.0 ps behind the slice's mean clock arrival on the write-back outputs. The
-# split that sign-off holds gives the outside 520 ps before inputs and 580 ps after outputs, and asks the slice
-# to hold its outputs 32 ps past its mean clock arrival; the slice keeps 952 - 580 - 30 = 342 ps for its output
-# paths and 402 ps for its input paths, less the flop's setup. Minimum input delays are 0 for hold.
+# and by the slice's port registers. One split holds in every mode, the layout's included: 520 ps outside
+# before an input and 580 ps after an output, with the outputs held 32 ps past the slice's mean clock arrival,
+# since the spine's capture registers stand up to 30 ps behind it. The slice keeps 952 - 580 - 30 = 342 ps for
+# its output paths and 402 ps for its input paths, less the flop's setup. Minimum input delays are 0 for hold.
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
-if {$slice_mode in {flow abstract}} {
-  set input_budget 476
-  set output_budget 476
-  set output_hold 0
-} else {
-  set input_budget 520
-  set output_budget 580
-  set output_hold -32
-}
+set input_budget 520
+set output_budget 580
+set output_hold -32
 set slice_inputs [all_inputs -no_clocks]
 set_input_delay {*}$outside -max $input_budget $slice_inputs
 set_input_delay {*}$outside -min 0 $slice_inputs
@@ -91,6 +82,7 @@ switch $slice_mode {
   abstract {
     set_input_delay {*}$outside -max 750 $scan_inputs
     set_output_delay {*}$outside -max 750 $scan_outputs
+    set_output_delay {*}$outside -min -15 $scan_outputs
   }
   shift {
     set_input_delay {*}$outside -max 9798 $scan_inputs

@@ -93,12 +93,28 @@ route_slice: $(SLICE_DIR)/routed.def
 $(SLICE_DIR)/routed.def: $(SLICE_DIR)/cts.def $(call content,$(SLICE_ROUTE_HOOKS))
 	rm -f $(SLICE_RESULTS)/5_* $(SLICE_RESULTS)/6_*
 	$(SLICE_FLOW) route
+	cp $(SLICE_RESULTS)/5_route.odb $(SLICE_RESULTS)/5_4_routed.odb
+	LAYOUT_DB=$(SLICE_RESULTS)/5_route.odb LAYOUT_DEF=$@ $(call SLICE_LAYOUT,$(ROOT)/flow/scripts/write_def.tcl)
+
+# ECO stage on the routed database, as at the top: the repair after the tree left the scan inputs' hold
+# 3.7 ps short at FF on extracted wires (sign-off's whole run of the reshaped slice)
+.PHONY: eco_slice
+eco_slice: $(SLICE_DIR)/eco.def
+
+SLICE_ECO_SCRIPT := $(ROOT)/tools/eco_routed.tcl
+$(SLICE_DIR)/eco.def: $(SLICE_DIR)/routed.def $(call content,$(SLICE_ECO_SCRIPT) $(ROOT)/flow/scripts/vt_swap.tcl)
+	rm -f $(SLICE_RESULTS)/6_*
+	ECO_IN=$(SLICE_RESULTS)/5_4_routed.odb ECO_OUT=$(SLICE_RESULTS)/5_route.odb ECO_SDC=$(ROOT)/constraints/$(SLICE)_flow.sdc \
+	  ECO_RULES=$(FLOW_HOME)/platforms/asap7/rcx_patterns.rules ECO_SETUP_MARGIN=10 ECO_HOLD_MARGIN=5 \
+	  ECO_VT_SWAP=$(ROOT)/flow/scripts/vt_swap.tcl DONT_USE_CELLS="$(SYNTH_DONT_USE)" \
+	  $(call SLICE_LAYOUT,$(SLICE_ECO_SCRIPT))
+	grep '^eco ' $(SLICE_DIR)/eco_routed.log
 	LAYOUT_DB=$(SLICE_RESULTS)/5_route.odb LAYOUT_DEF=$@ $(call SLICE_LAYOUT,$(ROOT)/flow/scripts/write_def.tcl)
 
 # final database, netlist and GDS, and the DEF that sign-off reads
 gds_slice: $(SLICE_DIR)/$(SLICE).gds
 
-$(SLICE_DIR)/$(SLICE).gds: $(SLICE_DIR)/routed.def
+$(SLICE_DIR)/$(SLICE).gds: $(SLICE_DIR)/eco.def
 	rm -f $(SLICE_RESULTS)/6_*
 	$(SLICE_FLOW) finish
 	LAYOUT_DB=$(SLICE_RESULTS)/6_final.odb LAYOUT_DEF=$(SLICE_DIR)/$(SLICE).def $(call SLICE_LAYOUT,$(ROOT)/flow/scripts/write_def.tcl)

@@ -40,11 +40,12 @@ sdc = ["constraints/vpk_slice_mbist.sdc"]
 name = "shift"
 sdc = ["constraints/vpk_slice_shift.sdc"]
 
-# the slice's own port budgets: registered on both sides, half the period outside each way
+# the slice's own port budgets, one split in every mode: registered on both sides, 520 ps outside before an
+# input, 580 ps after an output, outputs held 32 ps past the mean clock arrival
 [[timing.port]]
 name = "*"
-input_ns = [0.0, 0.476]
-output_ns = [0.0, 0.476]
+input_ns = [0.0, 0.520]
+output_ns = [0.0, 0.580]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 10
 against = "mean"

@@ -16,8 +16,8 @@ export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
 # floorplan: 62% of the core in cells, taps and macros at placement
-export DIE_AREA = 0 0 128.682 56.43
-export CORE_AREA = 0.54 0.54 128.142 55.89
+export DIE_AREA = 0 0 132.192 56.43
+export CORE_AREA = 0.54 0.54 131.652 55.89
 export FOOTPRINT_TCL = $(VPK_ROOT)/flow/vpk_slice/pins.tcl
 export POST_FLOORPLAN_TCL = $(VPK_ROOT)/flow/vpk_slice/scan_swap.tcl
 export MACRO_PLACEMENT_TCL = $(VPK_ROOT)/flow/vpk_slice/macros.tcl
