@@ -184,7 +184,8 @@ slice_budgets: $(FLAT_TOP_SPEF) $(FLAT_SLICE_SPEF)
 	BUDGET_STEP=verdict BUDGET_MODES="$(SLICE_BUDGET_MODES)" BUDGET_PINS=$(FLAT_DIR)/budget_pins.txt \
 	  $(call pnr_script,1,$(FLAT_DIR)/budget_verdict.log) checks/slice_budgets.tcl
 
-# the scan inputs' outside budget cut from 750 to 600 ps in a copy of the constraints, shift mode only
+# the scan inputs' outside budget cut from 9670 to 900 ps in shift mode, and the scan outputs' from 9190 to
+# 700 ps in mission mode, each in a copy of the constraints
 slice_budgets_fault: $(FLAT_TOP_SPEF) $(FLAT_SLICE_SPEF)
 	checks/slice_budgets_fault.sh $(FLAT_DIR)/budget_fault "$(MAKE) --no-print-directory slice_budgets \
 	  FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_SLICE_NETLIST=$(FLAT_SLICE_NETLIST) \

@@ -1,8 +1,8 @@
 #!/usr/bin/env bash
 # usage: slice_budgets_fault.sh WORK_DIR "MAKE_COMMAND"
 # The scan ports' budgets must hold as built, and fail in a copy of the constraints where the scan
-# inputs' outside budget in shift mode is cut from 9798 to 900 ps, and in one where the scan outputs'
-# budget in mission mode is cut from 9318 to 700 ps under their ten-cycle multicycle, which the check
+# inputs' outside budget in shift mode is cut from 9670 to 900 ps, and in one where the scan outputs'
+# budget in mission mode is cut from 9190 to 700 ps under their ten-cycle multicycle, which the check
 # has to count from the tenth edge.
 set -uo pipefail
 work=$1
@@ -13,14 +13,14 @@ mkdir -p "$work"
 work=$(realpath "$work")
 cp -r constraints "$work/constraints"
 cp -r constraints "$work/outputs"
-sed -i 's/-max 9798 \$scan_inputs/-max 900 $scan_inputs/' "$work/constraints/vpk_slice_common.sdc"
+sed -i 's/-max 9670 \$scan_inputs/-max 900 $scan_inputs/' "$work/constraints/vpk_slice_common.sdc"
 if cmp -s constraints/vpk_slice_common.sdc "$work/constraints/vpk_slice_common.sdc"; then
-  echo "fault not planted: no 9798 ps budget on the scan inputs in constraints/vpk_slice_common.sdc"
+  echo "fault not planted: no 9670 ps budget on the scan inputs in constraints/vpk_slice_common.sdc"
   exit 1
 fi
-sed -i 's/-max 9318 \$scan_outputs/-max 700 $scan_outputs/' "$work/outputs/vpk_slice_common.sdc"
+sed -i 's/-max 9190 \$scan_outputs/-max 700 $scan_outputs/' "$work/outputs/vpk_slice_common.sdc"
 if cmp -s constraints/vpk_slice_common.sdc "$work/outputs/vpk_slice_common.sdc"; then
-  echo "fault not planted: no 9318 ps budget on the scan outputs in constraints/vpk_slice_common.sdc"
+  echo "fault not planted: no 9190 ps budget on the scan outputs in constraints/vpk_slice_common.sdc"
   exit 1
 fi
 

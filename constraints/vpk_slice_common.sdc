@@ -19,6 +19,18 @@ set slice_macros [get_lib_cells {*/fakeregfile_128x64 */fakeram7_64x28}]
 set_timing_derate -early -cell_delay 0.90 $slice_macros
 set_timing_derate -late -cell_delay 1.10 $slice_macros
 
+# The layout keeps the requirement's 40 ps of setup slack on the SRAMs' input paths: in its own mode the
+# macros' clock pins take 40 ps more setup uncertainty, so that the repairs work to it. Without it the
+# routed slice came to 27.3 ps, through a hold buffer on a pair's write data. Sign-off's modes leave it out,
+# and the SRAM path check measures the slack.
+if {$slice_mode eq "flow"} {
+  set macro_clock_pins [get_pins -of_objects [get_cells -filter "ref_name =~ fake*"] -filter "direction == input && (name == wclk || name == rclk || name == clk)"]
+  if {[llength $macro_clock_pins] != 9} {
+    error "expected 9 SRAM clock pins (wclk and rclk of four data macros, clk of the tag macro), found [llength $macro_clock_pins]"
+  }
+  set_clock_uncertainty -setup 70 $macro_clock_pins
+}
+
 # test modes
 # The collar select is the registered mbist_mode, kept as the flop u_collar_select.u_flop. That
 # flop drives QN alone, so the pin is low while the collars own the macros.
@@ -71,35 +83,36 @@ set_output_delay {*}$outside -max $output_budget [all_outputs]
 set_output_delay {*}$outside -min $output_hold [all_outputs]
 
 # The top's scan ports are on its south edge, so the chains of the upper rows cross most of the die outside
-# the slice, and the scan ports keep 172 ps inside in every mode. The layout was built with 750 ps outside,
-# 952 - 750 - 30 = 172. The routed top took up to 1,239.5 ps outside (run slice-budgets-1), which the shift's
-# 10 ns period holds: the outside there is 10000 - 172 - 30 = 9798 ps. The scan outputs hold 15 ps past the
-# mean clock arrival (the top's chains took up to 10.1 ps).
+# the slice, and the scan ports keep 300 ps inside in every mode: 952 - 622 - 30 = 300 in the layout's own mode,
+# 10000 - 300 - 30 = 9670 outside at the shift's 10 ns period. With 172 ps inside, a chain's first port register,
+# clocked 44 ps ahead of the mean with two hold buffers in front of it, missed setup by 0.6 ps at SS. The routed
+# top took up to 1,239.5 ps outside (run slice-budgets-1), which the shift's period holds. The scan outputs hold
+# 15 ps past the mean clock arrival (the top's chains took up to 10.1 ps).
 set scan_inputs [get_ports scan_in*]
 set scan_outputs [get_ports scan_out*]
 switch $slice_mode {
   flow -
   abstract {
-    set_input_delay {*}$outside -max 750 $scan_inputs
-    set_output_delay {*}$outside -max 750 $scan_outputs
+    set_input_delay {*}$outside -max 622 $scan_inputs
+    set_output_delay {*}$outside -max 622 $scan_outputs
     set_output_delay {*}$outside -min -15 $scan_outputs
   }
   shift {
-    set_input_delay {*}$outside -max 9798 $scan_inputs
-    set_output_delay {*}$outside -max 9798 $scan_outputs
+    set_input_delay {*}$outside -max 9670 $scan_inputs
+    set_output_delay {*}$outside -max 9670 $scan_outputs
     set_output_delay {*}$outside -min -15 $scan_outputs
   }
   default {
     # The scan ports serve only the shift: with scan_en held at 0 above, every scan flop takes its D input, the
     # scan inputs reach nothing but scan flops' SI pins (make scan_ports proves it on the netlists) and the
     # scan outputs carry no mission data. As at the top, their paths get ten cycles in the mission and memory
-    # test modes, the outside 10 x 952 - 172 - 30 = 9318 ps of them; hold stays on the same edge.
+    # test modes, the outside 10 x 952 - 300 - 30 = 9190 ps of them; hold stays on the same edge.
     set_multicycle_path -setup 10 -from $scan_inputs
     set_multicycle_path -hold 9 -from $scan_inputs
     set_multicycle_path -setup 10 -to $scan_outputs
     set_multicycle_path -hold 9 -to $scan_outputs
-    set_input_delay {*}$outside -max 9318 $scan_inputs
-    set_output_delay {*}$outside -max 9318 $scan_outputs
+    set_input_delay {*}$outside -max 9190 $scan_inputs
+    set_output_delay {*}$outside -max 9190 $scan_outputs
     set_output_delay {*}$outside -min -15 $scan_outputs
   }
 }

@@ -53,8 +53,8 @@ against = "mean"
 # the scan ports' share outside the slice, as the constraints set it
 [[timing.port]]
 name = ["scan_in*", "scan_out*"]
-input_ns = [0.0, 0.750]
-output_ns = [0.0, 0.750]
+input_ns = [0.0, 0.622]
+output_ns = [0.0, 0.622]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 10
 against = "mean"
