@@ -236,7 +236,7 @@ if {$level eq "vpk_slice"} {
   judge utilization [expr {abs($utilization - 62.0) <= 3.0}] [format "%.1f%% of the core in cells, taps and macros, target 62%%" $utilization]
   check_pins pins_west * west 0.0 1.0
 
-  # data macros: two facing stacks of two at the east edge, tag macro on the south edge
+  # data macros: one row of two facing pairs at the east edge, tag macro on the south edge
   set data {}
   set tag {}
   foreach inst $macros {
@@ -246,22 +246,23 @@ if {$level eq "vpk_slice"} {
     }
   }
   judge macro_count [expr {[llength $data] == 4 && [llength $tag] == 1 && [llength $macros] == 5}] "[llength $data] data macros, [llength $tag] tag macro, [llength $macros] macros"
-  set columns [dict create]
-  foreach inst $data {
-    dict lappend columns [lindex [$inst getLocation] 0] $inst
-  }
-  set stacks [lsort -integer [dict keys $columns]]
-  set stacked [expr {[llength $stacks] == 2 && [llength [dict get $columns [lindex $stacks 0]]] == 2 && [llength [dict get $columns [lindex $stacks 1]]] == 2}]
-  judge data_stacks $stacked "data macro columns at x [lmap x $stacks {format %.2f [um $x]}] um"
-  if {$stacked} {
-    set inner [lindex [dict get $columns [lindex $stacks 0]] 0]
-    set outer [lindex [dict get $columns [lindex $stacks 1]] 0]
-    set channel [um [expr {[[$outer getBBox] xMin] - [[$inner getBBox] xMax]}]]
-    set east_gap [um [expr {[$core xMax] - [[$outer getBBox] xMax]}]]
-    set facing [expr {[$inner getOrient] ne [$outer getOrient]}]
-    judge data_channel [expr {$channel >= 15.0 && $channel <= 30.0}] [format "datapath channel %.2f um between the stacks, target about 22" $channel]
-    judge data_east [expr {$east_gap <= 2.0}] [format "outer stack %.2f um from the core's east edge" $east_gap]
-    judge data_facing $facing "stack orientations [$inner getOrient] and [$outer getOrient]"
+  # one row on the south edge, west to east words 0 to 3, mirrored and unmirrored in turn, so that each
+  # pair's pin edges face across its own channel
+  set row [lsort -command {apply {{a b} {expr {[lindex [$a getLocation] 0] - [lindex [$b getLocation] 0]}}}} $data]
+  set bottoms [lsort -unique [lmap inst $data {[[$inst getBBox] yMin]}]]
+  set in_row [expr {[llength $data] == 4 && [llength $bottoms] == 1 && [um [expr {[lindex $bottoms 0] - [$core yMin]}]] <= 2.0}]
+  judge data_row $in_row "data macros at x [lmap inst $row {format %.2f [um [lindex [$inst getLocation] 0]]}] um, bottoms at y [lmap y $bottoms {format %.2f [um $y]}] um"
+  if {$in_row} {
+    set orients [lmap inst $row {$inst getOrient}]
+    judge data_pairs [expr {$orients eq {MY R0 MY R0}}] "orientations west to east $orients, target MY R0 MY R0"
+    foreach first {0 2} {
+      set west [lindex $row $first]
+      set east [lindex $row [expr {$first + 1}]]
+      set channel [um [expr {[[$east getBBox] xMin] - [[$west getBBox] xMax]}]]
+      judge data_channel_$first [expr {$channel >= 9.0 && $channel <= 14.0}] [format "datapath channel %.2f um between words %d and %d, target about 11" $channel $first [expr {$first + 1}]]
+    }
+    set east_gap [um [expr {[$core xMax] - [[lindex $row end] getBBox] xMax]}]
+    judge data_east [expr {$east_gap <= 2.0}] [format "last data macro %.2f um from the core's east edge" $east_gap]
   }
   if {[llength $tag] == 1} {
     set tag_box [[lindex $tag 0] getBBox]

@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# the floorplan check must fail on a slice whose inner data stack is turned away from the channel, and on
+# the floorplan check must fail on a slice whose mirrored data macros are turned away from their channels, and on
 # one whose cells are all SLVT
 set -uo pipefail
 placed=${1:-build/vpk_slice/placed.def}
@@ -30,4 +30,4 @@ if cmp -s "$placed" "$work/slvt.def"; then
   echo "fault not planted: no RVT or LVT cell in $placed"
   exit 1
 fi
-expect_fail turned "$work/turned.def" data_facing && expect_fail slvt "$work/slvt.def" slvt_share
+expect_fail turned "$work/turned.def" data_pairs && expect_fail slvt "$work/slvt.def" slvt_share

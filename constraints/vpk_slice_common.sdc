@@ -67,20 +67,29 @@ if {$slice_mode ne "abstract"} {
 
 # port budgets
 # Every slice port is registered on both sides, by the spine's transport and merge registers beside each row
-# and by the slice's port registers. One split holds in every mode, the layout's included: 520 ps outside
-# before an input and 580 ps after an output, with the outputs held 32 ps past the slice's mean clock arrival,
-# since the spine's capture registers stand up to 30 ps behind it. The slice keeps 952 - 580 - 30 = 342 ps for
-# its output paths and 402 ps for its input paths, less the flop's setup. Minimum input delays are 0 for hold.
+# and by the slice's port registers. One split holds in every mode, the layout's included. The eight routed
+# contexts of the reshaped top took up to 600.0 ps before an input (in_value of slice 1), 540.7 ps after an
+# output (wb_valid of slice 6), and the spine's capture registers asked the outputs to hold 44.7 ps past the
+# slice's mean clock arrival (wb_addr of slice 0). The split gives the outside 640 ps before inputs and 580 ps
+# after outputs, and holds the outputs 52 ps: the slice keeps 952 - 640 - 30 = 282 ps for its input paths and
+# 342 ps for its output paths, less the flop's setup. Minimum input delays are 0 for hold.
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
-set input_budget 520
+set input_budget 640
 set output_budget 580
-set output_hold -32
+set output_hold -52
 set slice_inputs [all_inputs -no_clocks]
 set_input_delay {*}$outside -max $input_budget $slice_inputs
 set_input_delay {*}$outside -min 0 $slice_inputs
 set_output_delay {*}$outside -max $output_budget [all_outputs]
 set_output_delay {*}$outside -min $output_hold [all_outputs]
+
+# scan_en is held in the mission and memory-test modes and times at the shift's 10 ns, so in the layout's own
+# single-period modes it gets 300 ps outside and 622 ps inside; at 282 ps inside, its buffer tree to 4,900 scan
+# flops and the clock gates' enables missed by up to 57 ps
+if {$slice_mode in {flow abstract}} {
+  set_input_delay {*}$outside -max 300 [get_ports scan_en]
+}
 
 # The top's scan ports are on its south edge, so the chains of the upper rows cross most of the die outside
 # the slice, and the scan ports keep 300 ps inside in every mode: 952 - 622 - 30 = 300 in the layout's own mode,

@@ -42,7 +42,7 @@ The path ran from a pair's kept result through the compare and select to the wri
 
 The flow's repairs worked to 10 ps of setup margin and never saw the 40 ps.
 The slice's own constraints now give the macros' clock pins 40 ps more setup uncertainty in the layout's mode (``flow``), so the repairs and the ECO work to the requirement on those paths alone; sign-off's modes leave it out.
-After the change the check reads, on the layout of this record:
+After the change the check read, on the build before the budget change below (the final build's figures follow under Budgets):
 
 .. code-block:: text
 
@@ -64,8 +64,12 @@ After the change the check reads, on the layout of this record:
 Budgets, ECO and scan ports
 ---------------------------
 
-The layout is now built to the split that sign-off holds (520 ps before inputs, 580 ps after outputs, outputs held 32 ps), in every mode.
-Sign-off's first whole run of the reshaped slice then missed hold at FF by 3.7 ps on two scan inputs, which the repair after the clock tree had judged on estimated wires.
+The layout is now built to one split in every mode, the layout's own included.
+It was first the split that sign-off held before (520 ps before inputs, 580 ps after outputs, outputs held 32 ps); the eight routed contexts of the reshaped top then took up to 600.0 ps before an input (``in_value`` of slice 1), 540.7 ps after an output (``wb_valid`` of slice 6), and asked the outputs to hold 44.7 ps (``wb_addr`` of slice 0), so ``make slice_budgets`` failed.
+The split is now 640 ps before inputs, 580 ps after outputs, outputs held 52 ps, taken from those contexts (runs/top-outline-2.rst gives the check on the rebuilt top).
+At 282 ps inside, the slice's inputs keep their paths (160 ps of slack at 402 ps inside, on the earlier build), but ``scan_en``, whose buffer tree reaches 4,900 scan flops and the clock gates' enables, missed by 57 ps in the layout's own mode; it is held in the mission and memory-test modes and times at 10 ns in the shift, so the layout's own mode gives it 300 ps outside.
+
+Sign-off's first whole run of the reshaped slice missed hold at FF by 3.7 ps on two scan inputs, which the repair after the clock tree had judged on estimated wires.
 The slice now has an ECO stage on its routed database, as the top has (``make eco_slice``, before the stream-out).
 Its hold margin of 5 ps then put two hold buffers in front of a chain's first port register, which is clocked about 44 ps ahead of the mean clock arrival, and the scan input missed setup by 0.6 ps within the 172 ps that the scan ports kept inside.
 The scan ports keep 300 ps inside in every mode (622 ps outside in the layout's mode, 9,670 ps in shift, 9,190 ps under the ten-cycle multicycle), far above the 1,239.5 ps that the first routed top took outside at the shift's 10 ns.
@@ -73,8 +77,25 @@ The scan outputs are held 15 ps in the layout's mode too, as in sign-off's modes
 
 .. code-block:: text
 
-   eco before: worst slack max 25.2, worst slack min 13.7, tns max 0.0
-   eco after: worst slack max 24.9, worst slack min 13.7, tns max 0.0
+   eco before: worst slack max 27.6, worst slack min 8.8, tns max 0.0
+   eco after: worst slack max 27.4, worst slack min 9.0, tns max 0.0
+
+The SRAM path check on this build:
+
+.. code-block:: text
+
+   macro                      role  mode    inputs_ps  read_data_ps     tied unloaded
+   g_data[0].u_ram.u_macro    data  func         69.7         587.5       64        0
+   g_data[1].u_ram.u_macro    data  func         67.4         584.6       64        0
+   g_data[2].u_ram.u_macro    data  func         76.8         586.7       64        0
+   g_data[3].u_ram.u_macro    data  func         74.9         582.8       64        0
+   u_tag_ram.u_macro          tag   func        283.1         171.9        0        0
+   g_data[0].u_ram.u_macro    data  mbist       329.3         587.5       64        0
+   g_data[1].u_ram.u_macro    data  mbist       329.0         584.6       64        0
+   g_data[2].u_ram.u_macro    data  mbist       266.3         586.7       64        0
+   g_data[3].u_ram.u_macro    data  mbist       263.9         582.8       64        0
+   u_tag_ram.u_macro          tag   mbist       416.4         171.9        0        0
+   SRAM SLACK PASS
 
 Sign-off
 --------
@@ -83,26 +104,26 @@ Sign-off's whole run of the slice (``signoff run signoff/vpk_slice.toml --record
 
 .. code-block:: text
 
-   slack   setup/func/SS  +60.34 ps  u_lookup.read_index[2] to u_lookup.hit_way
-           hold/func/FF   +13.88 ps  u_queue.issue_value[19] to u_queue.g_entry[15].value[18]/SI
-   clocks  port_skew/func/SS 4.3 ps (at most 47.6), 0 of 396 port registers over; slew 38.4 ps at TT
-           mean clock arrival (insertion) 265.5 ps SS, 180.9 ps TT, 133.8 ps FF
-   ir      drop/VDD 0.665% at u_tag_ram, drop/VSS 0.470% at g_data[0] (at most 0.8%)
+   slack   setup/func/SS  +57.31 ps  u_lookup.read_index[5] to u_lookup.lru_way[7]   (worst of all modes +53.1 ps)
+           hold/func/FF   +8.24 ps   in_index[12] to port_index[12]
+   clocks  port_skew/func/SS 6.4 ps (at most 47.6), 0 of 399 port registers over; slew 36.6 ps at TT
+           mean clock arrival (insertion) 272.1 ps SS, 184.8 ps TT, 136.9 ps FF
+   ir      drop/VDD 0.666% at u_tag_ram, drop/VSS 0.473% (at most 0.8%)
    goals   die_area_um2 7459.6 (at most 7600)
    mutants 29 of 30 (96.7%), control 18 of 20 (90%)
-   power   46.0 mW at the workload (39.1 mW of it in the macros)
+   power   46.1 mW at the workload (39.2 mW of it in the macros)
 
 ==========================  =====================  =======================
 Figure                      97.74 x 74.25 um       132.192 x 56.43 um
 ==========================  =====================  =======================
 die                         7,257 um2              7,460 um2
 placed utilization          61.9%                  62.5%
-synthesized cells           17,288                 18,119 (update split by pair)
-setup, SS                   +4.1 ps                +60.3 ps
-hold, FF                    +1.6 ps                +13.9 ps
-SRAM input slack, func      +60.0 ps               +64.9 ps
-static IR, VDD / VSS        0.67% / 0.45%          0.665% / 0.470%
-power                       45.58 mW               46.0 mW
+synthesized cells           17,288                 18,130 (update split by pair)
+setup, SS                   +4.1 ps                +53.1 ps
+hold, FF                    +1.6 ps                +8.2 ps
+SRAM input slack, func      +60.0 ps               +67.4 ps
+static IR, VDD / VSS        0.67% / 0.45%          0.666% / 0.473%
+power                       45.58 mW               46.1 mW
 ==========================  =====================  =======================
 
 The figures of the first outline are those of runs/slice-signoff-2.rst, runs/slice-signoff-4 (runs.csv) and runs/slice-sram-1.rst.

@@ -40,20 +40,20 @@ sdc = ["constraints/vpk_slice_mbist.sdc"]
 name = "shift"
 sdc = ["constraints/vpk_slice_shift.sdc"]
 
-# the slice's own port budgets, one split in every mode: registered on both sides, 520 ps outside before an
-# input, 580 ps after an output, outputs held 32 ps past the mean clock arrival
+# the slice's own port budgets, one split in every mode: registered on both sides, 640 ps outside before an
+# input, 580 ps after an output, outputs held 52 ps past the mean clock arrival
 [[timing.port]]
 name = "*"
-input_ns = [0.0, 0.520]
+input_ns = [0.0, 0.640]
 output_ns = [0.0, 0.580]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 10
 against = "mean"
 
-# the scan ports' share outside the slice, as the constraints set it
+# the scan ports keep 300 ps inside the slice, and sign-off's modes give them ten cycles or the shift's 10 ns
 [[timing.port]]
 name = ["scan_in*", "scan_out*"]
-input_ns = [0.0, 0.622]
+input_ns = [0.0, 0.640]
 output_ns = [0.0, 0.622]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 10
