@@ -59,4 +59,4 @@ top-ir-1,top,ir,,,,,,,9393e02,own IR check of P6 with each slice at 45.58 mW at 
 top-signoff-4,top,signoff,4.07,0,0.66,,0,14767,e8cd39c,whole sign-off of P6 rebuilt on a new machine with the slices' own power (412.81 mW): SIGNOFF OPEN, 28 checks pass incl. levels and drc (0 in 269 windows); ir open under its tool row (5.18%/5.95% at the slices' nodes)
 slice-sram-1,slice,sram,60.0,,,,,,8461b9a,SRAM path setup slack at SS on the slice of slice-signoff-4 (make sram_slack): worst 60.0 ps into data macro inputs in func and 300.8 ps in mbist; read data 235.2 ps; limit 40 ps
 mbist-faults-1,top,function,,,,,,,6c2fd74,28 of 30 mutants caught (19 of 20 control) with a fault in every macro; slice 29 of 30 (19 of 20) with its own memory-test bench
-slice-outline-2,slice,signoff,60.3,0,13.9,,0,7460,5fa0f2f,reshaped slice 132.192 x 56.43 um with the update split by pair: SIGNOFF PASS (28 checks); SRAM inputs +64.9 ps; IR 0.665%/0.470%; 46.0 mW
+slice-outline-2,slice,signoff,53.1,0,8.2,,0,7460,efb2495,reshaped slice 132.192 x 56.43 um with the update split by pair and one budget split (640 in; 580 out; outputs held 52 ps): SIGNOFF PASS (28 checks); SRAM inputs +67.4 ps; IR 0.666%/0.473%; 46.1 mW
