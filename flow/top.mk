@@ -14,6 +14,7 @@ TOP_FLOORPLAN_HOOKS := $(addprefix $(ROOT)/flow/$(TOP)/,config.mk outline.tcl pi
   pdn.tcl rc.tcl) $(ROOT)/flow/scripts/scan_swap.tcl $(wildcard $(ROOT)/constraints/$(TOP)_*.sdc)
 TOP_PLACE_HOOKS := $(addprefix $(ROOT)/flow/$(TOP)/,global_place.tcl scan_stitch.tcl place_repair.tcl evict.tcl)
 TOP_CTS_HOOKS := $(addprefix $(ROOT)/flow/$(TOP)/,route.mk cts_post.tcl evict.tcl)
+TOP_ROUTE_HOOKS := $(ROOT)/flow/$(TOP)/global_route.tcl
 
 # the slice's abstract and timing views
 TOP_SLICE_VIEWS := $(abspath $(BUILD))/vpk_slice/abstract
@@ -96,7 +97,7 @@ grt_top: $(TOP_DIR)/cts.def
 # global and detailed routing, then filler in every row; the routed database is kept for the ECO stage
 route_top: $(TOP_DIR)/routed.def
 
-$(TOP_DIR)/routed.def: $(TOP_DIR)/cts.def
+$(TOP_DIR)/routed.def: $(TOP_DIR)/cts.def $(call content,$(TOP_ROUTE_HOOKS))
 	rm -f $(TOP_RESULTS)/5_* $(TOP_RESULTS)/6_*
 	$(TOP_FLOW) route
 	cp $(TOP_RESULTS)/5_route.odb $(TOP_RESULTS)/5_4_routed.odb

@@ -16,7 +16,7 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(SLICE_LIB_FAST)
 export LAYER_PARASITICS_FILE = $(VPK_ROOT)/flow/vpk_top/rc.tcl
 
 # floorplan: head band, foot band, gaps between slice rows and the spine column, in um
-export HEAD_BAND = 68
+export HEAD_BAND = 88.02
 export FOOT_BAND = 12
 # the gaps between slice rows take as much of the 12 um allowed as whole rows give, since each row's
 # registers and merge stage stand in the gaps beside it as well as in the column
@@ -33,7 +33,7 @@ export MACRO_PLACEMENT_TCL = $(VPK_ROOT)/flow/vpk_top/slices.tcl
 export MACRO_PLACE_HALO = 1.08 1.08
 export MACRO_ROWS_HALO_X = 1.08
 export MACRO_ROWS_HALO_Y = 1.08
-export ACCEPT_DEPTH = 24
+export ACCEPT_DEPTH = 28
 export HEAD_CONTROL_FENCE = 90 16
 # depth of the foot band that the last row's transport registers take, beside the column
 export ROW_TRANSPORT_DEPTH = 5

@@ -31,7 +31,8 @@ proc evict_column_buffers {} {
   foreach top [lrange $rows 0 end-1] bottom_row [lrange $rows 1 end] {
     lappend bands [expr {($top + $bottom_row + $height) / 2}]
   }
-  set offset [expr {round(4.0 * $dbu)}]
+  # beyond the merge fences' strips, which take the gaps up to the transport offset beside the column
+  set offset [expr {round(($::env(ROW_TRANSPORT_OFFSET) + 4.0) * $dbu)}]
   # an end within this of the column's edges and this far along it keeps a buffer in the column
   set edge [expr {round(1.0 * $dbu)}]
   set near $height

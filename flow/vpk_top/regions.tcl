@@ -41,12 +41,13 @@ set accept_bottom [expr {[$core yMax] - round($::env(ACCEPT_DEPTH) * $dbu)}]
 dict set fences {^u_accept\.} [fence $block accept [list [expr {[$die xMin] + [$die dx] / 4}] $accept_bottom \
   [expr {[$die xMin] + 3 * [$die dx] / 4}] [$core yMax]]]
 lassign $::env(HEAD_CONTROL_FENCE) width height
-set control_top [expr {$head_bottom + round($height * $dbu)}]
+set control_bottom [expr {[[lindex $rows 0] yMax] + $gap}]
+set control_top [expr {$control_bottom + round($height * $dbu)}]
 dict set fences {^u_foot\.base} [fence $block window_base [list [expr {$middle - round($::env(SPINE_COLUMN) * $dbu)}] \
   [$core yMin] [expr {$middle + round($::env(SPINE_COLUMN) * $dbu)}] \
   [expr {[[lindex $rows end] yMin] - $halo - round($::env(ROW_TRANSPORT_DEPTH) * $dbu)}]]]
 dict set fences {^u_(select|config|mbist)\.} [fence $block head_control [list [expr {$middle - round($width * $dbu / 2)}] \
-  $head_bottom [expr {$middle + round($width * $dbu / 2)}] $control_top]]
+  $control_bottom [expr {$middle + round($width * $dbu / 2)}] $control_top]]
 # A row's merge stage stands in the column beside its slices, where the write-back pins of the two
 # slices meet the bus bit by bit, since the two columns mirror each other. Its transport and status
 # registers stand in the gap below the row (the last row's in the foot band), beside the update pins at
@@ -73,7 +74,17 @@ for {set row 0} {$row < [llength $rows]} {incr row} {
   set prefix "^gen_row\\\\?\\\[$row\\\\?\\\]\\.u_row\\."
   dict set fences "${prefix}(slice_in_|slice_mbist_|slice_rst_n|credit_return|retire|flush_done|error|mbist_fail|reset_n)" \
     [fence $block row_transport_$row {*}$below]
-  dict set fences $prefix [fence $block spine_row_$row [list $column_left [$box yMin] $column_right [$box yMax]]]
+  # Beside a 56 um row the column holds about 500 um2 of merge stage at 93% (row 2's, 677 um2, did not
+  # fit), so the fence also takes the strip beside the column across the gap above the row (for the first
+  # row, the foot of the head band), where the slices' write-back pins end. In half the gap's height the
+  # strips packed the gaps' crossings of the column, and detailed routing stopped at 12,328 violations
+  # there. Others are kept out of the fence while it holds, as the blockages below keep them out of the
+  # rest of the gaps.
+  set strip [list [expr {$column_left - $transport_offset}] [$box yMax] [expr {$column_right + $transport_offset}] \
+    [expr {[$box yMax] + $gap}]]
+  set group [fence $block spine_row_$row [list $column_left [$box yMin] $column_right [$box yMax]] $strip]
+  [$group getRegion] setRegionType EXCLUSIVE
+  dict set fences $prefix $group
 }
 
 # registers and clock gates keep their module's name, so they are the members
@@ -206,11 +217,9 @@ for {set row 0} {$row < [llength $rows] - 1} {incr row} {
   set upper [lindex $rows $row]
   set gap_bottom [[lindex $rows [expr {$row + 1}]] yMax]
   set fence_bottom [expr {[$upper yMin] - $gap / 2}]
-  # the lower half of the gap, across the array
-  odb::dbBlockage_create $block $array_left $gap_bottom $array_right $fence_bottom
-  # the upper half between the two transport fences, the column included
-  odb::dbBlockage_create $block [expr {$column_left - $transport_offset}] $fence_bottom \
-    [expr {$column_right + $transport_offset}] [$upper yMin]
+  # the lower half of the gap, across the array but for the merge strip beside the column
+  odb::dbBlockage_create $block $array_left $gap_bottom [expr {$column_left - $transport_offset}] $fence_bottom
+  odb::dbBlockage_create $block [expr {$column_right + $transport_offset}] $gap_bottom $array_right $fence_bottom
   incr closed 2
 }
 # the column between the last row and the foot band

@@ -15,6 +15,13 @@ export HOLD_SLACK_MARGIN = 15
 # after the tree already meets; the routed top is repaired, where it must be, by a scripted ECO
 export SKIP_INCREMENTAL_REPAIR = 1
 
+# routing
+# Global routing ends with three gcell edges one track short, at the south-west corners of the right-hand
+# slices where the transport registers' wires meet the update pins; the detailed router is left to close
+# them, and the run stands or falls on its violation count.
+export PRE_GLOBAL_ROUTE_TCL = $(VPK_ROOT)/flow/vpk_top/global_route.tcl
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
+
 # stream out: the slices' layout is merged in; their register files have none of their own
 export ADDITIONAL_GDS = $(SLICE_GDS)
 export GDS_ALLOW_EMPTY = fake.*
