@@ -249,7 +249,7 @@ if {$level eq "vpk_slice"} {
   # one row on the south edge, west to east words 0 to 3, mirrored and unmirrored in turn, so that each
   # pair's pin edges face across its own channel
   set row [lsort -command {apply {{a b} {expr {[lindex [$a getLocation] 0] - [lindex [$b getLocation] 0]}}}} $data]
-  set bottoms [lsort -unique [lmap inst $data {[[$inst getBBox] yMin]}]]
+  set bottoms [lsort -unique [lmap inst $data {[$inst getBBox] yMin}]]
   set in_row [expr {[llength $data] == 4 && [llength $bottoms] == 1 && [um [expr {[lindex $bottoms 0] - [$core yMin]}]] <= 2.0}]
   judge data_row $in_row "data macros at x [lmap inst $row {format %.2f [um [lindex [$inst getLocation] 0]]}] um, bottoms at y [lmap y $bottoms {format %.2f [um $y]}] um"
   if {$in_row} {
@@ -261,7 +261,7 @@ if {$level eq "vpk_slice"} {
       set channel [um [expr {[[$east getBBox] xMin] - [[$west getBBox] xMax]}]]
       judge data_channel_$first [expr {$channel >= 9.0 && $channel <= 14.0}] [format "datapath channel %.2f um between words %d and %d, target about 11" $channel $first [expr {$first + 1}]]
     }
-    set east_gap [um [expr {[$core xMax] - [[lindex $row end] getBBox] xMax]}]
+    set east_gap [um [expr {[$core xMax] - [[[lindex $row end] getBBox] xMax]}]]
     judge data_east [expr {$east_gap <= 2.0}] [format "last data macro %.2f um from the core's east edge" $east_gap]
   }
   if {[llength $tag] == 1} {
