@@ -121,3 +121,44 @@ Each is fixed in the specification, and ``test=review`` holds a directed case fo
      - An issue and a merge make two credits due in one cycle, and the slice has a single ``in_credit`` wire, so one credit is lost and the slice slowly runs out of credits.
      - The slice keeps a count of credits owed and returns one per cycle while it is not zero (plan, Combining queue, and interface, Update credits).
      - ``test=review``, ``make model``
+
+Floorplan review
+----------------
+
+At RTL freeze the first layout kept two stacked data macros in a slice 74.25 um tall, which left a strip without logic beside each slice column (about 36,000 um2, 27% of the die).
+The slice was reshaped wider and lower, and a review of the revised floorplan found five cases.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 7 35 32 20
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - FR-1
+     - high
+     - With the data macros in one row as two facing pairs, the single update datapath (one compare, select, result and write-data bus for four words) puts the one-cycle loop across both channels, about 28 um over two macros on M5 and M6, some 20 to 40 ps at SS against 28 ps of headroom over the 40 ps required on SRAM paths.
+     - The update datapath is split by pair, each with its own compare, select, kept results, write address and write data. A kept result only ever serves its own word and pair, so the ports see no change (plan, Update datapath).
+     - ``test=hazards`` with the second pair's forwarding cases, equivalence, and ``make sram_slack`` on the reshaped slice (runs/slice-update-split-1.rst, runs/top-outline-2.rst)
+   * - FR-2
+     - high
+     - The denser M8 and M9 mesh read 0.88% and 1.47% in the project's IR check and 3.32% and 3.39% in sign-off's, at one node per slice carrying its whole current, and the reshaped die is about a quarter smaller for the same power.
+     - The slice abstract's supply pins are its M6 straps only, the solver's node for each slice is read from its files, and the grid and the feed lattice are sized on the new outline for both readings (plan, Power and IR drop).
+     - sign-off's ir check, ``make ir_top`` and ``make ir_sum`` (runs/top-ir-2.rst)
+   * - FR-3
+     - medium
+     - The middle half of a narrower north edge is 136 um in place of 159 um, so the 1,494 request and response pins stand 17% denser, and a 24 um accept fence loses 15% of its area where the first layout's worst routing violations were.
+     - The accept fence is 28 um deep and stays under the pins; the head band is sized from its routed demand as well as its area (plan, Top).
+     - global and detailed routing of the reshaped top, with congestion before and after (runs/top-outline-2.rst)
+   * - FR-4
+     - medium
+     - A 56 um slice and an 80 um head rounded to rows give a core 352.08 um tall, whose width at 1.3 to 1 (269.51 um) is less than two 129 um slices and the column, so the outline script stops.
+     - The outline is derived in rows, from the slice's width and the head band, and the script checks the width (plan, RTL freeze and outline).
+     - the outline script and ``make floorplan_check``
+   * - FR-5
+     - medium
+     - The plan gave 7,260 um2 as the die area at 62%, where 62% of the routed contents needs a 7,434 um2 core, and misstated the empty strips (45,000 um2 against 36,100 um2) and the strip above the macros.
+     - 62% is the placed utilization that the floorplan check measures, and the figures are corrected (plan, Slice).
+     - ``make floorplan_check`` on the placed slice

@@ -362,32 +362,38 @@ Floorplan
 Slice
 ~~~~~
 
-The slice is sized from its placed cell area at 62% utilization, counting cells, taps and macros over the core.
-The figures below are those of the first placement (run slice-outline, in runs/), which replace the planning estimate of 34,000 cells.
+The slice is sized from its placed contents at 62% utilization, counting cells, taps and macros over the core, which is the figure that the floorplan check measures.
+The figures below are those of the placed slice with the update datapath split by pair (run top-outline-2, in runs/).
 
 =================================================  ==============
 Item                                               Area (um2)
 =================================================  ==============
-placed cells, scan flops and port buffers          3,128
+placed cells, scan flops and port buffers          3,290
 taps                                               38
 four data macros (8.36 x 33.6)                     1,124
 tag macro (14.63 x 6.0)                            88
-total                                              4,377
-core at 62%                                        7,060
+total                                              4,540
+core at 62.5%                                      7,257
 =================================================  ==============
 
-The height is set by a stack of two data macros (67.2 um) with its halos and the core margin, which gives an outline 74.25 um tall and a core 73.17 um tall.
-The 7,060 um2 then need a core 96.5 um wide, so the outline is 97.74 x 74.25 um (1,810 sites wide).
-The clock tree and the repairs after it add cells, so the utilization at sign-off is somewhat above the placed figure.
+The outline is derived in rows of 0.27 um and sites of 0.054 um.
+The data macros stand in one row, so the height is one macro (33.6 um) with its 2 um halo, a strip of about 19.5 um above it for logic, and the core margin of two rows at each side.
+That gives 209 rows, an outline 56.43 um tall and a core 55.35 um tall.
+The width is then the smallest that the top's aspect ratio and die goal allow (below): 2,448 sites, 132.192 um, with a core 131.112 um wide.
+The slice is 132.192 x 56.43 um (7,460 um2), and its placed utilization is 62.5%.
+A core at exactly 62% would make the slice 133.2 um wide, and the die, at 1.3 to 1, would then exceed its 102,000 um2 goal.
 
-The four data macros stand at the east edge (in R0) in two stacks of two, facing each other across a datapath channel of about 22 um that holds the update units and the collars.
-Above and below the stacks less than the tag macro's 6 um height is left, so the tag macro is placed beside the stacks on the south edge, near the queue and the hit logic.
-Issue and eviction buses cross the inner stack on M5 and M6.
-Short rows beside the macros must still hold taps within the kit's 30 um tap distance.
+The four data macros stand at the east edge in one row, as two facing pairs: words 0 and 1, then words 2 and 3, with word 3 flush with the core's east edge.
+Within a pair the first word is mirrored, so the two pin edges face each other across a datapath channel of about 11 um that holds the pair's part of the update stage and its collars.
+Each pair has its own update datapath, so a word's one-cycle loop stays inside its pair's channel.
+A mirrored macro stands at a site count of 3 modulo 8 and an unmirrored one at 2 modulo 8, offsets of the pin edge to the M3 and M5 tracks that route without violations.
+The tag macro (14.63 x 6 um) stands on the south edge just west of the row, near the queue and the hit logic.
+The queue, the lookup and the write-back queue fill the region between the ports and the macros (about 60 um) and the strip above the macros.
+Short rows beside the macros hold taps within the kit's tap distance.
 
 Every signal pin is on the spine-facing edge, which is the west edge in R0.
 The slice has about 410 pins, spread evenly over the M4 tracks of the core's height.
-M4 is horizontal, so it meets that edge at a right angle, and its 0.048 um pitch gives about 1,500 tracks over 73 um, one pin to every three or four.
+M4 is horizontal, so it meets that edge at a right angle, and its 0.048 um pitch gives about 1,150 tracks over 55 um, one pin to every two or three.
 From south to north the edge carries the update channel beside the queue and the tag macro, then status, reset and MBIST, then the write-back channel.
 The clock pin is at the middle of the edge, and one scan pair is placed in each eighth of it, so that each chain starts and ends beside its own band of the slice.
 
@@ -397,27 +403,28 @@ Top
 ===============  ================================  ==========================================================================
 Region           Size                              Contents
 ===============  ================================  ==========================================================================
-head band        310 x 60 um, north                port registers under the request pins, compare and survive, dispatch and select, configuration and response, MBIST controller
+head band        276.6 x 88.0 um, north            port registers under the request pins (accept fence 28 um deep), compare and survive, dispatch and select, configuration and response, MBIST controller
 spine column     12 um wide, between the slices    each row's merge stage beside the row, the write-back bus, clock trunk
 slice rows       4 rows of 2 slices                left column MY, right column R0, 11.88 um between rows
-row gaps         11.88 um, between slice rows      each row's transport, status and spare registers in the gap below it
-side strips      50 um wide, beside the slices     taps, and buffers on long wires only
-foot band        310 x 12 um, south                L2 output stage and window add, scan and reset port registers
+row gaps         11.88 um, between slice rows      each row's transport, status and spare registers in the gap below it, and the part of the next row's merge stage that the column cannot hold beside it
+foot band        276.6 x 11.9 um, south            L2 output stage and window add, scan and reset port registers
 ===============  ================================  ==========================================================================
 
 The left slices are mirrored (MY), so every slice's ports face the spine.
 Slice ``s`` sits in row ``s/2`` (rounded down, counted from the north), in the left column for even ``s`` and the right column for odd ``s``.
+The two slice columns and the spine column fill the core's width, and no strip without logic is left beside them.
 
 The spine column is a channel between slices, so it is held to the requirement's 12 um like the channels between rows.
 The spine's logic is placed in the head and foot bands, and the column holds only the registers that must sit beside each row (DR-7).
 The rows stand the full 12 um apart that the requirement allows, less the rounding to whole rows, because the column alone cannot hold a row's registers and the wires that pass it.
 A row's merge stage stands in the column, where the two slices' write-back pins and the bus meet bit by bit, and its transport, status and spare registers stand in the gap below it, beside the slices' update pins.
+Beside a 56 um row the column holds about 500 um2 of merge stage at 93%, so the merge fence also takes a strip 20 um to each side of the column in the lower half of the gap above the row (for the first row, the foot of the head band), where the slices' write-back pins end.
 The updates for the lower rows can then run on M7 over the slices and turn into the gaps.
 
-The die width follows from the height and the required aspect ratio, and the height from the four slice rows and the bands.
-The slices came out narrower than planned (97.74 um against 135 um), so the die is wider than the two slice columns and the spine column need, and a strip of about 54 um is left beside each slice column.
-The strips are kept from the placer by soft blockages, so that head logic does not spread down beside the slices, away from the rest of its stage, but buffers on long wires may stand there.
-The head band is 68 um deep. At 60 um the placer held the head logic at 70% density, but its cells, with the hold cells on the request inputs, packed every part of the band to 65-95%, and the detailed router stalled there (runs/top-route-4.rst).
+The die's height follows from the four slice rows and the bands, and its width from the height and the required aspect ratio.
+The head band is 88.02 um (326 rows): with the slice 132.192 um wide, that is the least head for which the core at 1.3 to 1 is as wide as two slices and the column.
+A head of 80.73 um (299 rows) fits slices 128.7 um wide, which hold the split update datapath at 64.2% placed utilization.
+The accept fence is 28 um deep under the middle half of the north edge, where the request pins stand 17% closer than in the first layout (FR-3).
 The foot band's 12 um gives about 430 horizontal tracks on M4 and M6, enough to spread the 297 L2 signals from the column to their pins.
 
 The bands round to whole rows (0.27 um) and the spine column and the gaps between rows round down to whole sites and rows, so that they never exceed the 12 um limit.
@@ -427,17 +434,17 @@ The core margin is 20 sites at each side and two rows at the top and bottom.
 Item                                         Width      Height
 ===========================================  =========  ==========
 core margin, both sides                      2.16       1.08
-slice columns, 2 x 97.74                     195.48
+slice columns, 2 x 132.192                   264.38
 spine column                                 11.99
-side strips, 2 x 54.27                       108.54
-head band                                               68.04
-slice rows, 4 x 74.25                                   297.00
-channels between rows, 3 x 11.88                        35.64
-foot band                                               11.88
-die                                          318.17 um  413.64 um
+rounding beside the slice columns            0.22
+head band, 326 rows                                     88.02
+slice rows, 4 x 209 rows                                225.72
+channels between rows, 3 x 44 rows                      35.64
+foot band, 44 rows                                      11.88
+die                                          278.75 um  362.34 um
 ===========================================  =========  ==========
 
-The die is 131,607 um2 (0.1316 mm2) and 1.30 times as tall as wide (outline of runs/top-route-4.rst).
+The die is 101,002 um2 (0.1010 mm2) and 1.30 times as tall as wide.
 These figures follow the slice's outline and are fixed at RTL freeze (below).
 
 The column's buses carry up to about 900 signals between the first and second rows (six slices' update ports, the 283-bit write-back bus, the first row's scan chains, and status and MBIST lines).
@@ -487,30 +494,31 @@ Slice ports
 ~~~~~~~~~~~
 
 Every slice port is registered on both sides, by the spine's transport and merge registers and by the slice's port registers.
-The slice was built to a first split that gave half the period to each side of the boundary; the eight placed contexts of the routed top then measured the outside, and the split that sign-off holds follows them (run slice-budgets-1).
+One split holds in every mode, the layout's own modes (``flow`` and ``abstract``) included, so the slice's layout and timing views are built to the budgets that sign-off holds.
 
 ==================  =======================  ============  ==========================================
-Ports               Outside (sign-off)       Inside        Hold (outside minimum)
+Ports               Outside                  Inside        Hold (outside minimum)
 ==================  =======================  ============  ==========================================
 inputs              520 ps                   402 ps        0
 outputs             580 ps                   342 ps        -32 ps: held 32 ps past the mean
-scan inputs         9318 ps (10 cycles),     172 ps        0
-                    9798 ps in shift
-scan outputs        as the scan inputs       172 ps        -15 ps
+scan inputs         9190 ps (10 cycles),     300 ps        0
+                    9670 ps in shift,
+                    622 ps in the layout
+scan outputs        as the scan inputs       300 ps        -15 ps
 ==================  =======================  ============  ==========================================
 
-The first split, to which the slice's layout and timing views were built (its ``flow`` and ``abstract`` modes), gave 476 ps outside to every port, 750 ps to the scan ports, and 0 for hold.
-The routed top took up to 500.6 ps before an input, 559.8 ps after an output (``sts_error``), and its capture registers sit up to 30 ps behind the slice's own mean clock arrival on the write-back outputs; the slice alone keeps at least 183 ps of output setup slack and 36.3 ps of output hold slack at the first split, so it meets the second.
+The first routed top took up to 500.6 ps before an input and 559.8 ps after an output, and its capture registers stood up to 30 ps behind the slice's own mean clock arrival on the write-back outputs (run slice-budgets-1), from which the split was set.
+The scan ports' 300 ps inside cover a chain's first port register, which may be clocked about 45 ps ahead of the mean with two hold buffers in front of it.
 In the mission and memory-test modes the scan ports get the top's ten-cycle multicycle, with the same reason (``make scan_ports`` proves that the scan inputs reach only scan flops' SI pins); the shift's 10 ns period gives them the rest of the cycle.
 The budgets assume a ``BUFx2_ASAP7_75t_R`` driver and a 10 fF load at each pin, as at the top.
 
 The scan ports are the exception.
 They connect to the top's scan ports on the south edge, so a chain of the first row crosses about 300 um of the die outside the slice, which took about 215 ps of repeated wire after the first clock tree (run top-cts-1), against the 492 ps that the top's scan ports leave inside; on the routed top, with the chains' hold repair, the outside reached 1,239.5 ps, which the shift's period and the ten-cycle multicycle hold.
-The slice therefore keeps its scan paths to 172 ps, with each chain's first and last flop beside its pins.
+The slice therefore keeps its scan paths to 300 ps, with each chain's first and last flop beside its pins.
 
 One set of budgets holds in all eight placed contexts because the spine's registers for a slice sit in the column beside that slice's own row.
 The path from such a register to any pin of the slice is at most about half the slice height along the column and the width of the column across it, about 45 um, in every row and in both orientations.
-The plan took that wire and the register's clock-to-output to be well under 476 ps; on the routed top they reach 559.8 ps on one status output of one row, which the second split holds.
+On the first routed top that wire and the register's clock-to-output reached 559.8 ps on one status output of one row, which the split holds.
 The residual skew between the two levels' trees counts against the margin, and the flat timing of both levels with extracted parasitics checks every context.
 The slice budgets are the project's own and are not locked.
 
@@ -535,7 +543,8 @@ At the typical corner's 0.7 V these are 5.6 mV and 15.4 mV.
 The sum of both levels' worst drops must stay at or under 3%.
 
 The block has no pads.
-The analysis assumes that the chip feeds the top on its M9 straps through pad-sized clusters of points, about 16 um across, on a 50 um lattice for each rail, standing in for the chip's bumps.
+The analysis assumes that the chip feeds the top on its M9 straps through pad-sized clusters of points, about 16 um across, standing in for the chip's bumps.
+The sites stand on a lattice from 10 um inside each edge at no more than 35 um a step, VDD and VSS alternating as on a checkerboard, so each rail has a site for about every 2,500 um2 and a row of sites near every edge, and no strip of the die is fed from one side only.
 A single feed point per bump concentrates each bump's current in one via stack and reads about 2.7% at about this power density (DR-8), which would leave almost nothing for the slice.
 The chip team must confirm that its bump and redistribution plan delivers current to the block at least this well.
 
@@ -581,11 +590,12 @@ RTL freeze and outline
 The RTL is frozen at commit f808e9e; later RTL changes need a reason from a report, a review or a failing test.
 The 4-slice build was synthesized once more on the frozen RTL (runs/sizing.rst, DR-10).
 
-The outline that 62% slice utilization gives, for a goal on ``die_area_um2``:
+The first layout kept the slice 74.25 um tall and gave an outline of 97.74 x 74.25 um for the slice and 318.17 x 413.64 um (131,607 um2) for the die, with a strip without logic beside each slice column.
+The reshaped outline, derived in rows above, is held by the goals on ``die_area_um2``:
 
-==========  ======================  ============  ==========================================
-Level       Outline                 Area          Run
-==========  ======================  ============  ==========================================
-vpk_slice   97.74 x 74.25 um        7,257 um2     slice-outline (61.9% placed utilization)
-vpk_top     318.17 x 413.64 um      131,607 um2   top-route-4 (68 um head band, 1.30 tall)
-==========  ======================  ============  ==========================================
+==========  ======================  ============  ============  ==========================================
+Level       Outline                 Area          Goal          Run
+==========  ======================  ============  ============  ==========================================
+vpk_slice   132.192 x 56.43 um      7,460 um2     7,600 um2     top-outline-2 (62.5% placed utilization)
+vpk_top     278.748 x 362.34 um     101,002 um2   102,000 um2   top-outline-2 (88.02 um head band, 1.30 tall)
+==========  ======================  ============  ============  ==========================================
