@@ -28,7 +28,8 @@ Figures that depend on the SRAMs' timing rest on typical-only models and are est
 Outline and pins
 ----------------
 
-The die is 318.17 um wide and 413.64 um tall (131,607 um2, run top-route-4), fixed at RTL freeze.
+The die is 278.748 um wide and 362.34 um tall (101,002 um2, run top-outline-2), fixed at RTL freeze.
+The two slice columns and the spine column fill its width below a head band 88.02 um deep.
 The request, ready and response pins take the middle half of the north edge.
 The L2 channel and the scan ports are on the south edge, with ``clk`` and ``rst_n`` at its middle.
 The block routes signals on M1 to M7, and M8 and M9 carry only its power mesh, so no chip signal may be routed over the block.
@@ -74,20 +75,44 @@ The same outside delays apply in every mode. The scan ports serve only the shift
 Every output is driven by a register, and every north input is captured by a port register under its pin.
 ``l2_ready`` drives the load enables of the L2 output register directly, and ``scan_en`` drives the scan flops and clock gates through a buffer tree.
 
+Slice port budgets
+------------------
+
+The slice is hardened once and placed eight times, so its ports are timed against one set of budgets that must hold in every context (Maipure-VPK plan, Slice ports).
+The budgets are the delay outside the slice, counted from the slice's mean clock arrival, and the margins are the least over the eight contexts, the three modes and both corners of the routed top (``make slice_budgets``, run top-outline-2).
+
+====================================================  ==================================  ====================  ============================
+Port group                                            Budget outside                      Worst outside         Margin
+====================================================  ==================================  ====================  ============================
+update inputs (``in_*``)                              640 ps, 0 ps minimum                488.9 ps, 72.9 ps     151.1 ps, 72.9 ps
+write-back credit (``wb_credit``)                     640 ps, 0 ps minimum                317.9 ps, 70.1 ps     322.1 ps, 70.1 ps
+MBIST inputs (``mbist_*``)                            640 ps, 0 ps minimum                507.0 ps, 108.8 ps    133.0 ps, 108.8 ps
+reset (``rst_n``)                                     640 ps, 0 ps minimum                382.3 ps, 107.4 ps    257.7 ps, 107.4 ps
+credit and status outputs (``in_credit``, ``sts_*``)  580 ps, held 52 ps                  218.6 ps, -37.9 ps    361.4 ps, 14.1 ps
+MBIST results (``mbist_fail``)                        580 ps, held 52 ps                  364.0 ps, -23.6 ps    216.0 ps, 28.4 ps
+write-back outputs (``wb_*``)                         580 ps, held 52 ps                  478.1 ps, -61.1 ps    101.9 ps, -9.1 ps (missed)
+scan inputs                                           9,190 ps (10 cycles), 0 ps minimum  1,311.3 ps, 41.7 ps   7,878.7 ps, 41.7 ps
+scan outputs                                          9,190 ps (10 cycles), held 15 ps    1,245.2 ps, -18.5 ps  7,944.8 ps, -3.5 ps (missed)
+====================================================  ==================================  ====================  ============================
+
+The two misses are hold of outputs that the spine captures in its merge stage and scan chains, whose clocks reach those registers later than the slice's mean; the flat timing of both levels on the same layout holds every such path at the fast corner (+4.6 ps), so they are misses of the budget, not of the block.
+
 Power
 -----
 
 The block has two supply nets, ``VDD`` and ``VSS``, at the kit's 0.7 V nominal supply.
 Its static IR drop is held to 3% of the supply on each rail, from the feed points to every cell, shared as 2.2% at the top and 0.8% inside each slice.
 
-The analysis assumes that the chip feeds the block on its M9 straps through pad-sized clusters of points, about 16 um across, on a 50 um lattice for each rail.
+The analysis assumes that the chip feeds the block on its M9 straps through pad-sized clusters of points, about 16 um across.
+The sites stand on a lattice from 10 um inside each edge at no more than 35 um a step, VDD and VSS alternating as on a checkerboard, so each rail has a site for about every 2,500 um2 and a row of sites near every edge.
 This stands in for the chip's bumps.
 The chip's own drop up to those points is outside the block's 3%, and a chip plan that feeds the block less evenly must be checked again with the block's current map.
 
 The SRAMs are taken as 3 mW for each of the 32 data macros and 1 mW for each of the 8 tag macros, 104 mW in all.
 The whole block was planned at about 160 mW.
-Sign-off's power check at the workload's activity, at the typical corner, reads about 413 mW for the block: 45.58 mW for each slice, 39.1 mW of it in its macros, and 48.2 mW for the spine's own cells (the slice's and the top's whole sign-off runs, runs/slice-signoff-3.rst and runs/top-signoff-2.rst), about 3.1 W/mm2 over the die.
-At that power the top's static drop with the present grid misses its 2.2% share on VSS (2.945% in the project's own check, runs/top-grid-1.rst); a denser M8 and M9 mesh meets it and goes with the next layout pass.
+Sign-off's power check at the workload's activity, at the typical corner, reads about 417 mW for the block: 46.1 mW for each slice, 39.2 mW of it in its macros, and about 48 mW for the spine's own cells (runs/slice-outline-2.rst and runs/top-signoff-5.rst), about 4.1 W/mm2 over the die.
+At that power the project's check of the top's static drop reads 1.014% on VDD and 0.851% on VSS, within the top's 2.2% share, and with the slice's own 0.666% and 0.473% the drops add to 1.680% and 1.324% against 3% (runs/top-ir-2.rst).
+Sign-off's own check reads 4.18% and 3.93% at the points where it enters each slice's current, one on each slice's M6 supply strap at the middle of the slice, and 0.81% or less at every other instance.
 
 Test
 ----
@@ -104,15 +129,17 @@ The block must be flushed before the test, and every line is invalid afterwards.
 Sign-off figures
 ----------------
 
-These figures are given from the run that signs the block off, and are not measured yet.
+The figures come from the two levels' whole sign-off runs on the reshaped layout (runs/slice-outline-2.rst, SIGNOFF PASS, and runs/top-signoff-5.rst, which is not a pass: hold at FF misses by 2.5 ps on six endpoints and three pins exceed the slew limit).
 
-=====================================  ==========
+=====================================  ==========================================================
 Figure                                 Value
-=====================================  ==========
-die size                               not measured
-clock insertion delay, each corner     not measured
-power at the workload                  not measured
-IR drop, top and slice                 not measured
-scan chain lengths                     not measured
-MBIST cycles on the netlist            not measured
-=====================================  ==========
+=====================================  ==========================================================
+die size                               278.748 x 362.34 um (101,002 um2); slice 132.192 x 56.43 um
+clock insertion delay, top             485.2 ps at SS, 362.1 ps at TT, 289.5 ps at FF (mean arrival at the registers)
+clock insertion delay, slice           272.1 ps at SS, 184.8 ps at TT, 136.9 ps at FF (the slice's own run)
+port registers' window, top            within 21.1 ps of the mean clock arrival (47.6 ps allowed)
+power at the workload                  416.5 mW at TT (46.1 mW a slice)
+IR drop, top and slice                 top 1.014% VDD, 0.851% VSS (project's check); slice 0.666%, 0.473%
+scan chain lengths                     16 spine chains up to 985 flops, 64 slice chains up to 613
+MBIST cycles on the netlist            1,949
+=====================================  ==========================================================

@@ -60,3 +60,6 @@ top-signoff-4,top,signoff,4.07,0,0.66,,0,14767,e8cd39c,whole sign-off of P6 rebu
 slice-sram-1,slice,sram,60.0,,,,,,8461b9a,SRAM path setup slack at SS on the slice of slice-signoff-4 (make sram_slack): worst 60.0 ps into data macro inputs in func and 300.8 ps in mbist; read data 235.2 ps; limit 40 ps
 mbist-faults-1,top,function,,,,,,,6c2fd74,28 of 30 mutants caught (19 of 20 control) with a fault in every macro; slice 29 of 30 (19 of 20) with its own memory-test bench
 slice-outline-2,slice,signoff,53.1,0,8.2,,0,7460,efb2495,reshaped slice 132.192 x 56.43 um with the update split by pair and one budget split (640 in; 580 out; outputs held 52 ps): SIGNOFF PASS (28 checks); SRAM inputs +67.4 ps; IR 0.666%/0.473%; 46.1 mW
+top-outline-2,top,route,16.0,0,4.2,10904,0,101002,2f2c278,reshaped top 278.748 x 362.34 um (88.02 um head band) with merge strips in the gaps and M5-M7 pin-access reserve at 10%: detailed routing 0 violations; ECO own view setup +16.0 hold +4.2 ps; slice budgets miss output hold (61.1 ps against 52)
+top-signoff-5,top,signoff,15.4,0,-2.5,,0,101002,2f2c278,whole sign-off of the reshaped top: SIGNOFF FAIL (26 checks pass; hold -2.5 ps on 6 endpoints at FF and 3 slews over 320 ps fail; ir open under its tool row at 4.19%/3.93%); 416.49 mW; mutants 27/30
+top-ir-2,top,ir,,,,,,,2f2c278,own IR check of the reshaped top 1.014% VDD / 0.851% VSS; IR sum 1.680%/1.324%; sign-off's ir 4.19%/3.93% at the slices' injection nodes, every other instance within 0.81%
