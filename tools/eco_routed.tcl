@@ -1,7 +1,8 @@
 # ECO stage on a routed database: setup and hold repaired on extracted parasitics, the changed nets
 # routed again, fillers laid again. Uses the layout tool's own repair of routed designs.
 # Inputs: ECO_IN (routed database with fillers), ECO_OUT, ECO_SDC, ECO_RULES (extraction rules),
-# ECO_SETUP_MARGIN and ECO_HOLD_MARGIN (ps), ECO_VT_SWAP (the project's threshold swap), LAYOUT_LIBS_SS,
+# ECO_SETUP_MARGIN and ECO_HOLD_MARGIN (ps), ECO_SLEW_MARGIN (percent, optional), ECO_VT_SWAP (the project's
+# threshold swap), LAYOUT_LIBS_SS,
 # LAYOUT_LIBS_FF, DONT_USE_CELLS.
 
 proc worst {label} {
@@ -64,8 +65,13 @@ vt_swap_setup $::env(ECO_SETUP_MARGIN) $::env(ECO_HOLD_MARGIN)
 reread_constraints
 worst swapped
 
+# an optional slew margin (percent of the limit) for the repair of slew and capacitance limits
+set slew_args {}
+if {[info exists ::env(ECO_SLEW_MARGIN)]} {
+  set slew_args [list -design_args [list -slew_margin $::env(ECO_SLEW_MARGIN)]]
+}
 repair_routed_timing -setup_margin $::env(ECO_SETUP_MARGIN) -hold_margin $::env(ECO_HOLD_MARGIN) \
-  -extract_args [list -ext_model_file $::env(ECO_RULES)]
+  -extract_args [list -ext_model_file $::env(ECO_RULES)] {*}$slew_args
 
 filler_placement [dict keys $fillers]
 check_placement
