@@ -109,11 +109,16 @@ $(TOP_DIR)/routed.def: $(TOP_DIR)/cts.def $(call content,$(TOP_ROUTE_HOOKS))
 eco_top: $(TOP_DIR)/eco.def
 
 TOP_ECO_SCRIPT := $(ROOT)/tools/eco_routed.tcl
+# Sign-off read hold 6.7 ps below the stage's own extraction (-2.5 against +4.2 ps, runs/top-signoff-5.rst) and
+# three slews of up to 371 ps that the stage saw within the 320 ps limit, so the stage aims 12 ps above hold
+# and 20% below the slew limit.
+TOP_ECO_HOLD_MARGIN := 12
+TOP_ECO_SLEW_MARGIN := 20
 $(TOP_DIR)/eco.def: $(TOP_DIR)/routed.def $(call content,$(TOP_ECO_SCRIPT) $(ROOT)/flow/scripts/vt_swap.tcl)
 	rm -f $(TOP_RESULTS)/6_*
 	ECO_IN=$(TOP_RESULTS)/5_4_routed.odb ECO_OUT=$(TOP_RESULTS)/5_route.odb ECO_SDC=$(TOP_SDC) \
-	  ECO_RULES=$(FLOW_HOME)/platforms/asap7/rcx_patterns.rules ECO_SETUP_MARGIN=10 ECO_HOLD_MARGIN=5 \
-	  ECO_VT_SWAP=$(ROOT)/flow/scripts/vt_swap.tcl \
+	  ECO_RULES=$(FLOW_HOME)/platforms/asap7/rcx_patterns.rules ECO_SETUP_MARGIN=10 ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) \
+	  ECO_SLEW_MARGIN=$(TOP_ECO_SLEW_MARGIN) ECO_VT_SWAP=$(ROOT)/flow/scripts/vt_swap.tcl \
 	  DONT_USE_CELLS="$(SYNTH_DONT_USE)" LAYOUT_LIBS_SS="$(call asap7_libs,SS,$(TOP_VT)) $(TOP_SLICE_SS)" \
 	  LAYOUT_LIBS_FF="$(call asap7_libs,FF,$(TOP_VT)) $(TOP_SLICE_FF)" \
 	  $(call pnr_script,$(TOP_THREADS),$(TOP_DIR)/eco.log) $(TOP_ECO_SCRIPT)
