@@ -522,6 +522,21 @@ On the first routed top that wire and the register's clock-to-output reached 559
 The residual skew between the two levels' trees counts against the margin, and the flat timing of both levels with extracted parasitics checks every context.
 The slice budgets are the project's own and are not locked.
 
+Repair targets
+~~~~~~~~~~~~~~
+
+The flow repairs timing three times: after the clock tree on estimated wires, not after global routing (there it buffered nearly every net for margins that no limit asks for), and in an ECO stage on the routed database with its own extraction.
+Sign-off extracts again and times the top with the slices' timing views, so the ECO stage aims above zero by the gap measured between the two on the same layout.
+
+======================  ============  ================================  =======================================================================================================================================================
+Stage                   Setup target  Hold target                       Reason
+======================  ============  ================================  =======================================================================================================================================================
+after the clock tree    10 ps         15 ps                             estimated wires
+slice ECO               10 ps         5 ps                              sign-off read the slice at +53.1 ps and +8.2 ps where the stage read +27.4 and +9.0 ps in the layout's own mode
+slice SRAM input paths  40 ps more    as above                          the requirement's 40 ps, as setup uncertainty at the macros' clock pins in the layout's own mode
+top ECO                 10 ps         12 ps; slews 20% under the limit  sign-off read hold 6.7 ps below the stage (-2.5 against +4.2 ps, runs/top-signoff-5.rst); with 12 ps it reads +3.4 ps (runs/top-eco-2.rst), while the slew margin left three slews over the limit
+======================  ============  ================================  =======================================================================================================================================================
+
 Power and IR drop
 -----------------
 

@@ -63,3 +63,4 @@ slice-outline-2,slice,signoff,53.1,0,8.2,,0,7460,efb2495,reshaped slice 132.192 
 top-outline-2,top,route,16.0,0,4.2,10904,0,101002,2f2c278,reshaped top 278.748 x 362.34 um (88.02 um head band) with merge strips in the gaps and M5-M7 pin-access reserve at 10%: detailed routing 0 violations; ECO own view setup +16.0 hold +4.2 ps; slice budgets miss output hold (61.1 ps against 52)
 top-signoff-5,top,signoff,15.4,0,-2.5,,0,101002,2f2c278,whole sign-off of the reshaped top: SIGNOFF FAIL (26 checks pass; hold -2.5 ps on 6 endpoints at FF and 3 slews over 320 ps fail; ir open under its tool row at 4.19%/3.93%); 416.49 mW; mutants 27/30
 top-ir-2,top,ir,,,,,,,2f2c278,own IR check of the reshaped top 1.014% VDD / 0.851% VSS; IR sum 1.680%/1.324%; sign-off's ir 4.19%/3.93% at the slices' injection nodes, every other instance within 0.81%
+top-eco-2,top,eco,12.5,0,3.4,,0,101002,48bad99,ECO targets raised (hold 12 ps; slews 20% under the limit): sign-off slack passes (setup +12.5; hold +3.4 ps); electrical 3 slews at SS up to 410.3 ps; no whole run on this layout
