@@ -32,4 +32,5 @@ slews over 320 ps   3 at SS                         3 at SS, 1 at TT and FF
 The hold miss is closed.
 The slews are not: the margin did not reach them, and the worst is now another input of the second row's transport registers (``slice_in_index[6]``). In the first run such an input (``slice_in_index[13]``) was driven by a buffer that the flow had moved 24 um from the spine column, 52 um from the register across it.
 Their cure is in the placement of those buffers, not in the ECO's margin, and was not tried in this pass.
-Not run on this layout: the other checks of a whole sign-off run (the figures of runs/top-signoff-5.rst are those of the layout before this change) and the project's checks.
+The project's checks that CI runs on the routed top were run again on it: equivalence of the final netlist, scan shift through all 80 chains and flat timing pass (setup +13.4 ps at SS, hold +6.5 ps at FF, across the slice boundary +150.5 and +10.9 ps), with their bad-input twins; the slice budgets still miss the write-back outputs' hold (61.4 ps asked against 52 ps).
+Not run on this layout: the other checks of a whole sign-off run (the figures of runs/top-signoff-5.rst are those of the layout before this change).

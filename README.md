@@ -18,8 +18,8 @@ Figures of the top come from the layout that the make targets of commit 2f2c278 
 |---|---|---|---|
 | Clock, SS, slice | 952 ps | setup +53.1 ps at SS, hold +8.2 ps at FF, every mode (sign-off, routed, extracted); port registers within 6.6 ps of the mean clock arrival | slice-outline-2 |
 | Clock, SS, top | 952 ps | setup +12.5 ps at SS and hold +3.4 ps at FF in every mode after the raised ECO targets (top-eco-2; the whole run, before them, read +15.4 ps and missed hold by 2.5 ps on 6 endpoints); 3 pins over the 320 ps slew limit (see Open); port registers within 21.1 ps of the mean clock arrival (window 47.6 ps), clock slew 46.4 ps at TT, insertion 485.2 ps at SS | top-signoff-5, top-eco-2 |
-| Flat timing, both levels | met in every mode | setup +15.6 ps (SS), hold +4.6 ps (FF) in every mode; across the slice boundary +157.0 ps and +5.5 ps | top-outline-2 (`make flat_timing`) |
-| Slice port budgets, eight contexts | one set that holds | one split in every mode (640 ps in, 580 ps out, outputs held 52 ps, scan ports 300 ps inside): inputs and output setup hold with 101.9 ps or more; output hold missed by up to 9.1 ps on the write-back outputs and 3.5 ps on the scan outputs (see Open) | top-outline-2 (`make slice_budgets`) |
+| Flat timing, both levels | met in every mode | setup +13.4 ps (SS), hold +6.5 ps (FF) in every mode; across the slice boundary +150.5 ps and +10.9 ps (layout with the raised ECO targets; +15.6 and +4.6 ps before them) | top-eco-2, top-outline-2 (`make flat_timing`) |
+| Slice port budgets, eight contexts | one set that holds | one split in every mode (640 ps in, 580 ps out, outputs held 52 ps, scan ports 300 ps inside): inputs and output setup hold with 101.9 ps or more; output hold missed by up to 9.4 ps on the write-back outputs and 3.5 ps on the scan outputs (see Open) | top-outline-2 (`make slice_budgets`) |
 | SRAM paths, slice | 40 ps setup slack on every functional SRAM input and read-data path, collars in | met at SS in func and mbist (`make sram_slack`, routed, extracted): worst +67.4 ps into a data macro's inputs in func, +263.9 ps in mbist, read data +171.9 ps (tag macro) | slice-outline-2 |
 | Throughput | 1,000 atomics per slice per kcycle | 1000 | bench test=workload |
 | MBIST | 4,000 cycles or fewer | 1,949 (RTL and both slice netlists); a fault in every macro sets all 40 fail bits | bench test=mbist, test=mbist_fault, slice gatesim |
@@ -49,7 +49,7 @@ Closed:
 Open (signoff/pending lists each with its figure):
 - The top's whole sign-off on the reshaped layout (runs/top-signoff-5.rst) ended SIGNOFF FAIL, 26 checks passed, ir open under its 'tool:' row, and two checks failed: hold at FF by 2.5 ps on 6 endpoints (a slice's write-back outputs into the fourth row's merge registers, where the ECO stage's own extraction read +4.2 ps) and the 320 ps slew limit on 3 pins (371.3 ps at most). The ECO stage's targets were then raised by the measured gap (12 ps of hold, slews 20% under the limit); sign-off's slack check passes on the new layout (setup +12.5 ps, hold +3.4 ps), but its electrical check still finds 3 slews at SS (410.3 ps at most) and 1 at TT and FF, on inputs of the transport stage in the gaps beside the spine column, which is a pending row (runs/top-eco-2.rst). No whole run was made on the new layout, so the top is not signed off.
 - Sign-off's ir check (pending row with a 'tool:' reason): it enters each hardened slice's whole current at one node on each of the slice's 11 M6 supply straps, all at the slice's middle x, so the current leaves through the one or two M7 straps beside that point; it reads 4.18% and 3.93% there, while every other instance is within 0.81% and the project's check with the current at the slice's pins reads 1.014% and 0.851% (runs/top-ir-2.rst gives the solver's lines).
-- Slice budgets: the routed contexts ask the write-back outputs to hold up to 61.1 ps past the slice's mean clock arrival against the split's 52 ps (short by up to 9.1 ps in four contexts) and the scan outputs 18.5 ps against 15 ps; inputs and output setup hold with 101.9 ps or more, and the flat timing of both levels holds these paths (+4.6 ps at FF). The next split needs both levels built again (CI lists `slice_budgets` as a known miss in checks/ci_pending, and `signoff_top_layout` until a clean build has passed its raised ECO targets).
+- Slice budgets: the routed contexts ask the write-back outputs to hold up to 61.4 ps past the slice's mean clock arrival against the split's 52 ps (short by up to 9.4 ps in four contexts, on the layout with the raised ECO targets) and the scan outputs 18.5 ps against 15 ps; inputs and output setup hold with 101.9 ps or more, and the flat timing of both levels holds these paths (+4.6 ps at FF). The next split needs both levels built again (CI lists `slice_budgets` as a known miss in checks/ci_pending, and `signoff_top_layout` until a clean build has passed its raised ECO targets).
 - Not done in this pass: run records for each timing class (request inputs, accept to compare, dispatch enables, scan ports, L2 outputs, hold) with the flow's repair targets set from the measured gap to sign-off; the top's insertion delay fell from about 550 ps to 485.2 ps at SS with the smaller die, and the request inputs' hold no longer misses, but their port registers' window was not reported on its own.
 - The three surviving top mutants: two valid-bit mutants that no top-level port can show (the slice's own bench catches them) and a clock inversion at a slice's collar-select register that no bench run shows (runs/top-signoff-5.rst).
 - CI was not run on this pass's checkout here; a whole `make signoff` from a clean checkout was not run either (the two levels' whole runs above were made on the build of this machine).
