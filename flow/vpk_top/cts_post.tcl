@@ -73,6 +73,7 @@ proc mend_hold_ends {} {
 mend_hold_ends
 source [file join $::env(VPK_ROOT) flow vpk_top evict.tcl]
 evict_column_buffers
+mirror_crossing_runs
 detailed_placement
 check_placement
 estimate_parasitics -placement

@@ -123,3 +123,148 @@ proc evict_column_buffers {} {
   }
   utl::info FLW 940 "buffers moved out of the spine column: $moved"
 }
+
+# Runs of one-input cells (buffers, inverters, delay cells) that repair or the placer leaves on one side of the
+# spine column while every end of theirs lies on the other side or in the column cross the column twice for
+# nothing, in the gaps whose crossings are the scarcest tracks of the top. On the layout of runs/top-eco-2.rst
+# 52 such runs (194 cells) stood in the array's height; two of them drove the transport registers of the
+# second row (slice_in_index[6], slice_in_value[17]) from the far side over wires that detailed routing took
+# down the column to the next gap and back, about 200 um for 50, at 410 and 364 ps of slew at SS.
+# mirror_crossing_runs moves each such run to the mirror place across the column; call it after
+# evict_column_buffers and before detailed_placement.
+proc box_cx {box} {expr {([$box xMin] + [$box xMax]) / 2}}
+proc box_cy {box} {expr {([$box yMin] + [$box yMax]) / 2}}
+proc mirror_crossing_runs {} {
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set left {}
+  set right {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      if {[[$inst getBBox] xMax] < [box_cx $core]} {
+        lappend left [$inst getBBox]
+      } else {
+        lappend right [$inst getBBox]
+      }
+    }
+  }
+  set column_left [tcl::mathfunc::max {*}[lmap box $left {$box xMax}]]
+  set column_right [tcl::mathfunc::min {*}[lmap box $right {$box xMin}]]
+  set array_bottom [tcl::mathfunc::min {*}[lmap box $left {$box yMin}]]
+  set array_top [tcl::mathfunc::max {*}[lmap box $left {$box yMax}]]
+  # a one-input cell: its signal input and output pins, or {} for any other cell
+  proc ::one_input {inst} {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master isSequential] || [$inst isFixed]} {
+      return {}
+    }
+    set in {}
+    set out {}
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+        continue
+      }
+      if {[$iterm isInputSignal]} {
+        lappend in $iterm
+      } elseif {[$iterm isOutputSignal]} {
+        lappend out $iterm
+      }
+    }
+    if {[llength $in] != 1 || [llength $out] != 1} {
+      return {}
+    }
+    return [list [lindex $in 0] [lindex $out 0]]
+  }
+  proc ::side_of {x column_left column_right} {
+    expr {$x < $column_left ? "L" : ($x > $column_right ? "R" : "C")}
+  }
+  proc ::in_band {box bottom top column_left column_right side} {
+    expr {[box_cy $box] >= $bottom && [box_cy $box] <= $top && [side_of [box_cx $box] $column_left $column_right] eq $side}
+  }
+  proc ::term_x {iterm} {
+    set box [[$iterm getInst] getBBox]
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+      lassign [$iterm getAvgXY] found x y
+      if {$found} {
+        return $x
+      }
+    }
+    return [box_cx $box]
+  }
+  set done [dict create]
+  set runs 0
+  set moved 0
+  foreach inst [$block getInsts] {
+    if {[dict exists $done $inst]} {
+      continue
+    }
+    set pins [one_input $inst]
+    if {![llength $pins]} {
+      continue
+    }
+    set box [$inst getBBox]
+    if {[box_cy $box] < $array_bottom || [box_cy $box] > $array_top} {
+      continue
+    }
+    set side [side_of [box_cx $box] $column_left $column_right]
+    if {$side eq "C"} {
+      continue
+    }
+    # grow the run backwards and forwards through nets of one load
+    set run [list $inst]
+    dict set done $inst 1
+    set first $inst
+    while {1} {
+      set net [[lindex [one_input $first] 0] getNet]
+      set driver NULL
+      set loads 0
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { set driver $iterm } elseif {[$iterm isInputSignal]} { incr loads }
+      }
+      if {$driver eq "NULL" || $loads != 1 || [llength [$net getBTerms]]} break
+      set previous [$driver getInst]
+      if {[dict exists $done $previous] || ![llength [one_input $previous]]} break
+      if {![in_band [$previous getBBox] $array_bottom $array_top $column_left $column_right $side]} break
+      set run [linsert $run 0 $previous]
+      dict set done $previous 1
+      set first $previous
+    }
+    set last $inst
+    while {1} {
+      set net [[lindex [one_input $last] 1] getNet]
+      set sinks [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+      if {[llength $sinks] != 1 || [llength [$net getBTerms]]} break
+      set next [[lindex $sinks 0] getInst]
+      if {[dict exists $done $next] || ![llength [one_input $next]]} break
+      if {![in_band [$next getBBox] $array_bottom $array_top $column_left $column_right $side]} break
+      lappend run $next
+      dict set done $next 1
+      set last $next
+    }
+    # the run's ends: the driver of its input, the loads of its output
+    set ends {}
+    set in_net [[lindex [one_input $first] 0] getNet]
+    foreach iterm [$in_net getITerms] {
+      if {[$iterm isOutputSignal]} { lappend ends [side_of [term_x $iterm] $column_left $column_right] }
+    }
+    foreach bterm [$in_net getBTerms] { lappend ends [side_of [box_cx [$bterm getBBox]] $column_left $column_right] }
+    set out_net [[lindex [one_input $last] 1] getNet]
+    foreach iterm [$out_net getITerms] {
+      if {[$iterm isInputSignal]} { lappend ends [side_of [term_x $iterm] $column_left $column_right] }
+    }
+    foreach bterm [$out_net getBTerms] { lappend ends [side_of [box_cx [$bterm getBBox]] $column_left $column_right] }
+    set other [expr {$side eq "L" ? "R" : "L"}]
+    if {$side in $ends || $other ni $ends} {
+      continue
+    }
+    incr runs
+    foreach cell $run {
+      set cbox [$cell getBBox]
+      set new_x [expr {$column_left + $column_right - [$cbox xMax]}]
+      $cell setLocation $new_x [$cbox yMin]
+      incr moved
+    }
+  }
+  utl::info FLW 943 "runs across the spine column mirrored: $runs, $moved cells"
+}

@@ -7,5 +7,6 @@ estimate_parasitics -placement
 repair_timing -setup -repair_tns $::env(TNS_END_PERCENT)
 source [file join $::env(VPK_ROOT) flow vpk_top evict.tcl]
 evict_column_buffers
+mirror_crossing_runs
 detailed_placement
 estimate_parasitics -placement
