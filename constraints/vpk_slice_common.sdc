@@ -71,13 +71,16 @@ if {$slice_mode ne "abstract"} {
 # contexts of the reshaped top took up to 600.0 ps before an input (in_value of slice 1), 540.7 ps after an
 # output (wb_valid of slice 6), and the spine's capture registers asked the outputs to hold 44.7 ps past the
 # slice's mean clock arrival (wb_addr of slice 0). The split gives the outside 640 ps before inputs and 580 ps
-# after outputs, and holds the outputs 52 ps: the slice keeps 952 - 640 - 30 = 282 ps for its input paths and
-# 342 ps for its output paths, less the flop's setup. Minimum input delays are 0 for hold.
+# after outputs: the slice keeps 952 - 640 - 30 = 282 ps for its input paths and 342 ps for its output paths,
+# less the flop's setup. Minimum input delays are 0 for hold. The outputs hold 66 ps: the top built to the
+# first hold of 52 ps asked up to 61.4 ps of it (wb_data[25] of slice 6, runs/top-eco-2.rst), and the top's
+# flow now takes the slices' clock-to-output early by a margin (its flow constraints), so that its repair does
+# not lean on the slices' holding longer than this.
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 set input_budget 640
 set output_budget 580
-set output_hold -52
+set output_hold -66
 set slice_inputs [all_inputs -no_clocks]
 set_input_delay {*}$outside -max $input_budget $slice_inputs
 set_input_delay {*}$outside -min 0 $slice_inputs
@@ -96,7 +99,7 @@ if {$slice_mode in {flow abstract}} {
 # 10000 - 300 - 30 = 9670 outside at the shift's 10 ns period. With 172 ps inside, a chain's first port register,
 # clocked 44 ps ahead of the mean with two hold buffers in front of it, missed setup by 0.6 ps at SS. The routed
 # top took up to 1,239.5 ps outside (run slice-budgets-1), which the shift's period holds. The scan outputs hold
-# 15 ps past the mean clock arrival (the top's chains took up to 10.1 ps).
+# 22 ps past the mean clock arrival (the reshaped top's chains asked up to 18.5 ps, scan_out[0] of slice 6).
 set scan_inputs [get_ports scan_in*]
 set scan_outputs [get_ports scan_out*]
 switch $slice_mode {
@@ -104,12 +107,12 @@ switch $slice_mode {
   abstract {
     set_input_delay {*}$outside -max 622 $scan_inputs
     set_output_delay {*}$outside -max 622 $scan_outputs
-    set_output_delay {*}$outside -min -15 $scan_outputs
+    set_output_delay {*}$outside -min -22 $scan_outputs
   }
   shift {
     set_input_delay {*}$outside -max 9670 $scan_inputs
     set_output_delay {*}$outside -max 9670 $scan_outputs
-    set_output_delay {*}$outside -min -15 $scan_outputs
+    set_output_delay {*}$outside -min -22 $scan_outputs
   }
   default {
     # The scan ports serve only the shift: with scan_en held at 0 above, every scan flop takes its D input, the
@@ -122,6 +125,6 @@ switch $slice_mode {
     set_multicycle_path -hold 9 -to $scan_outputs
     set_input_delay {*}$outside -max 9190 $scan_inputs
     set_output_delay {*}$outside -max 9190 $scan_outputs
-    set_output_delay {*}$outside -min -15 $scan_outputs
+    set_output_delay {*}$outside -min -22 $scan_outputs
   }
 }

@@ -18,3 +18,11 @@ set_multicycle_path -setup 10 -to [get_ports {scan_out[*]}]
 set_multicycle_path -hold 9 -to [get_ports {scan_out[*]}]
 
 source [file join [file dirname [info script]] vpk_top_common.sdc]
+
+# The slices hold their write-back and scan outputs only as long as their budget (the slice constraints), while
+# their timing views give each output's own clock-to-output, which is longer on most pins; the top built on the
+# views then asked the outputs to hold up to 61.4 ps against a budget of 52 ps (runs/top-eco-2.rst). The flow
+# takes the slices' clock-to-output 10% early, 5% more than the on-chip variation above, about 12 ps at FF, so
+# that its hold repair leaves the top's capture paths the margin of the budget. Sign-off's modes keep 5%.
+set_timing_derate -early -cell_delay 0.90 [get_cells -filter "ref_name == vpk_slice" *]
+
