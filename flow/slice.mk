@@ -136,4 +136,4 @@ $(SLICE_DIR)/abstract/$(SLICE)_TT.lib: $(SLICE_DIR)/$(SLICE).gds $(call content,
 	done
 
 signoff_slice: $(SLICE_DIR)/abstract/$(SLICE)_TT.lib
-	signoff run signoff/$(SLICE).toml --out $(BUILD)/signoff_slice
+	signoff run signoff/$(SLICE).toml $(SIGNOFF_ARGS) --out $(BUILD)/signoff_slice

@@ -136,7 +136,7 @@ $(TOP_DIR)/$(TOP).gds: $(TOP_DIR)/eco.def $(TOP_SLICE_GDS)
 	cp $(TOP_RESULTS)/6_final.gds $@
 
 signoff_top: $(TOP_DIR)/$(TOP).gds
-	signoff run signoff/$(TOP).toml --out $(BUILD)/signoff_top
+	signoff run signoff/$(TOP).toml $(SIGNOFF_ARGS) --out $(BUILD)/signoff_top
 
 # the feed points of the IR analysis follow the M9 straps; the file is committed with its generator
 .PHONY: power_sources
