@@ -228,3 +228,17 @@ sram_slack_fault: $(FLAT_SLICE_SPEF)
 	grep -qE '^FAIL (func|mbist): 0 macros measured' $(SRAM_DIR)_fault/missing.log
 	awk '/^macro /{ table = 1 } /^(FAIL|SRAM)/{ table = 0 } table' $(SRAM_DIR)_fault/planted.log
 	@echo "the SRAM slack check failed on the 852 ps clock and on the missing SPEF, as it must"
+
+# the 40 macros' MBIST order: fail bit, step and first and last cycle at the pins, from the RTL and the final
+# netlists' instance names, held against the bench's memory-test runs
+.PHONY: macro_test_order macro_test_order_check macro_test_order_fault
+MACRO_TOP_NETLIST ?= $(SCAN_TOP_NETLIST)
+MACRO_SLICE_NETLIST ?= $(SCAN_SLICE_NETLIST)
+MACRO_DIR ?= $(CHECK_DIR)/mbist
+MACRO_LIST ?= $(MACRO_DIR)/vpk_macro_test_order.txt
+
+macro_test_order:
+	mkdir -p $(MACRO_DIR)
+	python3 checks/macro_test_order.py --top-netlist $(MACRO_TOP_NETLIST) --slice-netlist $(MACRO_SLICE_NETLIST) \
+	  --out $(MACRO_LIST)
+
