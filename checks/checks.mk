@@ -44,15 +44,20 @@ SCAN_TOP_NETLIST ?= $(BUILD)/vpk_top/vpk_top.v
 SCAN_SLICE_NETLIST ?= $(BUILD)/vpk_slice/vpk_slice.v
 SCAN_TOP_CHAINS ?= $(BUILD)/vpk_top/scan_chains.txt
 SCAN_SLICE_CHAINS ?= $(BUILD)/vpk_slice/results/asap7/vpk_slice/base/scan_chains.txt
+SCAN_TOP_DEF ?= $(BUILD)/vpk_top/vpk_top.def
 SCAN_DIR ?= $(CHECK_DIR)/scan
 SCAN_LIST := $(SCAN_DIR)/vpk_top_scan_chains.txt
+SCAN_HANDOFF := $(SCAN_DIR)/vpk_top_scan_chains
 
 .PHONY: scan_chain_list scan_shift scan_shift_fault
 
+# the list that the shift check reads, and the hand-off form traced in the final netlists (.csv, every flop;
+# .rst, the chains and the slices' orientations in the layout)
 scan_chain_list:
 	mkdir -p $(SCAN_DIR)
 	python3 checks/scan_chain_list.py --top-chains $(SCAN_TOP_CHAINS) --slice-chains $(SCAN_SLICE_CHAINS) \
-	  --top-netlist $(SCAN_TOP_NETLIST) --slice-netlist $(SCAN_SLICE_NETLIST) --out $(SCAN_LIST)
+	  --top-netlist $(SCAN_TOP_NETLIST) --slice-netlist $(SCAN_SLICE_NETLIST) --out $(SCAN_LIST) \
+	  --top-def $(SCAN_TOP_DEF) --csv $(SCAN_HANDOFF).csv --rst $(SCAN_HANDOFF).rst
 
 scan_shift: scan_chain_list
 	SIM_NETLIST="$(SIM_NETLIST)" checks/scan_shift.sh $(SCAN_TOP_NETLIST) $(SCAN_SLICE_NETLIST) $(SCAN_LIST) $(SCAN_DIR)/shift
@@ -255,3 +260,20 @@ macro_test_order_check: macro_test_order $(TB_DIR)/files.f
 # seen to fail: one list with two macros' fail bits swapped, one with a first cycle a cycle late
 macro_test_order_fault: macro_test_order $(TB_DIR)/files.f
 	MACRO_SIM='$(MACRO_SIM)' MACRO_JOBS=$(MACRO_JOBS) checks/macro_test_order_fault.sh $(MACRO_LIST) $(MACRO_DIR)/fault
+
+# the hand-off form seen to fail: slice 2 of the left column placed N in a copy of the layout's components
+.PHONY: scan_chain_list_fault
+scan_chain_list_fault:
+	rm -rf $(SCAN_DIR)/list_fault && mkdir -p $(SCAN_DIR)/list_fault
+	awk '$$2 == "gen_slice\\[2\\].u_slice" && $$3 == "vpk_slice" { sub(/ FN ;/, " N ;") } { print } /^END COMPONENTS/ { exit }' \
+	  $(SCAN_TOP_DEF) > $(SCAN_DIR)/list_fault/vpk_top.def
+	grep -q '^ *- gen_slice\\\[2\\\]\.u_slice vpk_slice .* N ;' $(SCAN_DIR)/list_fault/vpk_top.def
+	! python3 checks/scan_chain_list.py --top-chains $(SCAN_TOP_CHAINS) --slice-chains $(SCAN_SLICE_CHAINS) \
+	  --top-netlist $(SCAN_TOP_NETLIST) --slice-netlist $(SCAN_SLICE_NETLIST) --out $(SCAN_DIR)/list_fault/scan_chains.txt \
+	  --top-def $(SCAN_DIR)/list_fault/vpk_top.def --csv $(SCAN_DIR)/list_fault/scan_chains.csv \
+	  --rst $(SCAN_DIR)/list_fault/scan_chains.rst > $(SCAN_DIR)/list_fault/planted.log
+	cat $(SCAN_DIR)/list_fault/planted.log
+	grep -q '^slice gen_slice\[2\]\.u_slice in the left column is placed N, not FN$$' $(SCAN_DIR)/list_fault/planted.log
+	test ! -e $(SCAN_DIR)/list_fault/scan_chains.csv
+	rm $(SCAN_DIR)/list_fault/vpk_top.def
+	@echo "the scan chain list failed on the slice placed N in the left column, as it must"
