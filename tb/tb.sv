@@ -342,10 +342,8 @@ module tb;
     end
   end
 
-  // memory-test monitor
-  // With +mbist_monitor every test prints the cycles in which each macro's pins take its first and last
-  // test operation, counted from the edge at which the controller takes the start (cycle 0), so that
-  // the numbers match the length in the response.
+  // memory-test monitor (+mbist_monitor)
+  // cycles count from the edge at which the controller takes the start, as the length in the response does
   localparam int MONITORED_MACROS = NUM_SLICES * MACROS_PER_SLICE;
   bit mbist_monitor = 0;
   longint mbist_edge = -1;
