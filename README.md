@@ -23,6 +23,8 @@ Figures of the top come from the layout that the make targets of commit 2f2c278 
 | SRAM paths, slice | 40 ps setup slack on every functional SRAM input and read-data path, collars in | met at SS in func and mbist (`make sram_slack`, routed, extracted): worst +67.4 ps into a data macro's inputs in func, +263.9 ps in mbist, read data +171.9 ps (tag macro) | slice-outline-2 |
 | Throughput | 1,000 atomics per slice per kcycle | 1000 | bench test=workload |
 | MBIST | 4,000 cycles or fewer | 1,949 (RTL and both slice netlists); a fault in every macro sets all 40 fail bits | bench test=mbist, test=mbist_fault, slice gatesim |
+| MBIST test order | the 40 macros with instance name, fail bit, step and first cycle, as the bench runs them | data macros together in cycles 8 to 1287 and tag macros in 1288 to 1927, counted from the controller's start, in a test of 1945 cycles (the response's count). The bench shows these cycles for every macro in all five tests of test=mbist, and a stuck bit in each macro alone sets exactly its listed bit (RTL) | `make macro_test_order_check` |
+| Scan chain hand-off | the 80 chains in port order with partition, length and flops in shift order, for both slice orientations | traced in the final netlists and held against the layout's chain lists, with the left column placed FN and the right N in the top's DEF, and the order through a slice is the slice netlist's in both orientations. Run only on an older complete build, not on the current layout | `make scan_chain_list` |
 | Slice utilization | 62% | 62.5% placed (the floorplan check reads 62.1%) | slice-outline-2 |
 | Slice static IR | 0.8% | 0.666% VDD, 0.473% VSS | slice-outline-2 |
 | Top static IR and sum | 2.2%, 3% together | the project's own check (`make ir_top`, each slice's current at its pins): 1.014% VDD, 0.851% VSS; sum with the slice 1.680% and 1.324% (`make ir_sum`). Sign-off's ir check reads 4.18% and 3.93% at the nodes where it enters each slice's current, every other instance within 0.81% (a tool limit, see Open) | top-signoff-5, runs/top-ir-2.rst |
@@ -61,7 +63,7 @@ The test command, which CI runs, is
     make ci
 
 It lints the RTL at 8 and 4 slices, runs the four-state reset check, takes the slice to GDS through its ECO stage and runs sign-off's routing and slack checks on it and the project's SRAM path slack check with its bad-input twin, takes the top at full size through placement, clock tree, routing, the ECO stage and GDS, runs the early sign-off on each placed level, holds the placed layouts to the floorplan and scan targets, proves both levels' last netlists equal to the RTL, runs the scan shift check through every chain of the routed top, runs the scan-port proof, the flat timing of both levels and the slice budgets in the eight routed contexts, each with its bad-input twin, runs sign-off's routing and slack checks on the routed top, and runs the sign-off command's lock, design, bench, mutant and coverage checks at both levels.
-Other targets: `make tb` (every testbench run in the simulator), `make model` (the Murphi models, outside CI), `make synth_4slice` (the 4-slice build), `make route_slice eco_slice gds_slice views_slice signoff_slice` (the slice to GDS, its views and its whole sign-off), `make cts_top grt_top route_top eco_top gds_top signoff_top picture_top`, `make floorplan_check`, `make reset_check`, `make scan_shift`, `make scan_ports` (with `scan_ports_fault`), `make equiv_slice equiv_top`, `make flat_timing slice_budgets sram_slack ir_top ir_sum` (each with a `_fault` twin that must fail; `ir_top` reads the power of the top's whole sign-off run and the slice's), `make power_sources` (the IR analysis's feed points), and `make signoff`, which rebuilds both levels from the checkout, runs each level's whole sign-off and then the project's checks.
+Other targets: `make tb` (every testbench run in the simulator), `make model` (the Murphi models, outside CI), `make synth_4slice` (the 4-slice build), `make route_slice eco_slice gds_slice views_slice signoff_slice` (the slice to GDS, its views and its whole sign-off), `make cts_top grt_top route_top eco_top gds_top signoff_top picture_top`, `make floorplan_check`, `make reset_check`, `make scan_shift`, `make scan_ports` (with `scan_ports_fault`), `make scan_chain_list` (the scan chain list and its hand-off form, with `scan_chain_list_fault`), `make macro_test_order` (the MBIST test-order list, build/checks/mbist/vpk_macro_test_order.txt) and `make macro_test_order_check` (the list against the bench, with `macro_test_order_fault`), `make equiv_slice equiv_top`, `make flat_timing slice_budgets sram_slack ir_top ir_sum` (each with a `_fault` twin that must fail; `ir_top` reads the power of the top's whole sign-off run and the slice's), `make power_sources` (the IR analysis's feed points), and `make signoff`, which rebuilds both levels from the checkout, runs each level's whole sign-off and then the project's checks.
 
 The flow needs OpenROAD-flow-scripts with its ASAP7 platform, OpenROAD, Verilator, Yosys, the sign-off command `signoff` (the project's sign-off: only its SIGNOFF PASS counts as signed off), and the synthesis, layout, simulation and equivalence tools named in tools/README.rst, which also says which tool runs each step.
 CI's last complete run in a clean clone (the landing of the previous closure pass) took 4,622 s, 77 minutes, against an aim of 30 minutes and a limit of 180. CI has not been run on this pass's checkout here.
