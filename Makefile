@@ -26,6 +26,7 @@ include tools/tools.mk
 -include flow/top.mk
 -include flow/sizing.mk
 include checks/checks.mk
+-include flow/views.mk
 
 .PHONY: all
 all: rtl

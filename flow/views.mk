@@ -1,0 +1,163 @@
+# hand-off views of both levels from the final routed databases, collected in one folder
+VIEWS_DIR ?= $(BUILD)/views
+VIEWS_WORK ?= $(BUILD)/views_work
+VIEWS_THREADS ?= 4
+
+# inputs: the final layouts of both levels and the checkout's constraints
+VIEWS_TOP_DIR ?= $(TOP_DIR)
+VIEWS_SLICE_DIR ?= $(SLICE_DIR)
+VIEWS_TOP_DB ?= $(VIEWS_TOP_DIR)/results/asap7/$(TOP)/base/6_final.odb
+VIEWS_SLICE_DB ?= $(VIEWS_SLICE_DIR)/results/asap7/$(SLICE)/base/6_final.odb
+VIEWS_TOP_GDS ?= $(VIEWS_TOP_DIR)/$(TOP).gds
+VIEWS_SLICE_GDS ?= $(VIEWS_SLICE_DIR)/$(SLICE).gds
+VIEWS_TOP_NETLIST ?= $(VIEWS_TOP_DIR)/$(TOP).v
+VIEWS_SLICE_NETLIST ?= $(VIEWS_SLICE_DIR)/$(SLICE).v
+VIEWS_TOP_DEF ?= $(VIEWS_TOP_DIR)/$(TOP).def
+VIEWS_SLICE_DEF ?= $(VIEWS_SLICE_DIR)/$(SLICE).def
+VIEWS_SLICE_ABSTRACT ?= $(VIEWS_SLICE_DIR)/abstract
+VIEWS_TOP_CHAINS ?= $(VIEWS_TOP_DIR)/scan_chains.txt
+VIEWS_SLICE_CHAINS ?= $(VIEWS_SLICE_DIR)/results/asap7/$(SLICE)/base/scan_chains.txt
+VIEWS_SDC ?= $(ROOT)/constraints
+VIEWS_TEST_ORDER ?= $(CHECK_DIR)/mbist/vpk_macro_test_order.txt
+VIEWS_RULES ?= $(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
+
+VIEWS_CORNERS := SS TT FF
+VIEWS_MODES := func mbist shift
+VIEWS_SUPPLY_LAYERS := M8 M9
+VIEWS_TECH_LEF := $(ASAP7_LEF_DIR)/asap7_tech_1x_201209.lef
+
+# the Liberty header's comment on every model of either level
+VIEWS_ESTIMATE := Estimate: the SRAM macros (fakeram7_64x28, fakeregfile_128x64) have a typical view only, taken at every corner \
+  with a derate of 10% on their arcs from the constraints.
+
+VIEWS_FILES := $(addprefix $(VIEWS_DIR)/, \
+  $(TOP).gds $(SLICE).gds $(TOP).lef $(SLICE).lef \
+  $(foreach corner,$(VIEWS_CORNERS),$(TOP)_$(corner).lib $(SLICE)_$(corner).lib) \
+  $(TOP).v $(SLICE).v $(TOP).spef $(SLICE).spef \
+  $(foreach mode,$(VIEWS_MODES),$(TOP)_$(mode).sdc $(SLICE)_$(mode).sdc) \
+  $(SLICE)_budgets.txt $(TOP)_scan_chains.txt vpk_macro_test_order.txt)
+
+VIEWS_SCRIPTS := $(ROOT)/flow/scripts
+# $(call views_run,SCRIPT,LOG): one session of the router on a script of flow/scripts
+views_run = $(call pnr_script,$(VIEWS_THREADS),$(VIEWS_WORK)/$(2).log) $(VIEWS_SCRIPTS)/$(1)
+
+# $(call views_record,GROUP,SOURCE): the file's line in the manifest, with the commit that made it
+views_record = mkdir -p $(VIEWS_WORK)/records && \
+  state=$$(test -z "$$(git -C $(ROOT) status --porcelain --untracked-files=no)" && echo clean || echo modified) && \
+  echo "$(notdir $@) $(1) $$(git -C $(ROOT) rev-parse HEAD) $$state $(abspath $(2))" > $(VIEWS_WORK)/records/$(notdir $@)
+
+# $(call views_mark,IN,OUT): a copy of a timing model whose header says what it rests on
+views_mark = sed '0,/^  comment : "";$$/s//  comment : "$(VIEWS_ESTIMATE)";/' $(1) > $(2) && grep -q '^  comment : "Estimate:' $(2)
+
+.PHONY: views views_gds views_lef views_lib views_netlist views_spef views_sdc views_lists
+
+views: $(VIEWS_DIR)/MANIFEST.txt
+
+views_gds: $(addprefix $(VIEWS_DIR)/,$(TOP).gds $(SLICE).gds)
+views_lef: $(addprefix $(VIEWS_DIR)/,$(TOP).lef $(SLICE).lef)
+views_lib: $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/$(TOP)_$(corner).lib $(VIEWS_DIR)/$(SLICE)_$(corner).lib)
+views_netlist: $(addprefix $(VIEWS_DIR)/,$(TOP).v $(SLICE).v)
+views_spef: $(addprefix $(VIEWS_DIR)/,$(TOP).spef $(SLICE).spef)
+views_sdc: $(foreach mode,$(VIEWS_MODES),$(VIEWS_DIR)/$(TOP)_$(mode).sdc $(VIEWS_DIR)/$(SLICE)_$(mode).sdc)
+views_lists: $(addprefix $(VIEWS_DIR)/,$(SLICE)_budgets.txt $(TOP)_scan_chains.txt vpk_macro_test_order.txt)
+
+# layout
+$(VIEWS_DIR)/$(TOP).gds: $(VIEWS_TOP_GDS)
+	mkdir -p $(@D)
+	cp $< $@
+	$(call views_record,views_gds,$<)
+
+$(VIEWS_DIR)/$(SLICE).gds: $(VIEWS_SLICE_GDS)
+	mkdir -p $(@D)
+	cp $< $@
+	$(call views_record,views_gds,$<)
+
+$(VIEWS_DIR)/$(TOP).lef: $(VIEWS_TOP_GDS) $(call content,$(VIEWS_SCRIPTS)/views_lef.tcl)
+	mkdir -p $(@D) $(VIEWS_WORK)
+	test -f $(VIEWS_TOP_DB)
+	VIEWS_DB=$(VIEWS_TOP_DB) VIEWS_LEF=$@ VIEWS_SUPPLY_LAYERS="$(VIEWS_SUPPLY_LAYERS)" $(call views_run,views_lef.tcl,$(TOP)_lef)
+	$(call views_record,views_lef,$(VIEWS_TOP_DB))
+
+$(VIEWS_DIR)/$(SLICE).lef: $(VIEWS_SLICE_ABSTRACT)/$(SLICE).lef
+	mkdir -p $(@D)
+	cp $< $@
+	$(call views_record,views_lef,$<)
+
+# parasitics: the rules hold one process corner, so each level has one SPEF for all three corners
+$(VIEWS_DIR)/$(TOP).spef: $(VIEWS_TOP_GDS) $(call content,$(VIEWS_SCRIPTS)/views_parasitics.tcl)
+	mkdir -p $(@D) $(VIEWS_WORK)
+	test -f $(VIEWS_TOP_DB)
+	VIEWS_DB=$(VIEWS_TOP_DB) VIEWS_SPEF=$@ VIEWS_RULES=$(VIEWS_RULES) $(call views_run,views_parasitics.tcl,$(TOP)_spef)
+	$(call views_record,views_spef,$(VIEWS_TOP_DB))
+
+$(VIEWS_DIR)/$(SLICE).spef: $(VIEWS_SLICE_GDS) $(call content,$(VIEWS_SCRIPTS)/views_parasitics.tcl)
+	mkdir -p $(@D) $(VIEWS_WORK)
+	test -f $(VIEWS_SLICE_DB)
+	VIEWS_DB=$(VIEWS_SLICE_DB) VIEWS_SPEF=$@ VIEWS_RULES=$(VIEWS_RULES) $(call views_run,views_parasitics.tcl,$(SLICE)_spef)
+	$(call views_record,views_spef,$(VIEWS_SLICE_DB))
+
+# timing models: one session a corner, with the slice's own view of that corner
+$(VIEWS_DIR)/$(TOP)_%.lib: $(VIEWS_DIR)/$(TOP).spef $(VIEWS_DIR)/$(SLICE)_%.lib \
+  $(call content,$(VIEWS_SCRIPTS)/views_model.tcl $(wildcard $(VIEWS_SDC)/$(TOP)_*.sdc))
+	VIEWS_LIBS="$(call asap7_libs,$*,$(TOP_VT)) $(VIEWS_DIR)/$(SLICE)_$*.lib" VIEWS_DB=$(VIEWS_TOP_DB) \
+	  VIEWS_SPEF=$(VIEWS_DIR)/$(TOP).spef VIEWS_SDC=$(VIEWS_SDC)/$(TOP)_flow.sdc VIEWS_NAME=$(TOP)_$* \
+	  VIEWS_MODEL=$(VIEWS_WORK)/$(TOP)_$*.lib $(call views_run,views_model.tcl,$(TOP)_$*_lib)
+	$(call views_mark,$(VIEWS_WORK)/$(TOP)_$*.lib,$@)
+	$(call views_record,views_lib,$(VIEWS_TOP_DB))
+
+$(VIEWS_DIR)/$(SLICE)_%.lib: $(VIEWS_SLICE_ABSTRACT)/$(SLICE)_%.lib
+	mkdir -p $(@D)
+	$(call views_mark,$<,$@)
+	$(call views_record,views_lib,$<)
+
+$(VIEWS_DIR)/$(TOP).v: $(VIEWS_TOP_NETLIST)
+	mkdir -p $(@D)
+	cp $< $@
+	$(call views_record,views_netlist,$<)
+
+$(VIEWS_DIR)/$(SLICE).v: $(VIEWS_SLICE_NETLIST)
+	mkdir -p $(@D)
+	cp $< $@
+	$(call views_record,views_netlist,$<)
+
+# constraints of each mode as the timer writes them, the port budgets' reference register resolved
+# on the layout at SS and FF, so that they no longer source the sign-off installation's helper
+$(VIEWS_DIR)/$(TOP)_%.sdc: $(VIEWS_DIR)/$(TOP).spef $(VIEWS_DIR)/$(SLICE)_SS.lib $(VIEWS_DIR)/$(SLICE)_FF.lib \
+  $(call content,$(VIEWS_SCRIPTS)/views_sdc.tcl $(wildcard $(VIEWS_SDC)/$(TOP)_*.sdc))
+	VIEWS_LIBS_SS="$(call asap7_libs,SS,$(TOP_VT)) $(VIEWS_DIR)/$(SLICE)_SS.lib" \
+	  VIEWS_LIBS_FF="$(call asap7_libs,FF,$(TOP_VT)) $(VIEWS_DIR)/$(SLICE)_FF.lib" \
+	  VIEWS_DB=$(VIEWS_TOP_DB) VIEWS_SPEF=$(VIEWS_DIR)/$(TOP).spef VIEWS_SDC=$(VIEWS_SDC)/$(TOP)_$*.sdc VIEWS_OUT=$@ \
+	  $(call views_run,views_sdc.tcl,$(TOP)_$*_sdc)
+	$(call views_record,views_sdc,$(VIEWS_SDC)/$(TOP)_$*.sdc)
+
+$(VIEWS_DIR)/$(SLICE)_%.sdc: $(VIEWS_DIR)/$(SLICE).spef $(call content,$(VIEWS_SCRIPTS)/views_sdc.tcl $(wildcard $(VIEWS_SDC)/$(SLICE)_*.sdc))
+	VIEWS_LIBS_SS="$(call asap7_libs,SS,$(SLICE_VT),$(SLICE_MACROS))" \
+	  VIEWS_LIBS_FF="$(call asap7_libs,FF,$(SLICE_VT),$(SLICE_MACROS))" \
+	  VIEWS_DB=$(VIEWS_SLICE_DB) VIEWS_SPEF=$(VIEWS_DIR)/$(SLICE).spef VIEWS_SDC=$(VIEWS_SDC)/$(SLICE)_$*.sdc VIEWS_OUT=$@ \
+	  $(call views_run,views_sdc.tcl,$(SLICE)_$*_sdc)
+	$(call views_record,views_sdc,$(VIEWS_SDC)/$(SLICE)_$*.sdc)
+
+# lists for test and integration
+$(VIEWS_DIR)/$(SLICE)_budgets.txt: $(foreach mode,$(VIEWS_MODES),$(VIEWS_DIR)/$(SLICE)_$(mode).sdc) \
+  $(call content,$(ROOT)/checks/views_budgets.py)
+	python3 checks/views_budgets.py --out $@ $(foreach mode,$(VIEWS_MODES),$(mode)=$(VIEWS_DIR)/$(SLICE)_$(mode).sdc)
+	$(call views_record,views_lists,$(VIEWS_SDC)/$(SLICE)_common.sdc)
+
+$(VIEWS_DIR)/$(TOP)_scan_chains.txt: $(VIEWS_TOP_NETLIST) $(VIEWS_SLICE_NETLIST) $(VIEWS_TOP_CHAINS) $(VIEWS_SLICE_CHAINS)
+	$(MAKE) --no-print-directory scan_chain_list SCAN_TOP_NETLIST=$(VIEWS_TOP_NETLIST) SCAN_SLICE_NETLIST=$(VIEWS_SLICE_NETLIST) \
+	  SCAN_TOP_CHAINS=$(VIEWS_TOP_CHAINS) SCAN_SLICE_CHAINS=$(VIEWS_SLICE_CHAINS)
+	mkdir -p $(@D)
+	cp $(SCAN_LIST) $@
+	$(call views_record,views_lists,$(SCAN_LIST))
+
+# the list comes from its own target, which must exist
+$(VIEWS_DIR)/vpk_macro_test_order.txt: macro_test_order
+	test -s $(VIEWS_TEST_ORDER)
+	mkdir -p $(@D)
+	cp $(VIEWS_TEST_ORDER) $@
+	$(call views_record,views_lists,$(VIEWS_TEST_ORDER))
+
+$(VIEWS_DIR)/MANIFEST.txt: $(VIEWS_FILES) $(call content,$(ROOT)/checks/views_manifest.py)
+	python3 checks/views_manifest.py write --views $(VIEWS_DIR) --records $(VIEWS_WORK)/records \
+	  --rules $(VIEWS_RULES) --out $@ $(notdir $(VIEWS_FILES))
+	cat $@
