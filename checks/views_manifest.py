@@ -80,9 +80,10 @@ def verify(args):
         elif path.stat().st_size != int(size) or digest(path) != sha:
             print(f'FAIL {name}: differs from the manifest')
             failures += 1
-    print(f'manifest: {len(rows)} files, {failures} failing')
     if not rows or failures:
+        print(f'FAIL manifest: {failures} of {len(rows)} files missing or changed')
         sys.exit(1)
+    print(f'views manifest: {len(rows)} files match their sizes and checksums')
 
 
 def main():

@@ -161,3 +161,56 @@ $(VIEWS_DIR)/MANIFEST.txt: $(VIEWS_FILES) $(call content,$(ROOT)/checks/views_ma
 	python3 checks/views_manifest.py write --views $(VIEWS_DIR) --records $(VIEWS_WORK)/records \
 	  --rules $(VIEWS_RULES) --out $@ $(notdir $(VIEWS_FILES))
 	cat $@
+
+# read-back of the collected views: the manifest's checksums, each GDS in the layout viewer, the abstracts
+# in the layout tool and each level's netlist with its Liberty, SPEF and SDC in the timer, every mode at SS and FF
+.PHONY: views_check views_check_fault
+VIEWS_CHECK_DIR ?= $(CHECK_DIR)/views
+VIEWS_CHECK_PARTS ?= manifest gds lef timing
+VIEWS_CHECK_LEVELS ?= $(TOP) $(SLICE)
+VIEWS_CHECK_MODES ?= $(VIEWS_MODES)
+VIEWS_CHECK_CORNERS ?= SS FF
+
+# $(call views_libs,LEVEL,CORNER): the cell views that a level's netlist links to
+views_libs = $(if $(filter $(TOP),$(1)),$(call asap7_libs,$(2),$(TOP_VT)) $(VIEWS_DIR)/$(SLICE)_$(2).lib,\
+  $(call asap7_libs,$(2),$(SLICE_VT),$(SLICE_MACROS)))
+views_die = $$(awk '/^UNITS DISTANCE MICRONS/ { units = $$4 } /^DIEAREA/ { print $$3 / units, $$4 / units, $$7 / units, $$8 / units; exit }' $(1))
+# $(call views_check_run,NAME,COMMAND): one read-back, its output kept, a failure counted
+views_check_run = { $(2) > $(VIEWS_CHECK_DIR)/$(1).out 2>&1 || { status=1; grep -h '^FAIL' $(VIEWS_CHECK_DIR)/$(1).out \
+  || { echo "FAIL $(1): the run stopped"; tail -3 $(VIEWS_CHECK_DIR)/$(1).out; }; }; }
+views_check_runs = $(words $(if $(filter manifest,$(VIEWS_CHECK_PARTS)),1) \
+  $(if $(filter gds,$(VIEWS_CHECK_PARTS)),1 1) $(if $(filter lef,$(VIEWS_CHECK_PARTS)),1 1) \
+  $(if $(filter timing,$(VIEWS_CHECK_PARTS)),$(foreach level,$(VIEWS_CHECK_LEVELS),$(foreach mode,$(VIEWS_CHECK_MODES),$(VIEWS_CHECK_CORNERS)))))
+
+views_check:
+	mkdir -p $(VIEWS_CHECK_DIR)
+	rm -f $(VIEWS_CHECK_DIR)/summary.txt $(VIEWS_CHECK_DIR)/*.out
+	@status=0; \
+	$(if $(filter manifest,$(VIEWS_CHECK_PARTS)), \
+	  $(call views_check_run,manifest,python3 checks/views_manifest.py verify --views $(VIEWS_DIR)); \
+	  grep -h '^views manifest' $(VIEWS_CHECK_DIR)/manifest.out >> $(VIEWS_CHECK_DIR)/summary.txt;) \
+	$(if $(filter gds,$(VIEWS_CHECK_PARTS)), \
+	  $(call views_check_run,gds_$(TOP),klayout -b -r checks/views_check_gds.py -rd gds=$(VIEWS_DIR)/$(TOP).gds -rd top=$(TOP) \
+	    -rd die="$(call views_die,$(VIEWS_TOP_DEF))" -rd child=$(SLICE) -rd count=8); \
+	  $(call views_check_run,gds_$(SLICE),klayout -b -r checks/views_check_gds.py -rd gds=$(VIEWS_DIR)/$(SLICE).gds -rd top=$(SLICE) \
+	    -rd die="$(call views_die,$(VIEWS_SLICE_DEF))"); \
+	  grep -h '^views gds' $(VIEWS_CHECK_DIR)/gds_*.out >> $(VIEWS_CHECK_DIR)/summary.txt;) \
+	$(if $(filter lef,$(VIEWS_CHECK_PARTS)), \
+	  $(call views_check_run,lef,VIEWS_STEP=lef VIEWS_DIR=$(VIEWS_DIR) VIEWS_SUMMARY=$(VIEWS_CHECK_DIR)/summary.txt \
+	    VIEWS_LEFS="$(call asap7_lefs,$(TOP_VT),$(SLICE_MACROS))" VIEWS_SUPPLY_LAYERS="$(VIEWS_SUPPLY_LAYERS)" \
+	    VIEWS_DEF_$(TOP)=$(VIEWS_TOP_DEF) VIEWS_DEF_$(SLICE)=$(VIEWS_SLICE_DEF) \
+	    $(call pnr_script,$(VIEWS_THREADS),$(VIEWS_CHECK_DIR)/lef.log) checks/views_check.tcl);) \
+	$(if $(filter timing,$(VIEWS_CHECK_PARTS)), \
+	  $(foreach level,$(VIEWS_CHECK_LEVELS),$(foreach mode,$(VIEWS_CHECK_MODES),$(foreach corner,$(VIEWS_CHECK_CORNERS), \
+	    $(call views_check_run,$(level)_$(mode)_$(corner),VIEWS_STEP=timing VIEWS_DIR=$(VIEWS_DIR) \
+	      VIEWS_SUMMARY=$(VIEWS_CHECK_DIR)/summary.txt VIEWS_LEVEL=$(level) VIEWS_MODE=$(mode) VIEWS_CORNER=$(corner) \
+	      VIEWS_LIBS="$(call views_libs,$(level),$(corner))" \
+	      $(call pnr_script,$(VIEWS_THREADS),$(VIEWS_CHECK_DIR)/$(level)_$(mode)_$(corner).log) checks/views_check.tcl);)))) \
+	touch $(VIEWS_CHECK_DIR)/summary.txt; \
+	cat $(VIEWS_CHECK_DIR)/summary.txt; \
+	runs=$$(grep -c '^views ' $(VIEWS_CHECK_DIR)/summary.txt); \
+	if [ $$status -eq 0 ] && [ $$runs -eq $(views_check_runs) ]; then echo "VIEWS CHECK PASS"; \
+	else echo "VIEWS CHECK FAIL ($$runs of $(views_check_runs) read-backs passed)"; exit 1; fi
+
+views_check_fault:
+	checks/views_check_fault.sh $(VIEWS_DIR) $(VIEWS_CHECK_DIR)/fault "$(MAKE) --no-print-directory views_check"
