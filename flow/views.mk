@@ -28,7 +28,8 @@ VIEWS_TECH_LEF := $(ASAP7_LEF_DIR)/asap7_tech_1x_201209.lef
 
 # the Liberty header's comment on every model of either level
 VIEWS_ESTIMATE := Estimate: the SRAM macros (fakeram7_64x28, fakeregfile_128x64) have a typical view only, taken at every corner \
-  with a derate of 10% on their arcs from the constraints.
+  with a derate of 10% on their arcs from the constraints. The delay arcs carry no on-chip variation: time them with the \
+  block derate of 0.95 early and 1.05 late.
 
 VIEWS_FILES := $(addprefix $(VIEWS_DIR)/, \
   $(TOP).gds $(SLICE).gds $(TOP).lef $(SLICE).lef \
@@ -214,3 +215,24 @@ views_check:
 
 views_check_fault:
 	checks/views_check_fault.sh $(VIEWS_DIR) $(VIEWS_CHECK_DIR)/fault "$(MAKE) --no-print-directory views_check"
+
+# the top's timing model against flat timing of both levels on the same layout, port by port at SS and FF
+.PHONY: views_model_compare
+VIEWS_COMPARE_DIR ?= $(CHECK_DIR)/views_compare
+views_model_compare: $(addprefix $(VIEWS_DIR)/,$(TOP)_SS.lib $(TOP)_FF.lib $(TOP).v $(SLICE).v $(TOP).spef $(SLICE).spef)
+	mkdir -p $(VIEWS_COMPARE_DIR)
+	rm -f $(VIEWS_COMPARE_DIR)/*.txt
+	@for corner in SS FF; do \
+	  for side in model flat; do \
+	    if [ $$side = model ]; then libs="$(VIEWS_DIR)/$(TOP)_$$corner.lib"; \
+	    elif [ $$corner = SS ]; then libs="$(call asap7_libs,SS,$(TOP_VT),$(SLICE_MACROS))"; \
+	    else libs="$(call asap7_libs,FF,$(TOP_VT),$(SLICE_MACROS))"; fi; \
+	    COMPARE_SIDE=$$side COMPARE_CORNER=$$corner COMPARE_LIBS="$$libs" COMPARE_SDC=$(VIEWS_SDC)/$(TOP)_flow.sdc \
+	      COMPARE_TOP_NETLIST=$(VIEWS_DIR)/$(TOP).v COMPARE_SLICE_NETLIST=$(VIEWS_DIR)/$(SLICE).v \
+	      COMPARE_TOP_SPEF=$(VIEWS_DIR)/$(TOP).spef COMPARE_SLICE_SPEF=$(VIEWS_DIR)/$(SLICE).spef \
+	      COMPARE_OUT=$(VIEWS_COMPARE_DIR)/$${side}_$$corner \
+	      $(call pnr_script,$(VIEWS_THREADS),$(VIEWS_COMPARE_DIR)/$${side}_$$corner.log) checks/views_model_compare.tcl > /dev/null \
+	      || { echo "$$side $$corner: the timing run stopped"; grep -m 3 -E '^(\[ERROR|Error)' $(VIEWS_COMPARE_DIR)/$${side}_$$corner.log; exit 1; }; \
+	  done; \
+	done
+	python3 checks/views_model_table.py $(VIEWS_COMPARE_DIR)
