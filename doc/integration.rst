@@ -12,10 +12,10 @@ Deliverables
 Item                      Contents
 ========================  ======================================================================================
 GDS                       ``vpk_top`` with the eight slices merged in
-LEF                       abstract of ``vpk_top`` with its pins, obstructions and M9 power straps
+LEF                       abstract of ``vpk_top`` with its pins, obstructions and M8 and M9 supply straps
 Liberty                   timing model of ``vpk_top`` at the SS, TT and FF corners
 netlist                   final Verilog netlist of the top and of ``vpk_slice``
-SPEF                      extracted parasitics of each level at each corner
+SPEF                      extracted parasitics of each level, which serve every corner
 SDC                       the block's constraints for the ``func``, ``mbist`` and ``shift`` modes
 slice abstract            LEF and Liberty of ``vpk_slice``, with the slice port budgets
 scan chain list           the 80 chains in port order, each with its partition, length and flop order
@@ -24,6 +24,83 @@ macro test-order list     the 40 macros in the bit order of the MBIST results re
 
 The views are built by the repository's Makefile from a clean checkout.
 Figures that depend on the SRAMs' timing rest on typical-only models and are estimates.
+
+Hand-off views
+~~~~~~~~~~~~~~
+
+``make views`` collects the views of both levels from their final routed databases into ``build/views``.
+Its ``MANIFEST.txt`` gives each file's size and SHA-256, the make target and the commit that made it (with the state of the tree), and the file it came from.
+
+=====================================  =============================================================================
+File                                   Contents
+=====================================  =============================================================================
+``vpk_top.gds``, ``vpk_slice.gds``     the final GDS of each level, the top with the eight slices merged
+``vpk_top.lef``, ``vpk_slice.lef``     abstracts: signal pins, obstructions over every layer in use, supply pins
+``vpk_top_{SS,TT,FF}.lib``             the top's timing model at each corner
+``vpk_slice_{SS,TT,FF}.lib``           the slice's timing model at each corner
+``vpk_top.v``, ``vpk_slice.v``         final netlists
+``vpk_top.spef``, ``vpk_slice.spef``   parasitics extracted from each final database
+``vpk_top_{func,mbist,shift}.sdc``     each mode's constraints as the timer writes them, and the same for the slice
+``vpk_slice_budgets.txt``              the slice's port delays in every mode, read from its written constraints
+``vpk_top_scan_chains.txt``            the scan chain list
+``vpk_macro_test_order.txt``           the macro test-order list
+=====================================  =============================================================================
+
+The top's supply pins are its M8 and M9 straps, where the chip joins its grid.
+The layers below them carry the block's own rails and stay under the obstructions.
+The extraction rules of the kit hold one process corner, so each level has one SPEF, which serves SS, TT and FF alike.
+
+Each timing model is written in a session of its own, with one corner's libraries and the slice's model of that corner loaded, on the extracted parasitics.
+The top's models are written from the constraints of the layout's own mode, in which every mode's paths are timed at once, without the ports' driving cells, which the model would count into every arc.
+A Liberty cell holds no path exceptions, so the models time the scan ports and ``scan_en`` in one cycle, and the chip takes their ten-cycle paths from the block's SDC.
+The models' delay arcs carry no on-chip variation, so the chip must time the block with its derate of 0.95 early and 1.05 late, as the block's own constraints do.
+Every model rests on the SRAMs' typical-only views and says so in its header.
+
+The SDC files need no file of the sign-off installation.
+Their port delays count from a register of the netlist, the one whose clock arrives nearest the mean at SS and at FF on the final layout, so they serve with the netlist and its SPEF, not with the model.
+Their driving cells name no library, so one file serves every corner.
+
+``make views_check`` reads every view back, and ``make views_check_fault`` sees each read-back fail on a copy of the views with one fault planted.
+
+==================================  ==============================================================  ===============================================
+Read-back                           Passes when                                                     Planted fault that fails it
+==================================  ==============================================================  ===============================================
+manifest                            every file has the size and checksum that the manifest gives    the top's LEF without the pin ``req_valid``
+GDS in KLayout                      one top cell of the level's name, bounding box equal to the     the slice's GDS cut to half its length
+                                    die, eight ``vpk_slice`` instances in the top
+LEF in the layout tool              size equal to the die, a pin for every netlist port with its    the top's LEF without the pin ``req_valid``
+                                    direction and a shape, both supply pins (the top's on M8 and
+                                    M9), obstructions
+netlist, Liberty, SPEF and SDC      every instance linked to a library cell, parasitics on every    the slice's ``func`` SDC without its clock; its
+in the timer, each mode at SS       loaded driver, no unconstrained endpoint, setup and hold        SPEF missing; a netlist cell that no library
+and FF                              reported                                                        holds
+==================================  ==============================================================  ===============================================
+
+A read-back that cannot run, for a missing file, a crash or a report it cannot read, fails.
+
+Top model against flat timing
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make views_model_compare`` times the top's model at its ports and compares it with flat timing of the same layout (both netlists, with the slice's SPEF read into each instance).
+Both sides take the model's own constraints with every port delay at 0 from the clock pin's edge.
+The table gives the model's slack less the flat slack at the port of each group that differs most, in ps, positive where the model is optimistic.
+For an input this is how much later (setup) or earlier (hold) the model lets the signal arrive, and for an output how much earlier (setup) or later (hold) the model has it arrive.
+
+============================  =====  ========  =======  ========  =======
+Port group                    Ports  SS setup  SS hold  FF setup  FF hold
+============================  =====  ========  =======  ========  =======
+request inputs                1427   0.0       0.0      0.0       0.0
+request and response outputs  67     -0.9      -0.5     -0.6      -0.4
+L2 outputs                    296    -1.2      -0.7     -0.7      -0.4
+``l2_ready``                  1      0.0       0.0      0.0       0.0
+reset and scan inputs         82     +1.5      -1.9     +1.2      -1.5
+scan outputs                  80     -3.0      -2.5     +2.7      -2.4
+============================  =====  ========  =======  ========  =======
+
+These figures come from an earlier layout of the block (the build of commit 15ebd59, die 318.168 x 413.64 um), on which the views and their read-back were developed, and not from the delivered layout.
+On that layout the model is within 3.0 ps of flat timing at every port, and optimistic by 2.7 ps at most (scan outputs, setup at FF).
+With the derate left off the model, its outputs arrive some 5% of their delay early.
+The comparison must be run again on the delivered layout.
 
 Outline and pins
 ----------------

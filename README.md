@@ -20,6 +20,7 @@ Figures of the top come from the layout that the make targets of commit 2f2c278 
 | Clock, SS, top | 952 ps | setup +12.5 ps at SS and hold +3.4 ps at FF in every mode after the raised ECO targets (top-eco-2; the whole run, before them, read +15.4 ps and missed hold by 2.5 ps on 6 endpoints); 3 pins over the 320 ps slew limit (see Open); port registers within 21.1 ps of the mean clock arrival (window 47.6 ps), clock slew 46.4 ps at TT, insertion 485.2 ps at SS | top-signoff-5, top-eco-2 |
 | Flat timing, both levels | met in every mode | setup +13.4 ps (SS), hold +6.5 ps (FF) in every mode; across the slice boundary +150.5 ps and +10.9 ps (layout with the raised ECO targets; +15.6 and +4.6 ps before them) | top-eco-2, top-outline-2 (`make flat_timing`) |
 | Slice port budgets, eight contexts | one set that holds | one split in every mode (640 ps in, 580 ps out, outputs held 52 ps, scan ports 300 ps inside): inputs and output setup hold with 101.9 ps or more; output hold missed by up to 9.4 ps on the write-back outputs and 3.5 ps on the scan outputs (see Open) | top-outline-2 (`make slice_budgets`) |
+| Hand-off views | every view reads back in the layout viewer, the layout tool and the timer | 23 files with a manifest; the manifest's checksums, both GDS, both abstracts and the netlists with their Liberty, SPEF and SDC in every mode at SS and FF read back (`make views_check`), and each read-back fails on its planted fault (`make views_check_fault`); the top's model is within 3.0 ps of flat timing at every port group (`make views_model_compare`) | an earlier layout, the build of commit 15ebd59, not the delivered one |
 | SRAM paths, slice | 40 ps setup slack on every functional SRAM input and read-data path, collars in | met at SS in func and mbist (`make sram_slack`, routed, extracted): worst +67.4 ps into a data macro's inputs in func, +263.9 ps in mbist, read data +171.9 ps (tag macro) | slice-outline-2 |
 | Throughput | 1,000 atomics per slice per kcycle | 1000 | bench test=workload |
 | MBIST | 4,000 cycles or fewer | 1,949 (RTL and both slice netlists); a fault in every macro sets all 40 fail bits | bench test=mbist, test=mbist_fault, slice gatesim |
@@ -52,6 +53,7 @@ Open (signoff/pending lists each with its figure):
 - Slice budgets: the routed contexts ask the write-back outputs to hold up to 61.4 ps past the slice's mean clock arrival against the split's 52 ps (short by up to 9.4 ps in four contexts, on the layout with the raised ECO targets) and the scan outputs 18.5 ps against 15 ps; inputs and output setup hold with 101.9 ps or more, and the flat timing of both levels holds these paths (+4.6 ps at FF). The next split needs both levels built again (CI lists `slice_budgets` as a known miss in checks/ci_pending, and `signoff_top_layout` until a clean build has passed its raised ECO targets).
 - Not done in this pass: run records for each timing class (request inputs, accept to compare, dispatch enables, scan ports, L2 outputs, hold) with the flow's repair targets set from the measured gap to sign-off; the top's insertion delay fell from about 550 ps to 485.2 ps at SS with the smaller die, and the request inputs' hold no longer misses, but their port registers' window was not reported on its own.
 - The three surviving top mutants: two valid-bit mutants that no top-level port can show (the slice's own bench catches them) and a clock inversion at a slice's collar-select register that no bench run shows (runs/top-signoff-5.rst).
+- The hand-off views and their read-back were run only on an earlier layout (the build of commit 15ebd59), and CI does not run them. `make views` takes the macro test-order list from `make macro_test_order`, which this checkout does not define yet, so it stops there.
 - CI was not run on this pass's checkout here; a whole `make signoff` from a clean checkout was not run either (the two levels' whole runs above were made on the build of this machine).
 
 ## Building and testing
@@ -61,7 +63,7 @@ The test command, which CI runs, is
     make ci
 
 It lints the RTL at 8 and 4 slices, runs the four-state reset check, takes the slice to GDS through its ECO stage and runs sign-off's routing and slack checks on it and the project's SRAM path slack check with its bad-input twin, takes the top at full size through placement, clock tree, routing, the ECO stage and GDS, runs the early sign-off on each placed level, holds the placed layouts to the floorplan and scan targets, proves both levels' last netlists equal to the RTL, runs the scan shift check through every chain of the routed top, runs the scan-port proof, the flat timing of both levels and the slice budgets in the eight routed contexts, each with its bad-input twin, runs sign-off's routing and slack checks on the routed top, and runs the sign-off command's lock, design, bench, mutant and coverage checks at both levels.
-Other targets: `make tb` (every testbench run in the simulator), `make model` (the Murphi models, outside CI), `make synth_4slice` (the 4-slice build), `make route_slice eco_slice gds_slice views_slice signoff_slice` (the slice to GDS, its views and its whole sign-off), `make cts_top grt_top route_top eco_top gds_top signoff_top picture_top`, `make floorplan_check`, `make reset_check`, `make scan_shift`, `make scan_ports` (with `scan_ports_fault`), `make equiv_slice equiv_top`, `make flat_timing slice_budgets sram_slack ir_top ir_sum` (each with a `_fault` twin that must fail; `ir_top` reads the power of the top's whole sign-off run and the slice's), `make power_sources` (the IR analysis's feed points), and `make signoff`, which rebuilds both levels from the checkout, runs each level's whole sign-off and then the project's checks.
+Other targets: `make tb` (every testbench run in the simulator), `make model` (the Murphi models, outside CI), `make synth_4slice` (the 4-slice build), `make route_slice eco_slice gds_slice views_slice signoff_slice` (the slice to GDS, its views and its whole sign-off), `make cts_top grt_top route_top eco_top gds_top signoff_top picture_top`, `make floorplan_check`, `make reset_check`, `make scan_shift`, `make scan_ports` (with `scan_ports_fault`), `make equiv_slice equiv_top`, `make flat_timing slice_budgets sram_slack ir_top ir_sum` (each with a `_fault` twin that must fail; `ir_top` reads the power of the top's whole sign-off run and the slice's), `make views views_check views_model_compare` (the hand-off views of both levels, their read-back with its `views_check_fault` twin, and the top's timing model against flat timing), `make power_sources` (the IR analysis's feed points), and `make signoff`, which rebuilds both levels from the checkout, runs each level's whole sign-off and then the project's checks.
 
 The flow needs OpenROAD-flow-scripts with its ASAP7 platform, OpenROAD, Verilator, Yosys, the sign-off command `signoff` (the project's sign-off: only its SIGNOFF PASS counts as signed off), and the synthesis, layout, simulation and equivalence tools named in tools/README.rst, which also says which tool runs each step.
 CI's last complete run in a clean clone (the landing of the previous closure pass) took 4,622 s, 77 minutes, against an aim of 30 minutes and a limit of 180. CI has not been run on this pass's checkout here.
