@@ -79,10 +79,11 @@ $(VIEWS_DIR)/$(TOP).lef: $(VIEWS_TOP_GDS) $(call content,$(VIEWS_SCRIPTS)/views_
 	VIEWS_DB=$(VIEWS_TOP_DB) VIEWS_LEF=$@ VIEWS_SUPPLY_LAYERS="$(VIEWS_SUPPLY_LAYERS)" $(call views_run,views_lef.tcl,$(TOP)_lef)
 	$(call views_record,views_lef,$(VIEWS_TOP_DB))
 
-$(VIEWS_DIR)/$(SLICE).lef: $(VIEWS_SLICE_ABSTRACT)/$(SLICE).lef
+# the slice's routed abstract and models come with its TT model, the last that its views target writes
+$(VIEWS_DIR)/$(SLICE).lef: $(VIEWS_SLICE_ABSTRACT)/$(SLICE)_TT.lib
 	mkdir -p $(@D)
-	cp $< $@
-	$(call views_record,views_lef,$<)
+	cp $(VIEWS_SLICE_ABSTRACT)/$(SLICE).lef $@
+	$(call views_record,views_lef,$(VIEWS_SLICE_ABSTRACT)/$(SLICE).lef)
 
 # parasitics: the rules hold one process corner, so each level has one SPEF for all three corners
 $(VIEWS_DIR)/$(TOP).spef: $(VIEWS_TOP_GDS) $(call content,$(VIEWS_SCRIPTS)/views_parasitics.tcl)
@@ -106,20 +107,21 @@ $(VIEWS_DIR)/$(TOP)_%.lib: $(VIEWS_DIR)/$(TOP).spef $(VIEWS_DIR)/$(SLICE)_%.lib 
 	$(call views_mark,$(VIEWS_WORK)/$(TOP)_$*.lib,$@)
 	$(call views_record,views_lib,$(VIEWS_TOP_DB))
 
-$(VIEWS_DIR)/$(SLICE)_%.lib: $(VIEWS_SLICE_ABSTRACT)/$(SLICE)_%.lib
+$(VIEWS_DIR)/$(SLICE)_%.lib: $(VIEWS_SLICE_ABSTRACT)/$(SLICE)_TT.lib
 	mkdir -p $(@D)
-	$(call views_mark,$<,$@)
-	$(call views_record,views_lib,$<)
+	$(call views_mark,$(VIEWS_SLICE_ABSTRACT)/$(SLICE)_$*.lib,$@)
+	$(call views_record,views_lib,$(VIEWS_SLICE_ABSTRACT)/$(SLICE)_$*.lib)
 
-$(VIEWS_DIR)/$(TOP).v: $(VIEWS_TOP_NETLIST)
+# the netlists come with the GDS
+$(VIEWS_DIR)/$(TOP).v: $(VIEWS_TOP_GDS)
 	mkdir -p $(@D)
-	cp $< $@
-	$(call views_record,views_netlist,$<)
+	cp $(VIEWS_TOP_NETLIST) $@
+	$(call views_record,views_netlist,$(VIEWS_TOP_NETLIST))
 
-$(VIEWS_DIR)/$(SLICE).v: $(VIEWS_SLICE_NETLIST)
+$(VIEWS_DIR)/$(SLICE).v: $(VIEWS_SLICE_GDS)
 	mkdir -p $(@D)
-	cp $< $@
-	$(call views_record,views_netlist,$<)
+	cp $(VIEWS_SLICE_NETLIST) $@
+	$(call views_record,views_netlist,$(VIEWS_SLICE_NETLIST))
 
 # constraints of each mode as the timer writes them, the port budgets' reference register resolved
 # on the layout at SS and FF, so that they no longer source the sign-off installation's helper
@@ -144,8 +146,8 @@ $(VIEWS_DIR)/$(SLICE)_budgets.txt: $(foreach mode,$(VIEWS_MODES),$(VIEWS_DIR)/$(
 	python3 checks/views_budgets.py --out $@ $(foreach mode,$(VIEWS_MODES),$(mode)=$(VIEWS_DIR)/$(SLICE)_$(mode).sdc)
 	$(call views_record,views_lists,$(VIEWS_SDC)/$(SLICE)_common.sdc)
 
-$(VIEWS_DIR)/$(TOP)_scan_chains.txt: $(VIEWS_TOP_NETLIST) $(VIEWS_SLICE_NETLIST) $(VIEWS_TOP_CHAINS) $(VIEWS_SLICE_CHAINS)
-	$(MAKE) --no-print-directory scan_chain_list SCAN_TOP_NETLIST=$(VIEWS_TOP_NETLIST) SCAN_SLICE_NETLIST=$(VIEWS_SLICE_NETLIST) \
+$(VIEWS_DIR)/$(TOP)_scan_chains.txt: $(VIEWS_DIR)/$(TOP).v $(VIEWS_DIR)/$(SLICE).v
+	$(MAKE) --no-print-directory scan_chain_list SCAN_TOP_NETLIST=$(VIEWS_DIR)/$(TOP).v SCAN_SLICE_NETLIST=$(VIEWS_DIR)/$(SLICE).v \
 	  SCAN_TOP_CHAINS=$(VIEWS_TOP_CHAINS) SCAN_SLICE_CHAINS=$(VIEWS_SLICE_CHAINS)
 	mkdir -p $(@D)
 	cp $(SCAN_LIST) $@
