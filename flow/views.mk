@@ -24,7 +24,6 @@ VIEWS_RULES ?= $(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
 VIEWS_CORNERS := SS TT FF
 VIEWS_MODES := func mbist shift
 VIEWS_SUPPLY_LAYERS := M8 M9
-VIEWS_TECH_LEF := $(ASAP7_LEF_DIR)/asap7_tech_1x_201209.lef
 
 # the Liberty header's comment on every model of either level
 VIEWS_ESTIMATE := Estimate: the SRAM macros (fakeram7_64x28, fakeregfile_128x64) have a typical view only, taken at every corner \
