@@ -19,7 +19,7 @@ SPEF                      extracted parasitics of each level, which serve every 
 SDC                       the block's constraints for the ``func``, ``mbist`` and ``shift`` modes
 slice abstract            LEF and Liberty of ``vpk_slice``, with the slice port budgets
 scan chain list           the 80 chains in port order, each with its partition, length and flop order
-macro test-order list     the 40 macros in the bit order of the MBIST results register, with their instance names
+macro test-order list     the 40 macros with their instance names, results bit, test step and first test cycle
 ========================  ======================================================================================
 
 The views are built by the repository's Makefile from a clean checkout.

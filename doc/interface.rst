@@ -143,7 +143,7 @@ Number    Name              Access  Contents
 0x10+s    retired, slice s  R       ``[31:0]`` updates retired by slice ``s``, ``[63:32]`` cycle count bits ``[31:0]`` sampled in the same cycle
 ========  ================  ======  ===================================================================
 
-The test order of the macros is the bit order of the MBIST results register.
+The MBIST test runs in two steps: March C- on the 32 data macros together, then on the 8 tag macros together. The macro test-order list (``make macro_test_order``) gives each macro's bit, step and first and last test cycle.
 A retired update is one that slice ``s`` wrote into its data macro.
 Updates combined in the spine or merged in a combining queue are not counted separately, so on duplicate-free traffic every accepted in-window lane retires once.
 Writes to the window base or size take effect for the first request accepted after the write's response.
