@@ -42,9 +42,11 @@ rtl:
 ci:
 	checks/ci.sh
 
-# every level rebuilt from this checkout to GDS, each level's whole sign-off, then the project's own checks
+# every level rebuilt from this checkout to GDS, each level's whole sign-off, then the project's own checks (all of
+# them, -k, so that one failure does not hide the rest)
 # (SIGNOFF_ARGS=--record renews runs/signoff.csv from this run)
 SIGNOFF_ARGS ?=
 .PHONY: signoff
 signoff: signoff_slice signoff_top
-	$(MAKE) --no-print-directory reset_check floorplan_check scan_shift scan_ports flat_timing slice_budgets sram_slack sram_slack_fault ir_top ir_top_fault ir_sum ir_sum_fault
+	$(MAKE) --no-print-directory -k reset_check floorplan_check scan_shift scan_ports flat_timing slice_budgets sram_slack sram_slack_fault ir_top ir_top_fault ir_sum ir_sum_fault \
+	  macro_test_order_check views views_check views_model_compare
