@@ -10,6 +10,7 @@ NORTH_INPUTS = re.compile(r"^(req_valid|req_config|req_lane_valid|req_lane_index
 # class name, test on (start, end)
 CLASSES = [
     ("request inputs", lambda start, end: bool(NORTH_INPUTS.match(start))),
+    ("accept stage, inside", lambda start, end: end.startswith("u_accept.") and not NORTH_INPUTS.match(start)),
     ("accept to compare", lambda start, end: start.startswith("u_accept.") and end.startswith("u_compare.")),
     # the dispatch registers load through multiplexers in place of the first design's clock gates
     ("dispatch registers", lambda start, end: end.startswith("u_dispatch.")),
@@ -42,6 +43,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("timing", help="sign-off's timing folder of the top (MODE/CORNER/sta.tsv)")
     parser.add_argument("--modes", default="func mbist shift")
+    parser.add_argument("--paths", type=int, default=0, help="also list this many worst ends of each class")
     args = parser.parse_args()
 
     print(f"{'class':24} {'mode':6} {'setup SS ps':>11}  {'worst setup end':44} {'hold FF ps':>10}  worst hold end")
@@ -57,6 +59,10 @@ def main():
                 print(f"{name:24} {mode:6} no paths")
                 continue
             print(f"{name:24} {mode:6} {worst_setup[0]:11.1f}  {worst_setup[1][:44]:44} {worst_hold[0]:10.1f}  {worst_hold[1]}")
+            for side, rows, corner in (("max", setup, "SS"), ("min", hold, "FF")):
+                ends = sorted((slack, end, start) for kind, slack, end, start in rows if kind == side and test(start, end))
+                for slack, end, start in ends[:args.paths]:
+                    print(f"    {'setup' if side == 'max' else 'hold'} {corner} {slack:8.1f}  {start} -> {end}")
     return 0
 
 
