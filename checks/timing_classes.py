@@ -10,7 +10,9 @@ NORTH_INPUTS = re.compile(r"^(req_valid|req_config|req_lane_valid|req_lane_index
 # class name, test on (start, end)
 CLASSES = [
     ("request inputs", lambda start, end: bool(NORTH_INPUTS.match(start))),
-    ("accept stage, inside", lambda start, end: end.startswith("u_accept.") and not NORTH_INPUTS.match(start)),
+    ("reset input", lambda start, end: start == "rst_n"),
+    ("accept stage, inside", lambda start, end: end.startswith("u_accept.") and not NORTH_INPUTS.match(start)
+     and start != "rst_n"),
     ("accept to compare", lambda start, end: start.startswith("u_accept.") and end.startswith("u_compare.")),
     # the dispatch registers load through multiplexers in place of the first design's clock gates
     ("dispatch registers", lambda start, end: end.startswith("u_dispatch.")),
