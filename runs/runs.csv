@@ -64,3 +64,5 @@ top-outline-2,top,route,16.0,0,4.2,10904,0,101002,2f2c278,reshaped top 278.748 x
 top-signoff-5,top,signoff,15.4,0,-2.5,,0,101002,2f2c278,whole sign-off of the reshaped top: SIGNOFF FAIL (26 checks pass; hold -2.5 ps on 6 endpoints at FF and 3 slews over 320 ps fail; ir open under its tool row at 4.19%/3.93%); 416.49 mW; mutants 27/30
 top-ir-2,top,ir,,,,,,,2f2c278,own IR check of the reshaped top 1.014% VDD / 0.851% VSS; IR sum 1.680%/1.324%; sign-off's ir 4.19%/3.93% at the slices' injection nodes, every other instance within 0.81%
 top-eco-2,top,eco,12.5,0,3.4,,0,101002,48bad99,ECO targets raised (hold 12 ps; slews 20% under the limit): sign-off slack passes (setup +12.5; hold +3.4 ps); electrical 3 slews at SS up to 410.3 ps; no whole run on this layout
+slice-budgets-2,slice,signoff,52.2,0,11.5,,0,7460,ec9a926,slice rebuilt to the second split (outputs held 66 ps; scan outputs 22 ps): SIGNOFF PASS (28 checks); 46.1 mW
+top-crossings-1,top,eco,12.1,0,6.1,6069,0,101002,ec9a926,chains of one-input cells across the spine column mirrored before detailed placement; flow takes the slices' clock-to-output 10% early: slews none over 320 ps; slice budgets PASS (worst +7.6 ps); flat timing +13.3/+6.4 ps
