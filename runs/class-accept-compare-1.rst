@@ -2,7 +2,7 @@ Timing class: accept to compare
 ===============================
 
 These paths run from the accept stage's port and skid registers into the compare stage, where each lane's index is compared with every other lane's in one cycle.
-They are the longest logic paths of the head, and their length follows the head band's placement: on the first design the compare stage spread over the whole head and missed by up to 42 ps before the head band was given its own fence for each stage (runs/top-route-1.rst).
+They are the longest logic paths of the head, and their length follows the head band's placement: after the first tree they missed by up to 42 ps (runs/top-route-1.rst).
 
 Worst ends on the layout of run top-crossings-1 (func mode):
 

@@ -21,7 +21,7 @@ Figure                                 first top (top-signoff-4)  reshaped (top-
 =====================================  ========================  ========================  ========================
 hold at FF, every mode                 +0.7 ps                   -2.5 ps                   +6.1 ps
 hold of slice outputs into the spine   +3.8 ps                   -2.5 ps                   +20.6 ps
-flat timing of both levels, hold       not run                   +4.6 ps                   +6.4 ps
+flat timing of both levels, hold       not read for this table   +4.6 ps                   +6.4 ps
 =====================================  ========================  ========================  ========================
 
 Hold is now at least 6.1 ps at sign-off and 6.4 ps in the flat timing of both levels, which leaves room for the 4 to 6 ps by which flat timing can read a block's inside paths worse than the block alone.
