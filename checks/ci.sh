@@ -64,6 +64,13 @@ step flat_timing make flat_timing
 step flat_timing_fault make flat_timing_fault
 step slice_budgets make slice_budgets
 step slice_budgets_fault make slice_budgets_fault
+step macro_test_order_check make macro_test_order_check
+step macro_test_order_fault make macro_test_order_fault
+step scan_chain_list_fault make scan_chain_list_fault
+step views make views
+step views_check make views_check
+step views_check_fault make views_check_fault
+step views_model_compare make views_model_compare
 step signoff_top_layout signoff run signoff/vpk_top.toml --only routing,slack --out build/ci/signoff_top_layout
 
 # sign-off's function checks at both levels, after the flow: run beside the flow's eight threads,

@@ -133,7 +133,29 @@ Reset
 ``rst_n`` is synchronous to ``clk`` and active low.
 The block registers it at the pin but does not synchronize it, so the chip must drive it from a register on ``clk``, or through a reset synchronizer of its own.
 It must be held low for at least 8 cycles.
+Reset clears every valid bit, pointer, credit, counter and state machine of the spine and the slices, sets the window to base 0 and size 0x1000000, and leaves the block flushed with every line invalid.
+The data and tag macros keep their contents, which are never read before they are written.
 ``req_ready``, ``rsp_valid`` and ``l2_valid`` stay low during reset and until every stage is out of reset, and ``req_ready`` is first sampled high at the eighth rising edge after the edge that first samples ``rst_n`` high.
+The first request may be presented in that cycle, and is accepted like any other.
+
+Configuration
+-------------
+
+The block is configured in band, by configuration packets on the request port (``req_config`` high, lane 0 only), as Maipure-VPK interface, Configuration packets, specifies.
+Each packet gets exactly one response, in order, and the block accepts nothing behind a packet until the packet has taken effect and its response has been transferred.
+
+=====================  ==========================================================================================
+Operation              Use at integration
+=====================  ==========================================================================================
+write window           base (register 0x00) and size (0x01) of the buffer; refused unless the block is flushed
+flush                  writes every written line back to L2 and leaves all lines invalid; never refused
+start MBIST            refused unless the block is flushed; answers with the 40 fail bits and the test's length
+read                   status (0x02), MBIST results (0x03), dropped lanes (0x04), errors (0x05), cycle count (0x06)
+=====================  ==========================================================================================
+
+The usual order after reset is: optionally start MBIST and check that ``rsp_data[39:0]`` is zero, write the window base and size, then send updates.
+To move the window, flush first, then write.
+A refused packet sets ``rsp_error`` and the refused-packet bit of the errors register and has no other effect.
 
 Port timing
 -----------
@@ -194,13 +216,16 @@ Sign-off's own check reads 4.18% and 3.93% at the points where it enters each sl
 Test
 ----
 
-Scan has 80 chains of at most 1,000 flops each, shifted at 100 MHz with ``scan_en`` high.
-Chains 0 to 15 are in the spine, and chain ``16+8s+c`` is chain ``c`` of slice ``s``.
-``scan_en`` low selects functional capture.
-Every clock gate is held open while ``scan_en`` is high.
+Scan has 80 chains, ``scan_in[k]`` to ``scan_out[k]``, shifted at 100 MHz (10 ns) with ``scan_en`` high and captured with ``scan_en`` low for one functional cycle.
+Chains 0 to 15 are in the spine and hold 984 or 985 flops each, and chain ``16+8s+c`` is chain ``c`` of slice ``s``, with 612 or 613 flops; 54,962 flops in all.
+Every clock gate is held open while ``scan_en`` is high, and every scan flop inverts, so a chain shifts out the complement of the bits that were shifted in after an odd number of flops.
+The scan chain list gives every chain's flops in shift order, from its scan input to its scan output, and the slices' orientations (the left column is placed mirrored); the order through a slice is the slice netlist's in both orientations.
+``scan_en`` and the scan ports are timed over ten functional cycles outside the shift, and the chip must take those multicycle paths from the block's SDC.
 
 MBIST has no pins of its own.
-It is started by a configuration packet on the request port, runs March C- on all 40 macros in about 1,950 cycles, and answers on the response port with a fail bit for each macro.
+It is started by a configuration packet on the request port and runs March C- on the 32 data macros together (cycles 8 to 1,287 after the start) and then on the 8 tag macros together (cycles 1,288 to 1,927).
+It answers on the response port after 1,945 cycles with a fail bit for each macro in ``rsp_data[39:0]`` (bit ``5s+w`` data macro ``w`` of slice ``s``, bit ``5s+4`` its tag macro) and the length in ``rsp_data[63:48]``.
+The macro test-order list gives each macro's instance name, bit, step and cycles, and ``make macro_test_order_check`` holds it against the testbench.
 The block must be flushed before the test, and every line is invalid afterwards.
 
 Sign-off figures
