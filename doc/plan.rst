@@ -499,15 +499,17 @@ One split holds in every mode, the layout's own modes (``flow`` and ``abstract``
 ==================  =======================  ============  ==========================================
 Ports               Outside                  Inside        Hold (outside minimum)
 ==================  =======================  ============  ==========================================
-inputs              520 ps                   402 ps        0
-outputs             580 ps                   342 ps        -32 ps: held 32 ps past the mean
+inputs              640 ps                   282 ps        0
+outputs             580 ps                   342 ps        -66 ps: held 66 ps past the mean
 scan inputs         9190 ps (10 cycles),     300 ps        0
                     9670 ps in shift,
                     622 ps in the layout
-scan outputs        as the scan inputs       300 ps        -15 ps
+scan outputs        as the scan inputs       300 ps        -22 ps
 ==================  =======================  ============  ==========================================
 
-The first routed top took up to 500.6 ps before an input and 559.8 ps after an output, and its capture registers stood up to 30 ps behind the slice's own mean clock arrival on the write-back outputs (run slice-budgets-1), from which the split was set.
+The reshaped top's eight routed contexts took up to 600.0 ps before an input and 540.7 ps after an output (runs/top-outline-2.rst), from which the input and output budgets were set.
+Its capture registers asked the write-back outputs to hold up to 61.4 ps past the slice's mean clock arrival, because the top's hold repair had counted on each output's own clock-to-output from the slice's timing view, which is longer than the budget on most pins.
+The outputs now hold 66 ps and the scan outputs 22 ps, and the top's flow takes the slices' clock-to-output 10% early (5% above the on-chip variation derate), so that the top supplies the rest of the hold itself; the contexts then ask 51.9 ps and 14.4 ps at most (runs/top-crossings-1.rst).
 The scan ports' 300 ps inside cover a chain's first port register, which may be clocked about 45 ps ahead of the mean with two hold buffers in front of it.
 In the mission and memory-test modes the scan ports get the top's ten-cycle multicycle, with the same reason (``make scan_ports`` proves that the scan inputs reach only scan flops' SI pins); the shift's 10 ns period gives them the rest of the cycle.
 The budgets assume a ``BUFx2_ASAP7_75t_R`` driver and a 10 fF load at each pin, as at the top.
@@ -534,7 +536,7 @@ Stage                   Setup target  Hold target                       Reason
 after the clock tree    10 ps         15 ps                             estimated wires
 slice ECO               10 ps         5 ps                              sign-off read the slice at +53.1 ps and +8.2 ps where the stage read +27.4 and +9.0 ps in the layout's own mode
 slice SRAM input paths  40 ps more    as above                          the requirement's 40 ps, as setup uncertainty at the macros' clock pins in the layout's own mode
-top ECO                 10 ps         12 ps; slews 20% under the limit  sign-off read hold 6.7 ps below the stage (-2.5 against +4.2 ps, runs/top-signoff-5.rst); with 12 ps it reads +3.4 ps (runs/top-eco-2.rst), while the slew margin left three slews over the limit
+top ECO                 10 ps         12 ps; slews 20% under the limit  sign-off read hold 6.7 ps below the stage (-2.5 against +4.2 ps, runs/top-signoff-5.rst); with 12 ps it reads +3.4 ps (runs/top-eco-2.rst) and +6.1 ps (runs/top-crossings-1.rst)
 ======================  ============  ================================  =======================================================================================================================================================
 
 Power and IR drop
