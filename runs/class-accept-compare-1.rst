@@ -13,12 +13,12 @@ Worst ends on the layout of run top-crossings-1 (func mode):
    hold FF      21.1  u_accept.port_entry[159]$_DFF_P_/QN -> u_compare.stage_value[12]$_DFF_P_/SI
    hold FF      25.2  u_accept.port_entry[1159]$_DFF_P_/QN -> u_compare.stage_same_index[17]$_DFF_P_/SI
 
-=======================  ========================  ========================  ========================
-Figure                   first top (top-signoff-4)  reshaped (top-signoff-5)  top-crossings-1
-=======================  ========================  ========================  ========================
-setup at SS              +30.4 ps                  +40.1 ps                  +40.7 ps
-hold at FF               +17.9 ps                  +18.7 ps                  +21.1 ps
-=======================  ========================  ========================  ========================
+=======================  ===========================  ===========================  ===========================
+Figure                   first top (top-signoff-4)    reshaped (top-signoff-5)     top-crossings-1
+=======================  ===========================  ===========================  ===========================
+setup at SS              +30.4 ps                     +40.1 ps                     +40.7 ps
+hold at FF               +17.9 ps                     +18.7 ps                     +21.1 ps
+=======================  ===========================  ===========================  ===========================
 
 The reshaped die's head band (88.02 um, sized from its routed demand, runs/top-outline-2.rst) gave this class about 10 ps.
 Hold on it is on the scan inputs of the compare registers, which take the accept stage's outputs in shift order.

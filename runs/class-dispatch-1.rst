@@ -13,12 +13,12 @@ Worst ends on the layout of run top-crossings-1 (func mode):
    hold FF       6.1  u_compare.stage_index[76]$_DFF_P_/QN -> u_dispatch.gen_position[7].staging_entry[86]$_DFFE_PP_/SI
    hold FF       6.7  u_compare.stage_value[92]$_DFF_P_/QN -> u_dispatch.gen_position[8].staging_entry[28]$_DFFE_PP_/SI
 
-=======================  ========================  ========================  ========================
-Figure                   first top (top-signoff-4)  reshaped (top-signoff-5)  top-crossings-1
-=======================  ========================  ========================  ========================
-setup at SS              +42.6 ps                  +54.5 ps                  +56.4 ps
-hold at FF               +3.4 ps                   +4.5 ps                   +6.1 ps
-=======================  ========================  ========================  ========================
+=======================  ===========================  ===========================  ===========================
+Figure                   first top (top-signoff-4)    reshaped (top-signoff-5)     top-crossings-1
+=======================  ===========================  ===========================  ===========================
+setup at SS              +42.6 ps                     +54.5 ps                     +56.4 ps
+hold at FF               +3.4 ps                      +4.5 ps                      +6.1 ps
+=======================  ===========================  ===========================  ===========================
 
 The class now holds the block's worst hold end (+6.1 ps), a scan input of a staging register fed from the compare stage in shift order.
 The ECO stage aims 12 ps above hold on its own extraction, which reads such ends about 6 ps better than sign-off does (runs/top-eco-2.rst).

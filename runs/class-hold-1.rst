@@ -16,12 +16,12 @@ Worst hold ends on the layout of run top-crossings-1 (func mode, FF):
    hold FF      6.8  scan_in[9] -> gen_row[3].u_row.merge_data[28]$_DFFE_PP_/SI
    hold FF     20.6  gen_slice[6].u_slice/wb_data[17] -> gen_row[3].u_row.gen_side[0].fields[21]$_DFFE_PP_/D   (worst slice output)
 
-=====================================  ========================  ========================  ========================
-Figure                                 first top (top-signoff-4)  reshaped (top-signoff-5)  top-crossings-1
-=====================================  ========================  ========================  ========================
-hold at FF, every mode                 +0.7 ps                   -2.5 ps                   +6.1 ps
-hold of slice outputs into the spine   +3.8 ps                   -2.5 ps                   +20.6 ps
-flat timing of both levels, hold       not read for this table   +4.6 ps                   +6.4 ps
-=====================================  ========================  ========================  ========================
+=====================================  ===========================  ===========================  ===========================
+Figure                                 first top (top-signoff-4)    reshaped (top-signoff-5)     top-crossings-1
+=====================================  ===========================  ===========================  ===========================
+hold at FF, every mode                 +0.7 ps                      -2.5 ps                      +6.1 ps
+hold of slice outputs into the spine   +3.8 ps                      -2.5 ps                      +20.6 ps
+flat timing of both levels, hold       not read for this table      +4.6 ps                      +6.4 ps
+=====================================  ===========================  ===========================  ===========================
 
 Hold is now at least 6.1 ps at sign-off and 6.4 ps in the flat timing of both levels, which leaves room for the 4 to 6 ps by which flat timing can read a block's inside paths worse than the block alone.

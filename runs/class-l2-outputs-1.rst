@@ -13,11 +13,11 @@ Worst ends on the layout of run top-crossings-1 (func mode):
    hold FF      66.7  u_foot.l2_data[101]$_DFFE_PP_/QN -> l2_data[101]
    hold FF      67.8  u_foot.l2_data[79]$_DFFE_PP_/QN -> l2_data[79]
 
-=======================  ========================  ========================  ========================
-Figure                   first top (top-signoff-4)  reshaped (top-signoff-5)  top-crossings-1
-=======================  ========================  ========================  ========================
-setup at SS              +138.3 ps                 +141.7 ps                 +147.0 ps
-hold at FF               +42.7 ps                  +64.0 ps                  +66.7 ps
-=======================  ========================  ========================  ========================
+=======================  ===========================  ===========================  ===========================
+Figure                   first top (top-signoff-4)    reshaped (top-signoff-5)     top-crossings-1
+=======================  ===========================  ===========================  ===========================
+setup at SS              +138.3 ps                    +141.7 ps                    +147.0 ps
+hold at FF               +42.7 ps                     +64.0 ps                     +66.7 ps
+=======================  ===========================  ===========================  ===========================
 
 The class has kept over 130 ps of setup since the foot band was laid out; no change was needed in this pass.

@@ -15,12 +15,12 @@ Worst ends of the class on the layout of run top-crossings-1 (``checks/timing_cl
    hold FF      10.0  req_lane_index[281] -> u_accept.port_entry[1305]$_DFF_P_/D
    hold FF      10.2  req_lane_value[969] -> u_accept.port_entry[969]$_DFF_P_/D
 
-=======================  ========================  ========================  ========================
-Figure                   first top (top-signoff-4)  reshaped (top-signoff-5)  top-crossings-1
-=======================  ========================  ========================  ========================
-setup at SS              +4.1 ps                   +15.4 ps                  +13.2 ps
-hold at FF               +0.7 ps                   +3.8 ps                   +10.0 ps
-=======================  ========================  ========================  ========================
+=======================  ===========================  ===========================  ===========================
+Figure                   first top (top-signoff-4)    reshaped (top-signoff-5)     top-crossings-1
+=======================  ===========================  ===========================  ===========================
+setup at SS              +4.1 ps                      +15.4 ps                     +13.2 ps
+hold at FF               +0.7 ps                      +3.8 ps                      +10.0 ps
+=======================  ===========================  ===========================  ===========================
 
 Setup on this class is bounded by the 620 ps outside budget and the port register's setup, and moves little once the port registers sit at the mean.
 The port registers' window is reported by sign-off's clocks check in a whole run: 21.1 ps from the mean at most in runs/top-signoff-5.rst (47.6 ps allowed); the release run gives the figure for the delivered layout (runs/release-1.0.rst).

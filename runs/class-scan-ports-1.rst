@@ -14,12 +14,12 @@ Worst ends on the layout of run top-crossings-1:
    hold FF       6.8  scan_in[9] -> gen_row[3].u_row.merge_data[28]$_DFFE_PP_/SI
    hold FF       6.9  scan_in[14] -> u_foot.spare[240]$_DFFE_PP_/SI
 
-=======================  ========================  ========================  ========================
-Figure                   first top (top-signoff-4)  reshaped (top-signoff-5)  top-crossings-1
-=======================  ========================  ========================  ========================
-setup at SS, shift       +8,586.6 ps               +8,507.2 ps               +8,549.8 ps
-hold at FF               +28.4 ps                  -0.3 ps                   +6.8 ps
-=======================  ========================  ========================  ========================
+=======================  ===========================  ===========================  ===========================
+Figure                   first top (top-signoff-4)    reshaped (top-signoff-5)     top-crossings-1
+=======================  ===========================  ===========================  ===========================
+setup at SS, shift       +8,586.6 ps                  +8,507.2 ps                  +8,549.8 ps
+hold at FF               +28.4 ps                     -0.3 ps                      +6.8 ps
+=======================  ===========================  ===========================  ===========================
 
 The hold miss of the first reshaped run (a scan input into a spare register of the foot) was one of the ends that the ECO stage's 5 ps target left within the gap between its extraction and sign-off's; the 12 ps target closed it.
 The slices' scan ports keep 300 ps inside the slice in every mode and their outputs hold 22 ps past the slice's mean clock arrival; the routed contexts ask 14.4 ps of that at most (``make slice_budgets``, scan_out[2] of slice 6).
