@@ -250,15 +250,15 @@ macro_test_order:
 # the bench's memory-test run must show every macro's first and last test cycle and the length as listed,
 # and a stuck bit in each macro alone must set exactly its listed fail bit; four runs at a time
 MACRO_JOBS ?= 4
-MACRO_SIM = $(SIM_RUN) -f $(TB_DIR)/files.f --top tb $(TB_PERIOD)
+MACRO_SIM = $(SIM_RUN) -f $(TB_DIR)/files.f tb/tb_mbist_monitor.sv --top tb_mbist_monitor $(TB_PERIOD)
 macro_test_order_check macro_test_order_fault: SIM_THREADS = 1
 
-macro_test_order_check: macro_test_order $(TB_DIR)/files.f
+macro_test_order_check: macro_test_order $(TB_DIR)/files.f tb/tb_mbist_monitor.sv
 	python3 checks/macro_test_order_check.py --sim "$(MACRO_SIM)" --jobs $(MACRO_JOBS) --list $(MACRO_LIST) \
 	  --work $(MACRO_DIR)/check
 
 # seen to fail: one list with two macros' fail bits swapped, one with a first cycle a cycle late
-macro_test_order_fault: macro_test_order $(TB_DIR)/files.f
+macro_test_order_fault: macro_test_order $(TB_DIR)/files.f tb/tb_mbist_monitor.sv
 	MACRO_SIM='$(MACRO_SIM)' MACRO_JOBS=$(MACRO_JOBS) checks/macro_test_order_fault.sh $(MACRO_LIST) $(MACRO_DIR)/fault
 
 # the hand-off form seen to fail: slice 2 of the left column placed N in a copy of the layout's components

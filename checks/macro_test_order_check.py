@@ -65,7 +65,7 @@ def simulate(command, plusargs, log):
 
 def check_clean(command, rows, length, work):
     log = work / "mbist.log"
-    passed, lines = simulate(command, ["+test=mbist", "+mbist_monitor"], log)
+    passed, lines = simulate(command, ["+test=mbist"], log)
     if not passed:
         return [f"test=mbist did not end in BENCH PASS (see {log})"], 0
 
@@ -100,8 +100,7 @@ def check_clean(command, rows, length, work):
 
 def check_fault(command, name, row, work):
     log = work / f"fault_bit{row['bit']}.log"
-    passed, lines = simulate(command, ["+test=mbist_fault", f"+macro_fault={name}", f"+fault_bit={row['bit']}",
-                                       "+mbist_monitor"], log)
+    passed, lines = simulate(command, ["+test=mbist_fault", f"+macro_fault={name}", f"+fault_bit={row['bit']}"], log)
     reported = [int(match.group(1), 16) for match in map(REPORTED.match, lines) if match]
     expected = 1 << row["bit"]
     if passed and reported == [expected]:
