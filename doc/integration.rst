@@ -90,17 +90,18 @@ For an input this is how much later (setup) or earlier (hold) the model lets the
 Port group                    Ports  SS setup  SS hold  FF setup  FF hold
 ============================  =====  ========  =======  ========  =======
 request inputs                1427   0.0       0.0      0.0       0.0
-request and response outputs  67     -0.9      -0.5     -0.6      -0.4
-L2 outputs                    296    -1.2      -0.7     -0.7      -0.4
+request and response outputs  67     -0.9      -0.5     -0.6      -0.3
+L2 outputs                    296    -1.1      -0.7     -0.7      -0.3
 ``l2_ready``                  1      0.0       0.0      0.0       0.0
-reset and scan inputs         82     +1.5      -1.9     +1.2      -1.5
-scan outputs                  80     -3.0      -2.5     +2.7      -2.4
+reset and scan inputs         82     +12.5     +5.8     +6.7      +2.1
+scan outputs                  80     -4.3      +22.5    -2.9      +11.5
 ============================  =====  ========  =======  ========  =======
 
-These figures come from an earlier layout of the block (the build of commit 15ebd59, die 318.168 x 413.64 um), on which the views and their read-back were developed, and not from the delivered layout.
-On that layout the model is within 3.0 ps of flat timing at every port, and optimistic by 2.7 ps at most (scan outputs, setup at FF).
+The figures come from the delivered layout (the build of commit ec9a926, ``make views_model_compare``).
+On the request, response and L2 ports the model is within 1.1 ps of flat timing, and pessimistic.
+On the reset and scan ports it is optimistic by up to 12.5 ps of setup and 22.5 ps of hold, because those ports reach the slices' scan chains and the slices' own timing views, not their netlists, stand in the model there.
+The chip must add that much margin on the scan and reset ports when it times the block with the model, or time them with the netlists and SPEF.
 With the derate left off the model, its outputs arrive some 5% of their delay early.
-The comparison must be run again on the delivered layout.
 
 Outline and pins
 ----------------
