@@ -11,3 +11,4 @@ It combines 16-lane vectors of atomic-min updates, applies them in eight L1 slic
    interface
    design_review
    integration
+   release

@@ -179,23 +179,24 @@ Slice port budgets
 ------------------
 
 The slice is hardened once and placed eight times, so its ports are timed against one set of budgets that must hold in every context (Maipure-VPK plan, Slice ports).
-The budgets are the delay outside the slice, counted from the slice's mean clock arrival, and the margins are the least over the eight contexts, the three modes and both corners of the routed top (``make slice_budgets``, run top-outline-2).
+The budgets are the delay outside the slice, counted from the slice's mean clock arrival, and the margins are the least over the eight contexts, the three modes and both corners of the delivered top (``make slice_budgets`` on the build of commit ec9a926, run top-crossings-1).
 
-====================================================  ==================================  ====================  ============================
+====================================================  ==================================  ====================  ====================
 Port group                                            Budget outside                      Worst outside         Margin
-====================================================  ==================================  ====================  ============================
-update inputs (``in_*``)                              640 ps, 0 ps minimum                488.9 ps, 72.9 ps     151.1 ps, 72.9 ps
-write-back credit (``wb_credit``)                     640 ps, 0 ps minimum                317.9 ps, 70.1 ps     322.1 ps, 70.1 ps
-MBIST inputs (``mbist_*``)                            640 ps, 0 ps minimum                507.0 ps, 108.8 ps    133.0 ps, 108.8 ps
-reset (``rst_n``)                                     640 ps, 0 ps minimum                382.3 ps, 107.4 ps    257.7 ps, 107.4 ps
-credit and status outputs (``in_credit``, ``sts_*``)  580 ps, held 52 ps                  218.6 ps, -37.9 ps    361.4 ps, 14.1 ps
-MBIST results (``mbist_fail``)                        580 ps, held 52 ps                  364.0 ps, -23.6 ps    216.0 ps, 28.4 ps
-write-back outputs (``wb_*``)                         580 ps, held 52 ps                  478.1 ps, -61.1 ps    101.9 ps, -9.1 ps (missed)
-scan inputs                                           9,190 ps (10 cycles), 0 ps minimum  1,311.3 ps, 41.7 ps   7,878.7 ps, 41.7 ps
-scan outputs                                          9,190 ps (10 cycles), held 15 ps    1,245.2 ps, -18.5 ps  7,944.8 ps, -3.5 ps (missed)
-====================================================  ==================================  ====================  ============================
+====================================================  ==================================  ====================  ====================
+update inputs (``in_*``)                              640 ps, 0 ps minimum                500.7 ps, 77.3 ps     139.3 ps, 77.3 ps
+write-back credit (``wb_credit``)                     640 ps, 0 ps minimum                315.3 ps, 68.3 ps     324.7 ps, 68.3 ps
+MBIST inputs (``mbist_*``)                            640 ps, 0 ps minimum                443.3 ps, 102.2 ps    196.7 ps, 102.2 ps
+reset (``rst_n``)                                     640 ps, 0 ps minimum                354.8 ps, 97.2 ps     285.2 ps, 97.2 ps
+credit and status outputs (``in_credit``, ``sts_*``)  580 ps, held 66 ps                  541.9 ps, -36.3 ps    38.1 ps, 29.7 ps
+MBIST results (``mbist_fail``)                        580 ps, held 66 ps                  239.9 ps, -18.8 ps    340.1 ps, 47.2 ps
+write-back outputs (``wb_*``)                         580 ps, held 66 ps                  464.6 ps, -51.9 ps    115.4 ps, 14.1 ps
+scan inputs                                           9,190 ps (10 cycles), 0 ps minimum  1,253.7 ps, 40.9 ps   7,936.3 ps, 40.9 ps
+scan outputs                                          9,190 ps (10 cycles), held 22 ps    1,096.2 ps, -14.4 ps  8,093.8 ps, 7.6 ps
+====================================================  ==================================  ====================  ====================
 
-The two misses are hold of outputs that the spine captures in its merge stage and scan chains, whose clocks reach those registers later than the slice's mean; the flat timing of both levels on the same layout holds every such path at the fast corner (+4.6 ps), so they are misses of the budget, not of the block.
+A negative minimum outside delay on an output is the hold that the spine's capture register asks of the slice past the slice's mean clock arrival.
+Every group holds in every context.
 
 Power
 -----
