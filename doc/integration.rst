@@ -211,9 +211,9 @@ The chip's own drop up to those points is outside the block's 3%, and a chip pla
 
 The SRAMs are taken as 3 mW for each of the 32 data macros and 1 mW for each of the 8 tag macros, 104 mW in all.
 The whole block was planned at about 160 mW.
-Sign-off's power check at the workload's activity, at the typical corner, reads about 417 mW for the block: 46.1 mW for each slice, 39.2 mW of it in its macros, and about 48 mW for the spine's own cells (runs/slice-outline-2.rst and runs/top-signoff-5.rst), about 4.1 W/mm2 over the die.
-At that power the project's check of the top's static drop reads 1.014% on VDD and 0.851% on VSS, within the top's 2.2% share, and with the slice's own 0.666% and 0.473% the drops add to 1.680% and 1.324% against 3% (runs/top-ir-2.rst).
-Sign-off's own check reads 4.18% and 3.93% at the points where it enters each slice's current, one on each slice's M6 supply strap at the middle of the slice, and 0.81% or less at every other instance.
+Sign-off's power check at the workload's activity, at the typical corner, reads 415.9 mW for the block: 46.1 mW for each slice, 39.2 mW of it in its macros, and 47.1 mW for the spine's own cells (release run, runs/release-1.0.rst), about 4.1 W/mm2 over the die.
+At that power the project's check of the top's static drop reads 0.989% on VDD and 0.711% on VSS, within the top's 2.2% share, and with the slice's own 0.666% and 0.472% the drops add to 1.655% and 1.184% against 3%.
+Sign-off's own check reads 4.19% and 3.93% at the points where it enters each slice's current, one on each slice's M6 supply strap at the middle of the slice, and 0.77% or less at every other instance.
 
 Test
 ----
@@ -233,17 +233,20 @@ The block must be flushed before the test, and every line is invalid afterwards.
 Sign-off figures
 ----------------
 
-The figures come from the two levels' whole sign-off runs on the reshaped layout (runs/slice-outline-2.rst, SIGNOFF PASS, and runs/top-signoff-5.rst, which is not a pass: hold at FF misses by 2.5 ps on six endpoints and three pins exceed the slew limit).
+The figures come from the release run of both levels' whole sign-off (runs/release-1.0.rst): the slice SIGNOFF PASS, the top SIGNOFF OPEN with every check passed but ``ir``.
 
 =====================================  ==========================================================
 Figure                                 Value
 =====================================  ==========================================================
 die size                               278.748 x 362.34 um (101,002 um2); slice 132.192 x 56.43 um
-clock insertion delay, top             485.2 ps at SS, 362.1 ps at TT, 289.5 ps at FF (mean arrival at the registers)
-clock insertion delay, slice           272.1 ps at SS, 184.8 ps at TT, 136.9 ps at FF (the slice's own run)
-port registers' window, top            within 21.1 ps of the mean clock arrival (47.6 ps allowed)
-power at the workload                  416.5 mW at TT (46.1 mW a slice)
-IR drop, top and slice                 top 1.014% VDD, 0.851% VSS (project's check); slice 0.666%, 0.473%
-scan chain lengths                     16 spine chains up to 985 flops, 64 slice chains up to 613
-MBIST cycles on the netlist            1,949
+clock insertion delay, top             473.8 ps at SS, 351.0 ps at TT, 279.2 ps at FF (mean arrival at the registers)
+clock insertion delay, slice           272.7 ps at SS, 185.2 ps at TT, 137.1 ps at FF (the slice's own run)
+port registers' window, top            within 22.2 ps of the mean clock arrival (47.6 ps allowed)
+setup and hold, top                    +12.1 ps at SS, +6.1 ps at FF, every mode
+power at the workload                  415.9 mW at TT (46.1 mW a slice)
+IR drop, top and slice                 top 0.989% VDD, 0.711% VSS (project's check); slice 0.666%, 0.472%
+scan chain lengths                     16 spine chains of 984 or 985 flops, 64 slice chains of 612 or 613
+MBIST cycles on the netlist            1,949 from acceptance to response (1,945 reported)
 =====================================  ==========================================================
+
+The 30 ps of setup uncertainty and 8 ps of hold uncertainty that the block is timed with stand for the chip's clock jitter and the skew between the chip's tree and the block's clock pin; the block's own skew is inside its timing.
