@@ -35,5 +35,5 @@ Known limits
 - The SRAMs have typical-only timing views. Every figure that rests on them (the macros' paths, both levels' Liberty models) is an estimate, and the macros carry twice the derate of the logic.
 - The kit's extraction rules hold one process corner, so one SPEF of each level serves SS, TT and FF.
 - The top's Liberty model is optimistic against flat timing on the scan and reset ports (up to 12.5 ps of setup and 22.5 ps of hold); the request, response and L2 ports are within 1.1 ps (Maipure-VPK integration, Hand-off views).
-- Three mutants survive at the top: two keep one slice's valid bits across the start of a memory test, which the slice's own testbench catches, and one moves a collar-select register's clock edge by half a cycle, which no testbench run shows (runs/top-signoff-5.rst).
+- Four mutants survive at the top: two keep one slice's valid bits across the start of a memory test, which the slice's own testbench catches; one leaves ``read_valid`` of the lookup out of reset, which the project's four-state reset check catches; and one moves a collar-select register's clock edge by half a cycle, which no testbench run shows (runs/release-1.0.rst).
 - The block's power at the workload is about 417 mW against a plan of about 160 mW. Most of it is in the SRAM macros as sign-off's power check models them (39.2 mW of each slice's 46.1 mW, against 13 mW planned). The IR analysis and the feed assumption use the measured figure.
