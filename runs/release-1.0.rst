@@ -96,4 +96,16 @@ Release bars
 
    SIGNOFF PASS vpk_slice: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
 
-``signoff run signoff/vpk_top.toml --release``: see the section below, written when it ended.
+``signoff run signoff/vpk_top.toml --release`` in the same clone, after the release run (4,300 s or so):
+
+.. code-block:: text
+
+   FAIL  ir     0 of 2 items passed, 1478 s
+                fail drop/VDD: 4.1869 % (at most 2.2), 29.3 mV at gen_slice[7].u_slice (211.464, 40.869) [open: tool: ...]
+                fail drop/VSS: 3.9333 % (at most 2.2), 27.5 mV at gen_slice[2].u_slice (67.284, 177.093) [open: tool: ...]
+   PASS  record 18 of 18 items passed
+   SIGNOFF FAIL vpk_top (not signed off): 28 passed; failed: ir; not applicable: lock, frozen, antenna, rebuilt, faults
+
+At a release nothing may be open, so the ``ir`` row that leaves the whole run OPEN fails the release bars; every other check passes with them, and the run's figures match the recorded ones (``record``).
+The top is therefore not signed off at release 1.0, and its only cause is the ir row above.
+(The pending row's text that this run printed is the one of the clone's checkout; the row in signoff/pending now gives this layout's figures, with the same key.)
