@@ -69,7 +69,7 @@ $(SLICE_DIR)/placed.def: $(SLICE_DIR)/floorplan.def $(call content,$(SLICE_PLACE
 # abstract and one timing view a corner, each from a session of its own
 abstract_slice: $(SLICE_DIR)/abstract/$(SLICE).lef
 
-$(SLICE_DIR)/abstract/$(SLICE).lef: $(SLICE_DIR)/placed.def $(call content,$(ROOT)/flow/$(SLICE)/abstract.tcl)
+$(SLICE_DIR)/abstract/$(SLICE).lef: $(SLICE_DIR)/placed.def $(call content,$(addprefix $(ROOT)/flow/$(SLICE)/,abstract.tcl supply_pins.tcl))
 	mkdir -p $(SLICE_DIR)/abstract
 	for corner in SS FF; do \
 	  LAYOUT_DB=$(SLICE_RESULTS)/3_place.odb LAYOUT_CORNER=$$corner LAYOUT_SDC=$(ROOT)/constraints/$(SLICE)_abstract.sdc \
@@ -127,7 +127,7 @@ $(SLICE_DIR)/$(SLICE).gds: $(SLICE_DIR)/eco.def
 # routed abstract and one timing view a corner, each from a session of its own
 views_slice: $(SLICE_DIR)/abstract/$(SLICE)_TT.lib
 
-$(SLICE_DIR)/abstract/$(SLICE)_TT.lib: $(SLICE_DIR)/$(SLICE).gds $(call content,$(ROOT)/flow/$(SLICE)/abstract.tcl)
+$(SLICE_DIR)/abstract/$(SLICE)_TT.lib: $(SLICE_DIR)/$(SLICE).gds $(call content,$(addprefix $(ROOT)/flow/$(SLICE)/,abstract.tcl supply_pins.tcl))
 	mkdir -p $(SLICE_DIR)/abstract
 	for corner in SS TT FF; do \
 	  LAYOUT_DB=$(SLICE_RESULTS)/6_final.odb LAYOUT_CORNER=$$corner LAYOUT_SDC=$(ROOT)/constraints/$(SLICE)_abstract.sdc \

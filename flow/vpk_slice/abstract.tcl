@@ -21,4 +21,5 @@ if {[info exists ::env(LAYOUT_EXTRACT)]} {
 write_timing_model -library_name vpk_slice_$::env(LAYOUT_CORNER) $::env(LAYOUT_OUT)_$::env(LAYOUT_CORNER).lib
 if {$::env(LAYOUT_CORNER) eq "SS"} {
   write_abstract_lef -bloat_occupied_layers $::env(LAYOUT_OUT).lef
+  source [file join [file dirname [info script]] supply_pins.tcl]
 }
