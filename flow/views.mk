@@ -101,7 +101,7 @@ $(VIEWS_DIR)/$(SLICE).spef: $(VIEWS_SLICE_GDS) $(call content,$(VIEWS_SCRIPTS)/v
 $(VIEWS_DIR)/$(TOP)_%.lib: $(VIEWS_DIR)/$(TOP).spef $(VIEWS_DIR)/$(SLICE)_%.lib \
   $(call content,$(VIEWS_SCRIPTS)/views_model.tcl $(wildcard $(VIEWS_SDC)/$(TOP)_*.sdc))
 	VIEWS_LIBS="$(call asap7_libs,$*,$(TOP_VT)) $(VIEWS_DIR)/$(SLICE)_$*.lib" VIEWS_DB=$(VIEWS_TOP_DB) \
-	  VIEWS_SPEF=$(VIEWS_DIR)/$(TOP).spef VIEWS_SDC=$(VIEWS_SDC)/$(TOP)_flow.sdc VIEWS_NAME=$(TOP)_$* \
+	  VIEWS_SPEF=$(VIEWS_DIR)/$(TOP).spef VIEWS_SDC=$(VIEWS_SDC)/$(TOP)_abstract.sdc VIEWS_NAME=$(TOP)_$* \
 	  VIEWS_MODEL=$(VIEWS_WORK)/$(TOP)_$*.lib $(call views_run,views_model.tcl,$(TOP)_$*_lib)
 	$(call views_mark,$(VIEWS_WORK)/$(TOP)_$*.lib,$@)
 	$(call views_record,views_lib,$(VIEWS_TOP_DB))
