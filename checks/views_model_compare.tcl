@@ -1,20 +1,21 @@
-# slack at every port of the top at one corner, from its timing model or from flat timing of both levels
+# slack at every port of one level, from its timing model or from flat timing of its netlists, at one corner and mode
 
+set level $::env(COMPARE_LEVEL)
 set side $::env(COMPARE_SIDE)
-set corner $::env(COMPARE_CORNER)
 foreach lib $::env(COMPARE_LIBS) {
   read_liberty $lib
 }
 
 # the model stands as the one instance of a wrapper with the same ports
 if {$side eq "model"} {
-  set file [open $::env(COMPARE_TOP_NETLIST)]
+  set netlist [lindex $::env(COMPARE_NETLISTS) 0]
+  set file [open $netlist]
   set names {}
   set declarations {}
   set inside 0
   while {[gets $file line] >= 0} {
     if {!$inside} {
-      set inside [regexp {^module vpk_top\M} $line]
+      set inside [regexp "^module $level\\M" $line]
       continue
     }
     if {[regexp {^\s*endmodule} $line]} {
@@ -27,67 +28,71 @@ if {$side eq "model"} {
   }
   close $file
   if {![llength $declarations]} {
-    error "no ports of vpk_top in $::env(COMPARE_TOP_NETLIST)"
+    error "no ports of $level in $netlist"
   }
   set wrapper $::env(COMPARE_OUT)_wrapper.v
   set file [open $wrapper w]
-  puts $file "module vpk_chip ([join $names {, }]);"
+  puts $file "module [set level]_chip ([join $names {, }]);"
   puts $file [join $declarations \n]
-  puts $file " vpk_top u_block ([join [lmap name $names {format ".%s(%s)" $name $name}] {, }]);"
+  puts $file " $level u_block ([join [lmap name $names {format ".%s(%s)" $name $name}] {, }]);"
   puts $file "endmodule"
   close $file
   read_verilog $wrapper
-  link_design vpk_chip
+  link_design [set level]_chip
 } else {
-  read_verilog $::env(COMPARE_TOP_NETLIST)
-  read_verilog $::env(COMPARE_SLICE_NETLIST)
-  link_design vpk_top
-  read_spef $::env(COMPARE_TOP_SPEF)
-  set slices [get_cells -filter "ref_name == vpk_slice" *]
-  if {[llength $slices] != 8} {
-    error "the top netlist holds [llength $slices] slices"
+  foreach netlist $::env(COMPARE_NETLISTS) {
+    read_verilog $netlist
   }
-  foreach slice $slices {
-    read_spef -path [get_full_name $slice] $::env(COMPARE_SLICE_SPEF)
+  link_design $level
+  read_spef $::env(COMPARE_SPEF)
+  if {[info exists ::env(COMPARE_CHILD)]} {
+    set children [get_cells -filter "ref_name == $::env(COMPARE_CHILD)" *]
+    if {[llength $children] != $::env(COMPARE_CHILD_COUNT)} {
+      error "$level holds [llength $children] instances of $::env(COMPARE_CHILD), not $::env(COMPARE_CHILD_COUNT)"
+    }
+    foreach child $children {
+      read_spef -path [get_full_name $child] $::env(COMPARE_CHILD_SPEF)
+    }
   }
 }
 
-# The model's own constraints, without the port drivers and multicycle paths that it leaves out, and
-# with every port delay at 0 from the clock pin's edge. The derates stay on both sides: the model's
-# delay arcs carry none, and without the derate its outputs read some 5% of their delay early.
-foreach command {set_driving_cell set_multicycle_path set_input_delay set_output_delay} {
+# The mode's constraints without port delays and multicycle paths, which a model cannot hold: every port
+# is timed from the clock pin's edge, with the setup check on the next edge and hold on the same one.
+# Both sides get the same port driver, so that every input pin, the clock included, is driven by a cell as
+# in the chip.
+foreach command {set_multicycle_path set_input_delay set_output_delay} {
   rename $command compare_$command
   proc $command {args} {}
 }
 read_sdc $::env(COMPARE_SDC)
-foreach command {set_driving_cell set_multicycle_path set_input_delay set_output_delay} {
+foreach command {set_multicycle_path set_input_delay set_output_delay} {
   rename $command {}
   rename compare_$command $command
 }
 set inputs [all_inputs -no_clocks]
 set outputs [all_outputs]
+set_driving_cell -lib_cell $::env(COMPARE_DRIVER) -pin Y [all_inputs]
 set_input_delay 0 -clock clk $inputs
 set_output_delay 0 -clock clk $outputs
 set_propagated_clock [all_clocks]
 
+# one line a port: its direction, the period and both slacks; a check that case analysis takes away is untimed
+set period [get_property [get_clocks clk] period]
 set out [open $::env(COMPARE_OUT).txt w]
-set ports 0
+set timed 0
 foreach port [concat $inputs $outputs] {
-  set setup [get_property $port slack_max]
-  set hold [get_property $port slack_min]
-  if {![string is double -strict $setup] || ![string is double -strict $hold] || abs($setup) > 1e6 || abs($hold) > 1e6} {
-    error "[get_full_name $port] has no timed path ($side, $corner: setup $setup, hold $hold)"
+  set slacks {}
+  foreach slack [list [get_property $port slack_max] [get_property $port slack_min]] {
+    if {[string is double -strict $slack] && abs($slack) < 1e6} {
+      lappend slacks [format %.2f $slack]
+    } else {
+      lappend slacks untimed
+    }
   }
-  # an input's latest arrival and the time it must hold until, an output's latest and earliest arrival
-  if {[get_property $port direction] eq "input"} {
-    set late $setup
-    set early [expr {-$hold}]
-  } else {
-    set late [expr {max([get_property $port arrival_max_rise], [get_property $port arrival_max_fall])}]
-    set early [expr {min([get_property $port arrival_min_rise], [get_property $port arrival_min_fall])}]
+  puts $out [format "%s %s %.2f %s" [get_full_name $port] [get_property $port direction] $period [join $slacks]]
+  if {"untimed" ni $slacks} {
+    incr timed
   }
-  puts $out [format "%s %s %.2f %.2f %.2f %.2f" [get_full_name $port] [get_property $port direction] $setup $hold $late $early]
-  incr ports
 }
 close $out
-puts "compare: $side $corner, $ports ports"
+puts "compare: $level $side $::env(COMPARE_CORNER) $::env(COMPARE_MODE), $timed of [llength [concat $inputs $outputs]] ports timed"

@@ -217,23 +217,46 @@ views_check:
 views_check_fault:
 	checks/views_check_fault.sh $(VIEWS_DIR) $(VIEWS_CHECK_DIR)/fault "$(MAKE) --no-print-directory views_check"
 
-# the top's timing model against flat timing of both levels on the same layout, port by port at SS and FF
-.PHONY: views_model_compare
+# each level's timing model against flat timing of its netlists on the same layout, port by port, at every
+# corner, in each mode and in the constraints that the models are written from
+.PHONY: views_model_compare views_model_compare_fault
 VIEWS_COMPARE_DIR ?= $(CHECK_DIR)/views_compare
-views_model_compare: $(addprefix $(VIEWS_DIR)/,$(TOP)_SS.lib $(TOP)_FF.lib $(TOP).v $(SLICE).v $(TOP).spef $(SLICE).spef)
+VIEWS_COMPARE_MODELS ?= $(VIEWS_DIR)
+VIEWS_COMPARE_LEVELS ?= $(TOP) $(SLICE)
+VIEWS_COMPARE_CORNERS ?= $(VIEWS_CORNERS)
+VIEWS_COMPARE_MODES ?= $(VIEWS_MODES) abstract
+VIEWS_COMPARE_LIMIT ?= 1.0
+# the port driver that the constraints of both levels give
+VIEWS_COMPARE_DRIVER ?= BUFx2_ASAP7_75t_R
+
+# $(call views_compare_flat,LEVEL,CORNER): the level's netlists, parasitics and cell views
+views_compare_flat = $(if $(filter $(TOP),$(1)), \
+  COMPARE_LIBS="$(call asap7_libs,$(2),$(TOP_VT),$(SLICE_MACROS))" \
+  COMPARE_NETLISTS="$(VIEWS_DIR)/$(TOP).v $(VIEWS_DIR)/$(SLICE).v" COMPARE_SPEF=$(VIEWS_DIR)/$(TOP).spef \
+  COMPARE_CHILD=$(SLICE) COMPARE_CHILD_COUNT=8 COMPARE_CHILD_SPEF=$(VIEWS_DIR)/$(SLICE).spef, \
+  COMPARE_LIBS="$(call asap7_libs,$(2),$(SLICE_VT),$(SLICE_MACROS))" \
+  COMPARE_NETLISTS=$(VIEWS_DIR)/$(SLICE).v COMPARE_SPEF=$(VIEWS_DIR)/$(SLICE).spef)
+# $(call views_compare_run,LEVEL,CORNER,MODE,SIDE): one timing run; the model is timed once a corner
+views_compare_run = COMPARE_LEVEL=$(1) COMPARE_CORNER=$(2) COMPARE_MODE=$(3) COMPARE_SIDE=$(4) \
+  COMPARE_SDC=$(VIEWS_SDC)/$(1)_$(3).sdc COMPARE_DRIVER=$(VIEWS_COMPARE_DRIVER) \
+  COMPARE_OUT=$(VIEWS_COMPARE_DIR)/$(1)_$(2)_$(if $(filter model,$(4)),model,$(3)) \
+  $(if $(filter model,$(4)),COMPARE_LIBS="$(VIEWS_COMPARE_MODELS)/$(1)_$(2).lib $(call asap7_libs,$(2),RVT)" \
+    COMPARE_NETLISTS=$(VIEWS_DIR)/$(1).v,$(call views_compare_flat,$(1),$(2))) \
+  $(call pnr_script,$(VIEWS_THREADS),$(VIEWS_COMPARE_DIR)/$(1)_$(2)_$(3)_$(4).log) checks/views_model_compare.tcl > /dev/null \
+  || { echo "$(1) $(2) $(3) $(4): the timing run stopped"; grep -m 3 -E '^(\[ERROR|Error)' $(VIEWS_COMPARE_DIR)/$(1)_$(2)_$(3)_$(4).log; }
+
+views_model_compare: $(foreach level,$(VIEWS_COMPARE_LEVELS),$(foreach corner,$(VIEWS_COMPARE_CORNERS),$(VIEWS_COMPARE_MODELS)/$(level)_$(corner).lib)) \
+  $(addprefix $(VIEWS_DIR)/,$(TOP).v $(SLICE).v $(TOP).spef $(SLICE).spef)
 	mkdir -p $(VIEWS_COMPARE_DIR)
-	rm -f $(VIEWS_COMPARE_DIR)/*.txt
-	@for corner in SS FF; do \
-	  for side in model flat; do \
-	    if [ $$side = model ]; then libs="$(VIEWS_DIR)/$(TOP)_$$corner.lib"; \
-	    elif [ $$corner = SS ]; then libs="$(call asap7_libs,SS,$(TOP_VT),$(SLICE_MACROS))"; \
-	    else libs="$(call asap7_libs,FF,$(TOP_VT),$(SLICE_MACROS))"; fi; \
-	    COMPARE_SIDE=$$side COMPARE_CORNER=$$corner COMPARE_LIBS="$$libs" COMPARE_SDC=$(VIEWS_SDC)/$(TOP)_flow.sdc \
-	      COMPARE_TOP_NETLIST=$(VIEWS_DIR)/$(TOP).v COMPARE_SLICE_NETLIST=$(VIEWS_DIR)/$(SLICE).v \
-	      COMPARE_TOP_SPEF=$(VIEWS_DIR)/$(TOP).spef COMPARE_SLICE_SPEF=$(VIEWS_DIR)/$(SLICE).spef \
-	      COMPARE_OUT=$(VIEWS_COMPARE_DIR)/$${side}_$$corner \
-	      $(call pnr_script,$(VIEWS_THREADS),$(VIEWS_COMPARE_DIR)/$${side}_$$corner.log) checks/views_model_compare.tcl > /dev/null \
-	      || { echo "$$side $$corner: the timing run stopped"; grep -m 3 -E '^(\[ERROR|Error)' $(VIEWS_COMPARE_DIR)/$${side}_$$corner.log; exit 1; }; \
-	  done; \
-	done
-	python3 checks/views_model_table.py $(VIEWS_COMPARE_DIR)
+	rm -f $(VIEWS_COMPARE_DIR)/*.txt $(VIEWS_COMPARE_DIR)/*.log
+	@$(foreach level,$(VIEWS_COMPARE_LEVELS),$(foreach corner,$(VIEWS_COMPARE_CORNERS), \
+	  $(call views_compare_run,$(level),$(corner),abstract,model); \
+	  $(foreach mode,$(VIEWS_COMPARE_MODES),$(call views_compare_run,$(level),$(corner),$(mode),flat);))) true
+	python3 checks/views_model_table.py $(VIEWS_COMPARE_DIR) --levels $(VIEWS_COMPARE_LEVELS) \
+	  --corners $(VIEWS_COMPARE_CORNERS) --modes $(VIEWS_COMPARE_MODES) --limit $(VIEWS_COMPARE_LIMIT)
+
+# the slice's model with the setup check of one scan input made 20 ps optimistic must fail the comparison
+views_model_compare_fault: $(VIEWS_DIR)/$(SLICE)_SS.lib $(VIEWS_DIR)/$(SLICE).v $(VIEWS_DIR)/$(SLICE).spef
+	checks/views_model_compare_fault.sh $(VIEWS_DIR)/$(SLICE)_SS.lib $(VIEWS_COMPARE_DIR)/fault \
+	  "$(MAKE) --no-print-directory views_model_compare VIEWS_COMPARE_LEVELS=$(SLICE) VIEWS_COMPARE_CORNERS=SS \
+	  VIEWS_COMPARE_MODES=shift"
