@@ -51,7 +51,8 @@ The layers below them carry the block's own rails and stay under the obstruction
 The extraction rules of the kit hold one process corner, so each level has one SPEF, which serves SS, TT and FF alike.
 
 Each timing model is written in a session of its own, with one corner's libraries and the slice's model of that corner loaded, on the extracted parasitics.
-The top's models are written from the constraints of the layout's own mode, in which every mode's paths are timed at once, without the ports' driving cells, which the model would count into every arc.
+Each level's models are written from constraints of their own, the common constraints without case analysis, so that every mode's paths are timed at once, and without the ports' driving cells, which the writer can count into every arc.
+The early side of each model takes every input pin's wire as a lumped load (Timing models against flat timing).
 A Liberty cell holds no path exceptions, so the models time the scan ports and ``scan_en`` in one cycle, and the chip takes their ten-cycle paths from the block's SDC.
 The models' delay arcs carry no on-chip variation, so the chip must time the block with its derate of 0.95 early and 1.05 late, as the block's own constraints do.
 Every model rests on the SRAMs' typical-only views and says so in its header.
@@ -78,30 +79,99 @@ and FF                              reported                                    
 
 A read-back that cannot run, for a missing file, a crash or a report it cannot read, fails.
 
-Top model against flat timing
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Timing models against flat timing
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-``make views_model_compare`` times the top's model at its ports and compares it with flat timing of the same layout (both netlists, with the slice's SPEF read into each instance).
-Both sides take the model's own constraints with every port delay at 0 from the clock pin's edge.
-The table gives the model's slack less the flat slack at the port of each group that differs most, in ps, positive where the model is optimistic.
-For an input this is how much later (setup) or earlier (hold) the model lets the signal arrive, and for an output how much earlier (setup) or later (hold) the model has it arrive.
+``make views_model_compare`` times each level's model at its ports and compares it with flat timing of the same layout: the slice's routed netlist with its SPEF, and the top's netlist with the slice's netlist and SPEF read into each instance.
+The flat side is timed in each mode (``func``, ``mbist``, ``shift``) and in the constraints that the models are written from (``abstract``), the model side in the latter.
+Both sides leave out the port delays and multicycle paths, time every port from the clock pin's edge with the setup check on the next edge, and drive every input, the clock included, with the constraints' ``BUFx2_ASAP7_75t_R``.
+Each figure is the model's slack less the flat slack at the most optimistic port of the group, in ps, so that a positive figure is optimism: for an input, how much later (setup) or earlier (hold) the model lets the signal arrive, and for an output, how much earlier (setup) or later (hold) the model has it arrive.
+A port that the mode holds by case analysis is marked held.
+The check fails where any port is optimistic by more than 1 ps, and ``make views_model_compare_fault`` sees it fail on a copy of the slice's SS model whose setup check on ``scan_in[3]`` asks 20 ps less.
 
-============================  =====  ========  =======  ========  =======
-Port group                    Ports  SS setup  SS hold  FF setup  FF hold
-============================  =====  ========  =======  ========  =======
-request inputs                1427   0.0       0.0      0.0       0.0
-request and response outputs  67     -0.9      -0.5     -0.6      -0.3
-L2 outputs                    296    -1.1      -0.7     -0.7      -0.3
-``l2_ready``                  1      0.0       0.0      0.0       0.0
-reset and scan inputs         82     +12.5     +5.8     +6.7      +2.1
-scan outputs                  80     -4.3      +22.5    -2.9      +11.5
-============================  =====  ========  =======  ========  =======
+Top model, ``vpk_top``:
 
-The figures come from the delivered layout (the build of commit ec9a926, ``make views_model_compare``).
-On the request, response and L2 ports the model is within 1.1 ps of flat timing, and pessimistic.
-On the reset and scan ports it is optimistic by up to 12.5 ps of setup and 22.5 ps of hold, because those ports reach the slices' scan chains and the slices' own timing views, not their netlists, stand in the model there.
-The chip must add that much margin on the scan and reset ports when it times the block with the model, or time them with the netlists and SPEF.
-With the derate left off the model, its outputs arrive some 5% of their delay early.
+============================  =====  ======  ==========  =========  ===========  ==========  ===========  ==========  ==============  =============
+Port group                    Ports  Corner  func setup  func hold  mbist setup  mbist hold  shift setup  shift hold  abstract setup  abstract hold
+============================  =====  ======  ==========  =========  ===========  ==========  ===========  ==========  ==============  =============
+request inputs                1427   SS      -0.1        -0.0       -0.1         -0.0        -0.1         -0.0        -0.1            -0.0
+                                     TT      -0.2        -0.1       -0.2         -0.1        -0.2         -0.1        -0.2            -0.1
+                                     FF      -0.2        -0.1       -0.2         -0.1        -0.2         -0.1        -0.2            -0.1
+request and response outputs  67     SS      -0.1        -0.5       -0.1         -0.5        -0.1         -0.5        -0.1            -0.5
+                                     TT      -0.2        -0.3       -0.2         -0.3        -0.2         -0.3        -0.2            -0.3
+                                     FF      -0.1        -0.4       -0.1         -0.4        -0.1         -0.4        -0.1            -0.4
+``l2_ready``                  1      SS      -0.2        -0.3       -0.2         -0.3        -0.2         -0.3        -0.2            -0.3
+                                     TT      -0.3        -0.3       -0.3         -0.3        -0.3         -0.3        -0.3            -0.3
+                                     FF      -0.3        -0.3       -0.3         -0.3        -0.3         -0.3        -0.3            -0.3
+L2 outputs                    296    SS      -0.1        -0.4       -0.1         -0.4        -0.1         -0.4        -0.1            -0.4
+                                     TT      -0.2        -0.3       -0.2         -0.3        -0.2         -0.3        -0.2            -0.3
+                                     FF      -0.2        -0.4       -0.2         -0.4        -0.2         -0.4        -0.2            -0.4
+``rst_n``                     1      SS      -0.5        -0.6       -0.5         -0.6        -0.5         -0.6        -0.5            -0.6
+                                     TT      -0.5        -0.7       -0.5         -0.7        -0.5         -0.7        -0.5            -0.7
+                                     FF      -0.5        -0.7       -0.5         -0.7        -0.5         -0.7        -0.5            -0.7
+``scan_en``                   1      SS      held        held       held         held        held         held        -0.3            -0.3
+                                     TT      held        held       held         held        held         held        -0.3            -0.4
+                                     FF      held        held       held         held        held         held        -5.2            -0.4
+scan inputs                   80     SS      -0.2        -0.1       -0.2         -0.1        -0.2         -0.1        -0.2            -0.1
+                                     TT      -0.2        -0.1       -0.2         -0.1        -0.2         -0.1        -0.2            -0.1
+                                     FF      -0.2        -0.2       -0.2         -0.2        -0.2         -0.2        -0.2            -0.2
+scan outputs                  80     SS      -0.2        -0.6       -0.2         -0.6        -0.2         -0.6        -0.2            -0.6
+                                     TT      -0.2        -0.3       -0.2         -0.3        -0.3         -0.3        -0.2            -0.3
+                                     FF      -0.2        -0.4       -0.2         -0.4        -0.2         -0.4        -0.2            -0.4
+============================  =====  ======  ==========  =========  ===========  ==========  ===========  ==========  ==============  =============
+
+Slice model, ``vpk_slice``:
+
+=========================  =====  ======  ==========  =========  ===========  ==========  ===========  ==========  ==============  =============
+Port group                 Ports  Corner  func setup  func hold  mbist setup  mbist hold  shift setup  shift hold  abstract setup  abstract hold
+=========================  =====  ======  ==========  =========  ===========  ==========  ===========  ==========  ==============  =============
+update inputs              87     SS      -4.9        -1.5       -4.9         -1.5        -4.9         -1.5        -4.9            -1.5
+                                  TT      -4.3        -2.1       -4.3         -2.1        -4.3         -2.1        -4.3            -2.1
+                                  FF      -4.2        -1.9       -4.2         -1.9        -4.2         -1.9        -4.2            -1.9
+``wb_credit``              1      SS      -4.9        -1.5       -4.9         -1.5        -4.9         -1.5        -4.9            -1.5
+                                  TT      -4.3        -2.2       -4.3         -2.2        -4.3         -2.2        -4.3            -2.2
+                                  FF      -4.3        -1.9       -4.3         -1.9        -4.3         -1.9        -4.3            -1.9
+MBIST inputs               13     SS      -4.9        -1.5       -4.9         -1.5        -4.9         -1.5        -4.9            -1.5
+                                  TT      -4.3        -2.1       -4.3         -2.1        -4.3         -2.1        -4.3            -2.1
+                                  FF      -4.3        -1.9       -4.3         -1.9        -4.3         -1.9        -4.3            -1.9
+``rst_n``                  1      SS      -4.9        -1.5       -4.9         -1.5        -4.9         -1.5        -4.9            -1.5
+                                  TT      -4.3        -2.1       -4.3         -2.1        -4.3         -2.1        -4.3            -2.1
+                                  FF      -4.3        -2.0       -4.3         -2.0        -4.3         -2.0        -4.3            -2.0
+``scan_en``                1      SS      held        held       held         held        held         held        -4.9            -1.6
+                                  TT      held        held       held         held        held         held        -4.3            -2.2
+                                  FF      held        held       held         held        held         held        -4.3            -2.0
+scan inputs                8      SS      -4.8        -1.5       -4.8         -1.5        -4.8         -1.5        -4.8            -1.5
+                                  TT      -4.2        -2.1       -4.2         -2.1        -4.2         -2.1        -4.2            -2.1
+                                  FF      -4.2        -1.9       -4.2         -1.9        -4.2         -1.9        -4.2            -1.9
+credit and status outputs  4      SS      -1.4        -5.0       -1.4         -5.0        -1.4         -5.0        -1.4            -5.0
+                                  TT      -2.2        -4.2       -2.2         -4.2        -2.2         -4.2        -2.2            -4.2
+                                  FF      -2.0        -4.3       -2.0         -4.3        -2.0         -4.3        -2.0            -4.3
+MBIST results              5      SS      -1.6        -5.1       -1.6         -5.1        -1.6         -5.1        -1.6            -5.1
+                                  TT      -2.1        -4.3       -2.1         -4.3        -2.1         -4.3        -2.1            -4.3
+                                  FF      -2.0        -4.4       -2.0         -4.4        -2.0         -4.4        -2.0            -4.4
+write-back outputs         280    SS      -1.4        -5.0       -1.4         -5.0        -1.4         -5.0        -1.4            -5.0
+                                  TT      -2.0        -4.2       -2.0         -4.2        -2.0         -4.2        -2.0            -4.2
+                                  FF      -2.0        -4.3       -2.0         -4.3        -2.0         -4.3        -2.0            -4.3
+scan outputs               8      SS      -1.6        -5.0       -1.6         -5.0        -1.6         -5.0        -1.6            -5.0
+                                  TT      -2.1        -4.2       -2.1         -4.2        -2.1         -4.2        -2.1            -4.2
+                                  FF      -1.9        -4.2       -1.9         -4.2        -1.9         -4.2        -1.9            -4.2
+=========================  =====  ======  ==========  =========  ===========  ==========  ===========  ==========  ==============  =============
+
+The figures come from the routed layout built from commit 635ecef, with both levels' views written by the scripts of commit 5bcade1.
+No port of either model is optimistic.
+Every port of the slice's model reads 1.4 to 5.5 ps pessimistic, 4 ps or more on the setup of its inputs and the hold of its outputs.
+The top's scan ports, whose paths run into the slices, read up to 6.5 ps pessimistic, its request inputs up to 5.0 ps on hold and ``scan_en`` 5.2 ps on setup at FF, and its other ports are within 1.2 ps of flat timing.
+
+That pessimism comes from the wire behind each input pin.
+The model writer drives a pin with an ideal edge, which the pin's wire then slows by its whole RC, while behind a driving cell the same wire slows it far less.
+The slice's clock pin reaches its root buffer over 8.3 fF of wire, and written that way, the slice's model had its clock 2.1 ps late at SS against the netlist, which made the early arcs of both levels optimistic: up to 2.1 ps at the top's scan ports, 1.8 ps at the slice's ports and 1.9 ps on the hold of the top's request inputs.
+The early side of each model therefore takes every input pin's wire as a lumped load, so that it can only read early.
+
+The comparison leaves out the derate of 0.90 that the top's flow puts on the slices.
+A flat run applies it to every cell inside them, clock trees included, and it is the flow's margin for the top's hold repair, not part of the block's timing.
+
+The comparison writes both tables, and the same at the most pessimistic port of each group, to ``build/checks/views_compare/model_compare.txt``.
+The tables above are copied from that file.
 
 Outline and pins
 ----------------
