@@ -49,4 +49,4 @@ SIGNOFF_ARGS ?=
 .PHONY: signoff
 signoff: signoff_slice signoff_top
 	$(MAKE) --no-print-directory -k reset_check floorplan_check scan_shift scan_ports flat_timing slice_budgets sram_slack sram_slack_fault ir_top ir_top_fault ir_sum ir_sum_fault \
-	  macro_test_order_check views views_check views_model_compare
+	  macro_test_order_check views views_check views_model_compare views_model_compare_fault

@@ -127,7 +127,8 @@ $(SLICE_DIR)/$(SLICE).gds: $(SLICE_DIR)/eco.def
 # routed abstract and one timing view a corner, each from a session of its own
 views_slice: $(SLICE_DIR)/abstract/$(SLICE)_TT.lib
 
-$(SLICE_DIR)/abstract/$(SLICE)_TT.lib: $(SLICE_DIR)/$(SLICE).gds $(call content,$(addprefix $(ROOT)/flow/$(SLICE)/,abstract.tcl supply_pins.tcl))
+$(SLICE_DIR)/abstract/$(SLICE)_TT.lib: $(SLICE_DIR)/$(SLICE).gds $(call content,$(addprefix $(ROOT)/flow/$(SLICE)/,abstract.tcl supply_pins.tcl) \
+  $(addprefix $(ROOT)/constraints/$(SLICE)_,abstract.sdc common.sdc))
 	mkdir -p $(SLICE_DIR)/abstract
 	for corner in SS TT FF; do \
 	  LAYOUT_DB=$(SLICE_RESULTS)/6_final.odb LAYOUT_CORNER=$$corner LAYOUT_SDC=$(ROOT)/constraints/$(SLICE)_abstract.sdc \
