@@ -67,3 +67,4 @@ top-eco-2,top,eco,12.5,0,3.4,,0,101002,48bad99,ECO targets raised (hold 12 ps; s
 slice-budgets-2,slice,signoff,52.2,0,11.5,,0,7460,ec9a926,slice rebuilt to the second split (outputs held 66 ps; scan outputs 22 ps): SIGNOFF PASS (28 checks); 46.1 mW
 top-crossings-1,top,eco,12.1,0,6.1,6069,0,101002,ec9a926,chains of one-input cells across the spine column mirrored before detailed placement; flow takes the slices' clock-to-output 10% early: slews none over 320 ps; slice budgets PASS (worst +7.6 ps); flat timing +13.3/+6.4 ps
 release-1.0,top,signoff,12.1,0,6.1,,0,101002,0e39433,make signoff SIGNOFF_ARGS=--record on a clean checkout (7832 s): slice SIGNOFF PASS (27; release bars PASS 28); top SIGNOFF OPEN (27 pass; ir open under its tool row at 4.19%/3.93%); 415.9 mW; every project check passes (flat +13.3/+6.4 ps; slice budgets +7.6 ps; SRAM +69.6 ps; IR top 0.989%/0.711%; sum 1.655%/1.184%; scan shift 80 chains; views read back)
+mutant-collar-select-1,top,function,,,,,,,635ecef,mutant 13 (collar-select clock inverted in slice 5) survives at 27 of 30 (19 of 20 control): no top port shows it since the interface leaves the select's edges free; no test added
