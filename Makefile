@@ -11,13 +11,18 @@ export FLOW_HOME
 CONTENT := $(BUILD)/content
 content = $(patsubst $(ROOT)/%,$(CONTENT)/%.sha256,$(abspath $(1)))
 
+# Each make call writes its own temporary file and renames it into place only on a change, so that make
+# calls running side by side can refresh one stamp at once.
 $(CONTENT)/%.sha256: FORCE
 	@mkdir -p $(@D)
-	@sha256sum < $(ROOT)/$* > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@sha256sum < $(ROOT)/$* > $@.$$$$ && if cmp -s $@.$$$$ $@; then rm $@.$$$$; else mv $@.$$$$ $@; fi
 
 .PHONY: FORCE
 FORCE:
+
+# every tracked file's stamp, refreshed before make calls start side by side
+.PHONY: checksums
+checksums: $(call content,$(wildcard $(shell git -C $(ROOT) ls-files)))
 
 include tools/tools.mk
 -include model/model.mk
@@ -46,6 +51,7 @@ ci:
 # them, -k, so that one failure does not hide the rest)
 # (SIGNOFF_ARGS=--record renews runs/signoff.csv from this run)
 SIGNOFF_ARGS ?=
+SIGNOFF_JOBS ?= $(shell nproc)
 .PHONY: signoff
 signoff: signoff_slice signoff_top
 	$(MAKE) --no-print-directory -k reset_check floorplan_check scan_shift scan_ports flat_timing slice_budgets sram_slack sram_slack_fault ir_top ir_top_fault ir_sum ir_sum_fault \

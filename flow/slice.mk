@@ -77,7 +77,7 @@ $(SLICE_DIR)/abstract/$(SLICE).lef: $(SLICE_DIR)/placed.def $(call content,$(ROO
 	done
 
 early_slice: $(SLICE_DIR)/placed.def
-	signoff run signoff/$(SLICE).toml --early $(SLICE_DIR)/placed.def --out $(BUILD)/signoff_early_slice
+	signoff run signoff/$(SLICE).toml --early $(SLICE_DIR)/placed.def -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff_early_slice
 
 # clock tree and repair against the built tree
 cts_slice: $(SLICE_DIR)/cts.def
@@ -136,4 +136,4 @@ $(SLICE_DIR)/abstract/$(SLICE)_TT.lib: $(SLICE_DIR)/$(SLICE).gds $(call content,
 	done
 
 signoff_slice: $(SLICE_DIR)/abstract/$(SLICE)_TT.lib
-	signoff run signoff/$(SLICE).toml $(SIGNOFF_ARGS) --out $(BUILD)/signoff_slice
+	signoff run signoff/$(SLICE).toml $(SIGNOFF_ARGS) -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff_slice

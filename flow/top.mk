@@ -68,7 +68,7 @@ $(TOP_DIR)/placed.def: $(TOP_DIR)/floorplan.def $(call content,$(TOP_PLACE_HOOKS
 	  -log $(TOP_DIR)/image.log $(ROOT)/flow/scripts/save_image.tcl
 
 early_top: $(TOP_DIR)/placed.def
-	signoff run signoff/$(TOP).toml --early $(TOP_DIR)/placed.def --out $(BUILD)/signoff_early_top
+	signoff run signoff/$(TOP).toml --early $(TOP_DIR)/placed.def -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff_early_top
 
 # the routed top's picture in the documents
 picture_top: $(TOP_DIR)/$(TOP).gds
@@ -136,7 +136,7 @@ $(TOP_DIR)/$(TOP).gds: $(TOP_DIR)/eco.def $(TOP_SLICE_GDS)
 	cp $(TOP_RESULTS)/6_final.gds $@
 
 signoff_top: $(TOP_DIR)/$(TOP).gds
-	signoff run signoff/$(TOP).toml $(SIGNOFF_ARGS) --out $(BUILD)/signoff_top
+	signoff run signoff/$(TOP).toml $(SIGNOFF_ARGS) -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff_top
 
 # the feed points of the IR analysis follow the M9 straps; the file is committed with its generator
 .PHONY: power_sources
