@@ -69,8 +69,9 @@ The test command, which CI runs, is
     make ci
 
 It lints the RTL at 8 and 4 slices, runs the four-state reset check, takes the slice to GDS through its ECO stage and runs sign-off's routing and slack checks on it and the project's SRAM path slack check with its bad-input twin, takes the top at full size through placement, clock tree, routing, the ECO stage and GDS, runs the early sign-off on each placed level, holds the placed layouts to the floorplan and scan targets, proves both levels' last netlists equal to the RTL, runs the scan shift check through every chain of the routed top, runs the scan-port proof, the flat timing of both levels and the slice budgets in the eight routed contexts, each with its bad-input twin, checks the MBIST test-order list against the testbench and the scan chain list against the layout (each with its bad-input twin), builds the hand-off views and reads them back (with its bad-input twin) and compares the top's timing model with flat timing, runs sign-off's routing and slack checks on the routed top, and runs the sign-off command's lock, design, bench, mutant and coverage checks at both levels.
+The steps run in five lanes side by side (checks/ci.sh), each step waiting only for the steps whose results it reads. Both levels are synthesized together, sign-off's function checks start with the flow, the slice's checks and both early sign-off runs go beside the top's flow, and the routed top's checks go beside the top's layout sign-off. The flow takes eight threads and each other lane three or four, about 15 in all. Every step keeps its log in build/ci, and the output ends with each step's start and length, the wall time and the totals.
 Other targets: `make tb` (every testbench run in the simulator), `make model` (the Murphi models, outside CI), `make synth_4slice` (the 4-slice build), `make route_slice eco_slice gds_slice views_slice signoff_slice` (the slice to GDS, its views and its whole sign-off), `make cts_top grt_top route_top eco_top gds_top signoff_top picture_top`, `make floorplan_check`, `make reset_check`, `make scan_shift`, `make scan_ports` (with `scan_ports_fault`), `make scan_chain_list` (the scan chain list and its hand-off form, with `scan_chain_list_fault`), `make macro_test_order` (the MBIST test-order list, build/checks/mbist/vpk_macro_test_order.txt) and `make macro_test_order_check` (the list against the bench, with `macro_test_order_fault`), `make equiv_slice equiv_top`, `make flat_timing slice_budgets sram_slack ir_top ir_sum` (each with a `_fault` twin that must fail; `ir_top` reads the power of the top's whole sign-off run and the slice's), `make views views_check views_model_compare` (the hand-off views of both levels, their read-back with its `views_check_fault` twin, and the top's timing model against flat timing), `make power_sources` (the IR analysis's feed points), and `make signoff`, which rebuilds both levels from the checkout, runs each level's whole sign-off and then the project's checks.
 
 The flow needs OpenROAD-flow-scripts with its ASAP7 platform, OpenROAD, Verilator, Yosys, KLayout, the sign-off command `signoff` (the project's sign-off: only its SIGNOFF PASS counts as signed off), and the synthesis, layout, simulation and equivalence tools named in tools/README.rst, which also says which tool runs each step.
-CI's last complete run in a clean clone (the landing of the previous pass) took 4,443 s, 74 minutes, against an aim of 30 minutes and a limit of 180; CI has not been run on this release's checkout here. The release run (`make signoff SIGNOFF_ARGS=--record` from a clean checkout) took 7,832 s on this machine.
-`build/` is a link to a folder outside the checkout and is never committed. A stage is redone when the content of one of its source files changes, not its date (checksum stamps under `build/content`).
+`.ci/run` at commit b0bcbdd, run in a working checkout with an empty build folder (not yet in a clean clone) while other jobs kept about eight cores of the machine busy, took 2,581 s (43 minutes), and all 43 steps passed. Both levels' DEF and netlists are byte for byte those of the release run. Its longest chain is the flow of both levels to the top's GDS (1,607 s, of which the top's ECO stage took 959 s) followed by the top's layout sign-off (974 s), so the aim of 30 minutes is not met. The limit is 180 minutes. The last complete run in a clean clone, with the steps one after another, took 4,443 s. The CI's processes peaked at about 24 GB, in the top's layout sign-off. The release run (`make signoff SIGNOFF_ARGS=--record` from a clean checkout) took 7,832 s on this machine.
+`build/` is a link to a folder outside the checkout and is never committed. A stage is redone when the content of one of its source files changes, not its date (checksum stamps under `build/content`). `make checksums` refreshes every stamp at once, as CI does before its lanes start, and `SIGNOFF_JOBS=N` sets the cores that each sign-off run of the make targets takes.
