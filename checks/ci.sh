@@ -138,6 +138,7 @@ routed_lists() {
   step views_check make views_check
   step views_check_fault make views_check_fault
   step views_model_compare make views_model_compare
+  step views_model_compare_fault make views_model_compare_fault
 }
 
 step checksums make checksums
