@@ -48,6 +48,9 @@ File                                   Contents
 
 The top's supply pins are its M8 and M9 straps, where the chip joins its grid.
 The layers below them carry the block's own rails and stay under the obstructions.
+The slice's supply pins are its M6 straps, stated as pieces cut where the top's M7 straps land, halfway between two crossings of the same rail (at 4.806 um plus a multiple of 10.8 um from the slice's west edge).
+The pieces together cover each strap, so an M7 strap anywhere over the slice lands on a pin, and each piece holds one crossing of its rail when the M7 straps of each rail stand no more than 10.8 um apart, as the top's do in either orientation of the slice.
+A parent with a sparser M7 grid would leave pieces without a via and must cut the pins again (flow/vpk_slice/supply_pins.tcl).
 The extraction rules of the kit hold one process corner, so each level has one SPEF, which serves SS, TT and FF alike.
 
 Each timing model is written in a session of its own, with one corner's libraries and the slice's model of that corner loaded, on the extracted parasitics.

@@ -472,7 +472,7 @@ M8 and M9 carry nothing but power.
 
 The top's M7 straps stand in pairs every 10.8 um, VDD and VSS 5.4 um apart, placed symmetrically about the middle of the spine column.
 The slices of the left column are mirrored, so a slice meets the same strap positions in either column, 2.106 um plus a multiple of 5.4 um from its own west edge, with the two rails swapped between the columns.
-The slice's abstract states each supply pin as its M6 straps cut into pieces at 4.806 um plus a multiple of 10.8 um, halfway between two crossings of the same rail, so that every piece holds exactly one crossing of its rail in either column.
+The slice's abstract states each supply pin as its M6 straps cut into pieces at 4.806 um plus a multiple of 10.8 um, halfway between two crossings of the same rail, so that every inner piece holds exactly one crossing of its rail in either column.
 The end pieces, which would be shorter than 10.8 um, join their neighbours.
 Together the pieces are the whole strap, so any M7 strap still lands on a pin, and a grid of each rail no more than 10.8 um apart reaches every piece.
 
