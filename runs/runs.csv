@@ -68,3 +68,6 @@ slice-budgets-2,slice,signoff,52.2,0,11.5,,0,7460,ec9a926,slice rebuilt to the s
 top-crossings-1,top,eco,12.1,0,6.1,6069,0,101002,ec9a926,chains of one-input cells across the spine column mirrored before detailed placement; flow takes the slices' clock-to-output 10% early: slews none over 320 ps; slice budgets PASS (worst +7.6 ps); flat timing +13.3/+6.4 ps
 release-1.0,top,signoff,12.1,0,6.1,,0,101002,0e39433,make signoff SIGNOFF_ARGS=--record on a clean checkout (7832 s): slice SIGNOFF PASS (27; release bars PASS 28); top SIGNOFF OPEN (27 pass; ir open under its tool row at 4.19%/3.93%); 415.9 mW; every project check passes (flat +13.3/+6.4 ps; slice budgets +7.6 ps; SRAM +69.6 ps; IR top 0.989%/0.711%; sum 1.655%/1.184%; scan shift 80 chains; views read back)
 mutant-collar-select-1,top,function,,,,,,,635ecef,mutant 13 (collar-select clock inverted in slice 5) survives at 27 of 30 (19 of 20 control): no top port shows it since the interface leaves the select's edges free; no test added
+views-model-1,both,views,,,,,,,5bcade1,timing models against flat timing per port group at SS/TT/FF in every mode: early side takes each input pin's wire as a lumped load; no group optimistic (was up to +2.1 ps; the old table's 12.5/22.5 ps came from the flow's 0.90 early derate on the slices applied to the flat side); slice 1.4 to 5.5 ps pessimistic
+top-ir-3,top,ir,,,,,,,0629626,slice supply pins cut at the M7 crossings (121 pieces a rail): sign-off's ir enters each slice's current over all of them and reads 0.90% VDD / 0.70% VSS (slices 0.50%/0.49%) against 4.19%/3.93%; grid check passes; pending row removed
+ci-lanes-1,both,ci,,,,,,,b0bcbdd,CI steps in five lanes side by side in a working checkout with an empty build: 2581 s (was 4443 s one after another); 43 of 43 steps passed; layouts byte for byte the release's
