@@ -97,30 +97,30 @@ Top model, ``vpk_top``:
 ============================  =====  ======  ==========  =========  ===========  ==========  ===========  ==========  ==============  =============
 Port group                    Ports  Corner  func setup  func hold  mbist setup  mbist hold  shift setup  shift hold  abstract setup  abstract hold
 ============================  =====  ======  ==========  =========  ===========  ==========  ===========  ==========  ==============  =============
-request inputs                1427   SS      -0.1        -0.0       -0.1         -0.0        -0.1         -0.0        -0.1            -0.0
-                                     TT      -0.2        -0.1       -0.2         -0.1        -0.2         -0.1        -0.2            -0.1
-                                     FF      -0.2        -0.1       -0.2         -0.1        -0.2         -0.1        -0.2            -0.1
-request and response outputs  67     SS      -0.1        -0.5       -0.1         -0.5        -0.1         -0.5        -0.1            -0.5
-                                     TT      -0.2        -0.3       -0.2         -0.3        -0.2         -0.3        -0.2            -0.3
-                                     FF      -0.1        -0.4       -0.1         -0.4        -0.1         -0.4        -0.1            -0.4
-``l2_ready``                  1      SS      -0.2        -0.3       -0.2         -0.3        -0.2         -0.3        -0.2            -0.3
-                                     TT      -0.3        -0.3       -0.3         -0.3        -0.3         -0.3        -0.3            -0.3
-                                     FF      -0.3        -0.3       -0.3         -0.3        -0.3         -0.3        -0.3            -0.3
-L2 outputs                    296    SS      -0.1        -0.4       -0.1         -0.4        -0.1         -0.4        -0.1            -0.4
-                                     TT      -0.2        -0.3       -0.2         -0.3        -0.2         -0.3        -0.2            -0.3
-                                     FF      -0.2        -0.4       -0.2         -0.4        -0.2         -0.4        -0.2            -0.4
-``rst_n``                     1      SS      -0.5        -0.6       -0.5         -0.6        -0.5         -0.6        -0.5            -0.6
-                                     TT      -0.5        -0.7       -0.5         -0.7        -0.5         -0.7        -0.5            -0.7
-                                     FF      -0.5        -0.7       -0.5         -0.7        -0.5         -0.7        -0.5            -0.7
-``scan_en``                   1      SS      held        held       held         held        held         held        -0.3            -0.3
-                                     TT      held        held       held         held        held         held        -0.3            -0.4
-                                     FF      held        held       held         held        held         held        -5.2            -0.4
-scan inputs                   80     SS      -0.2        -0.1       -0.2         -0.1        -0.2         -0.1        -0.2            -0.1
-                                     TT      -0.2        -0.1       -0.2         -0.1        -0.2         -0.1        -0.2            -0.1
-                                     FF      -0.2        -0.2       -0.2         -0.2        -0.2         -0.2        -0.2            -0.2
-scan outputs                  80     SS      -0.2        -0.6       -0.2         -0.6        -0.2         -0.6        -0.2            -0.6
-                                     TT      -0.2        -0.3       -0.2         -0.3        -0.3         -0.3        -0.2            -0.3
-                                     FF      -0.2        -0.4       -0.2         -0.4        -0.2         -0.4        -0.2            -0.4
+request inputs                1427   SS      -1.2        -0.2       -1.2         -0.2        -1.2         -0.2        -1.2            -0.2
+                                     TT      -1.1        -0.4       -1.1         -0.4        -1.1         -0.4        -1.1            -0.4
+                                     FF      -1.1        -0.5       -1.1         -0.5        -1.1         -0.5        -1.1            -0.5
+request and response outputs  67     SS      -0.2        -1.9       -0.2         -1.9        -0.2         -1.9        -0.2            -1.9
+                                     TT      -0.5        -1.3       -0.5         -1.3        -0.5         -1.3        -0.5            -1.3
+                                     FF      -0.4        -1.1       -0.4         -1.1        -0.4         -1.1        -0.4            -1.1
+``l2_ready``                  1      SS      -1.7        -1.8       -1.7         -1.8        -1.7         -1.8        -1.7            -1.8
+                                     TT      -1.6        -1.8       -1.6         -1.8        -1.6         -1.8        -1.6            -1.8
+                                     FF      -1.4        -1.8       -1.4         -1.8        -1.4         -1.8        -1.4            -1.8
+L2 outputs                    296    SS      -0.3        -1.8       -0.3         -1.8        -0.3         -1.8        -0.3            -1.8
+                                     TT      -0.5        -1.2       -0.5         -1.2        -0.5         -1.2        -0.5            -1.2
+                                     FF      -0.5        -1.1       -0.5         -1.1        -0.5         -1.1        -0.5            -1.1
+``rst_n``                     1      SS      -1.3        -0.5       -1.3         -0.5        -1.3         -0.5        -1.3            -0.5
+                                     TT      -1.1        -0.7       -1.1         -0.7        -1.1         -0.7        -1.1            -0.7
+                                     FF      -1.1        -0.7       -1.1         -0.7        -1.1         -0.7        -1.1            -0.7
+``scan_en``                   1      SS      held        held       held         held        held         held        -1.6            -1.0
+                                     TT      held        held       held         held        held         held        -1.4            -1.1
+                                     FF      held        held       held         held        held         held        -1.4            -1.1
+scan inputs                   80     SS      -1.4        -0.3       -1.4         -0.3        -1.4         -0.3        -1.4            -0.3
+                                     TT      -1.1        -0.4       -1.1         -0.4        -1.1         -0.4        -1.1            -0.4
+                                     FF      -1.1        -0.5       -1.1         -0.5        -1.1         -0.5        -1.1            -0.5
+scan outputs                  80     SS      -0.3        -2.0       -0.3         -2.0        -0.3         -2.0        -0.3            -2.0
+                                     TT      -0.4        -1.5       -0.4         -1.5        -0.4         -1.5        -0.4            -1.5
+                                     FF      -0.5        -1.1       -0.5         -1.1        -0.5         -1.1        -0.5            -1.1
 ============================  =====  ======  ==========  =========  ===========  ==========  ===========  ==========  ==============  =============
 
 Slice model, ``vpk_slice``:
@@ -160,10 +160,10 @@ scan outputs               8      SS      -1.6        -5.0       -1.6         -5
                                   FF      -1.9        -4.2       -1.9         -4.2        -1.9         -4.2        -1.9            -4.2
 =========================  =====  ======  ==========  =========  ===========  ==========  ===========  ==========  ==============  =============
 
-The figures come from the routed layout built from commit 635ecef, with both levels' views written by the scripts of commit 5bcade1.
+The figures come from the release 1.1 run (``make signoff`` on a clean checkout of commit 8aeb598, runs/release-1.1.rst).
 No port of either model is optimistic.
 Every port of the slice's model reads 1.4 to 5.5 ps pessimistic, 4 ps or more on the setup of its inputs and the hold of its outputs.
-The top's scan ports, whose paths run into the slices, read up to 6.5 ps pessimistic, its request inputs up to 5.0 ps on hold and ``scan_en`` 5.2 ps on setup at FF, and its other ports are within 1.2 ps of flat timing.
+Every group of the top's model reads at least 0.2 ps pessimistic at its most optimistic port, and its scan ports, whose paths run into the slices, up to 8.2 ps at their most pessimistic port.
 
 That pessimism comes from the wire behind each input pin.
 The model writer drives a pin with an ideal edge, which the pin's wire then slows by its whole RC, while behind a driving cell the same wire slows it far less.
@@ -284,9 +284,9 @@ The chip's own drop up to those points is outside the block's 3%, and a chip pla
 
 The SRAMs are taken as 3 mW for each of the 32 data macros and 1 mW for each of the 8 tag macros, 104 mW in all.
 The whole block was planned at about 160 mW.
-Sign-off's power check at the workload's activity, at the typical corner, reads 415.9 mW for the block: 46.1 mW for each slice, 39.2 mW of it in its macros, and 47.1 mW for the spine's own cells (release run, runs/release-1.0.rst), about 4.1 W/mm2 over the die.
-At that power the project's check of the top's static drop reads 0.989% on VDD and 0.711% on VSS, within the top's 2.2% share, and with the slice's own 0.666% and 0.472% the drops add to 1.655% and 1.184% against 3%.
-Sign-off's own check reads 4.19% and 3.93% at the points where it enters each slice's current, one on each slice's M6 supply strap at the middle of the slice, and 0.77% or less at every other instance.
+Sign-off's power check at the workload's activity, at the typical corner, reads 416.5 mW for the block: 46.1 mW for each slice, 39.2 mW of it in its macros, and 47.6 mW for the spine's own cells (release 1.1 run, runs/release-1.1.rst), about 4.1 W/mm2 over the die.
+At that power the project's check of the top's static drop reads 1.001% on VDD and 0.775% on VSS, within the top's 2.2% share, and with the slice's own 0.666% and 0.472% the drops add to 1.667% and 1.247% against 3%.
+Sign-off's own check, which enters each slice's current over the 121 pieces of each supply pin, reads 0.898% on VDD and 0.700% on VSS, both at cells of the spine column.
 
 Test
 ----
@@ -306,18 +306,18 @@ The block must be flushed before the test, and every line is invalid afterwards.
 Sign-off figures
 ----------------
 
-The figures come from the release run of both levels' whole sign-off (runs/release-1.0.rst): the slice SIGNOFF PASS, the top SIGNOFF OPEN with every check passed but ``ir``.
+The figures come from the release 1.1 run of both levels' whole sign-off (runs/release-1.1.rst), in which both levels end SIGNOFF PASS.
 
 =====================================  ==========================================================
 Figure                                 Value
 =====================================  ==========================================================
 die size                               278.748 x 362.34 um (101,002 um2); slice 132.192 x 56.43 um
-clock insertion delay, top             473.8 ps at SS, 351.0 ps at TT, 279.2 ps at FF (mean arrival at the registers)
+clock insertion delay, top             567.1 ps at SS, 405.5 ps at TT, 313.1 ps at FF (mean arrival at the registers)
 clock insertion delay, slice           272.7 ps at SS, 185.2 ps at TT, 137.1 ps at FF (the slice's own run)
-port registers' window, top            within 22.2 ps of the mean clock arrival (47.6 ps allowed)
-setup and hold, top                    +12.1 ps at SS, +6.1 ps at FF, every mode
-power at the workload                  415.9 mW at TT (46.1 mW a slice)
-IR drop, top and slice                 top 0.989% VDD, 0.711% VSS (project's check); slice 0.666%, 0.472%
+port registers' window, top            within 13.6 ps of the mean clock arrival (47.6 ps allowed)
+setup and hold, top                    +5.8 ps at SS, +7.1 ps at FF, every mode
+power at the workload                  416.5 mW at TT (46.1 mW a slice)
+IR drop, top and slice                 top 0.898% VDD, 0.700% VSS (sign-off); slice 0.666%, 0.472%
 scan chain lengths                     16 spine chains of 984 or 985 flops, 64 slice chains of 612 or 613
 MBIST cycles on the netlist            1,949 from acceptance to response (1,945 reported)
 =====================================  ==========================================================

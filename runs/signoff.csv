@@ -18,16 +18,16 @@ vpk_slice,wire_length_um,145144
 vpk_top,bench_mbist_cycles,1949
 vpk_top,bench_random_atomics_per_kcycle,556
 vpk_top,bench_slice_atomics_per_kcycle,1000
-vpk_top,cell_area_um2,15101.8
+vpk_top,cell_area_um2,15195
 vpk_top,core_area_um2,99920.2
 vpk_top,die_area_um2,101002
 vpk_top,excepted_endpoints,640
 vpk_top,exceptions,13
-vpk_top,hold_slack_ns,0.006091
+vpk_top,hold_slack_ns,0.007093
 vpk_top,multicycles,19
 vpk_top,period_ns,0.952
-vpk_top,power_mw,415.946
-vpk_top,setup_slack_ns,0.012095
+vpk_top,power_mw,416.451
+vpk_top,setup_slack_ns,0.005791
 vpk_top,synth_cells,71076
 vpk_top,timed_endpoints,98490
-vpk_top,wire_length_um,1.26707e+06
+vpk_top,wire_length_um,1.28613e+06
