@@ -71,3 +71,4 @@ mutant-collar-select-1,top,function,,,,,,,635ecef,mutant 13 (collar-select clock
 views-model-1,both,views,,,,,,,5bcade1,timing models against flat timing per port group at SS/TT/FF in every mode: early side takes each input pin's wire as a lumped load; no group optimistic (was up to +2.1 ps; the old table's 12.5/22.5 ps came from the flow's 0.90 early derate on the slices applied to the flat side); slice 1.4 to 5.5 ps pessimistic
 top-ir-3,top,ir,,,,,,,0629626,slice supply pins cut at the M7 crossings (121 pieces a rail): sign-off's ir enters each slice's current over all of them and reads 0.90% VDD / 0.70% VSS (slices 0.50%/0.49%) against 4.19%/3.93%; grid check passes; pending row removed
 ci-lanes-1,both,ci,,,,,,,b0bcbdd,CI steps in five lanes side by side in a working checkout with an empty build: 2581 s (was 4443 s one after another); 43 of 43 steps passed; layouts byte for byte the release's
+ci-clean-1,both,ci,,,,,,,c4c8e38,.ci/run in a clean clone with an empty HOME and build: 2461 s (41 min) with 44 of 44 steps passed while the release runs shared the machine; ECO stage 679 s and top layout sign-off 1110 s set the floor; aim of 30 min not met
