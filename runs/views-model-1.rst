@@ -25,15 +25,15 @@ Each model session writes a small SPEF that gives every input pin's wire as one 
 The early side can then only be early, and late timing is unchanged.
 No margin is added to the models.
 
-============================================  =======================  =======================
+=============================================  =======================  =======================
 Most optimistic port, ps (positive: optimism)  before, SS / TT / FF     after, SS / TT / FF
-============================================  =======================  =======================
+=============================================  =======================  =======================
 top scan inputs, setup                         +2.1 / +1.7 / +1.6       -0.2 / -0.2 / -0.2
 top scan outputs, hold                         +2.1 / +1.9 / +1.5       -0.6 / -0.3 / -0.4
 top request inputs, hold                       +1.6 / +1.8 / +1.9       -0.0 / -0.1 / -0.1
 slice inputs, setup                            +1.2 / +1.7 / +1.6       -4.9 / -4.3 / -4.2
 slice outputs, hold                            +1.3 / +1.8 / +1.7       -5.0 / -4.2 / -4.2
-============================================  =======================  =======================
+=============================================  =======================  =======================
 
 Only the early arcs of the slice's views change: setup checks on every input rise by 5.4 to 6.8 ps, early clock-to-output falls by 5.7 to 7.6 ps, and the minimum clock tree path by 5.8 to 7.3 ps; late clock-to-output, the maximum clock tree path and the LEF do not change.
 On the routed top of 635ecef, timed with the new slice views, the worst slacks did not move (func setup +13.27 ps at SS, hold +6.39 ps at FF), while slice-to-top hold lost about 6 ps (func FF 26.61 to 20.44 ps), so the next top build adds a few hold buffers.
