@@ -90,9 +90,18 @@ Release bars
 
    SIGNOFF PASS vpk_slice: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
 
-``signoff run signoff/vpk_top.toml --release -j 6`` in the same clone, started while the project's checks of the release run still ran (still running when this was written; every check it had ended passed):
+``signoff run signoff/vpk_top.toml --release -j 6`` in the same clone, started at 14:45 while the project's checks of the release run still ran, had not ended when this record was committed at 16:25.
+By then 22 checks had ended, every one of them passed, and the rest (``clocks``, ``sdc``, ``constrained``, ``exceptions``, ``levels``, ``goals`` and ``record``) waited on the last of its three single-threaded clock audits (the shift mode's):
 
 .. code-block:: text
 
+   N/A   lock, rebuilt, frozen, antenna
+   PASS  size, placement, design, structure, grid, crossings, macros, coverage, equiv, lvs, bench, parasitics,
+         electrical, slack, corners, rtl, gatesim, power, routing, ir, drc, mutants
    PASS  slack        54 of 54 items passed, 1290 s
    PASS  ir           2 of 2 items passed, 2926 s
+   PASS  drc          3 of 3 items passed, 5320 s
+   PASS  mutants      2 of 2 items passed, 5427 s
+
+The top's verdict with the release bars is therefore not recorded here.
+The same checks all passed in the release run itself, where ``clocks`` took about an hour for the same audits at 15 cores, and the release bars add the ``record`` comparison with the figures that run wrote.

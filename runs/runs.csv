@@ -72,3 +72,4 @@ views-model-1,both,views,,,,,,,5bcade1,timing models against flat timing per por
 top-ir-3,top,ir,,,,,,,0629626,slice supply pins cut at the M7 crossings (121 pieces a rail): sign-off's ir enters each slice's current over all of them and reads 0.90% VDD / 0.70% VSS (slices 0.50%/0.49%) against 4.19%/3.93%; grid check passes; pending row removed
 ci-lanes-1,both,ci,,,,,,,b0bcbdd,CI steps in five lanes side by side in a working checkout with an empty build: 2581 s (was 4443 s one after another); 43 of 43 steps passed; layouts byte for byte the release's
 ci-clean-1,both,ci,,,,,,,c4c8e38,.ci/run in a clean clone with an empty HOME and build: 2461 s (41 min) with 44 of 44 steps passed while the release runs shared the machine; ECO stage 679 s and top layout sign-off 1110 s set the floor; aim of 30 min not met
+release-1.1,top,signoff,5.8,0,7.1,,0,101002,8aeb598,make signoff SIGNOFF_ARGS=--record on a clean checkout (6949 s): slice SIGNOFF PASS (27; release bars PASS 28); top SIGNOFF PASS (28; release-bars run not ended at landing, 22 checks passed); 416.5 mW; ir 0.898%/0.700%; every project check passes (flat +11.9/+10.7 ps; slice budgets +15.4 ps; SRAM +69.6 ps; IR top 1.001%/0.775%; sum 1.667%/1.247%; scan shift 80 chains; no timing model optimistic)

@@ -12,7 +12,7 @@ The specification is in doc/: the plan (`doc/plan.rst`), the interface (`doc/int
 ## Release 1.1
 
 Release 1.1 is the design of commit 8aeb598, built and judged by one `make signoff` run on a clean checkout of it (runs/release-1.1.rst); later commits change only documents, run records and the sign-off figures that run wrote.
-Both levels are signed off: the slice `vpk_slice` and the top `vpk_top` end SIGNOFF PASS in their whole runs, with nothing pending, and the slice's run with the release bars (`signoff run --release`) ends SIGNOFF PASS too. The top's run with the release bars had passed every check it had reached when this was written (runs/release-1.1.rst).
+Both levels are signed off: the slice `vpk_slice` and the top `vpk_top` end SIGNOFF PASS in their whole runs, with nothing pending, and the slice's run with the release bars (`signoff run --release`) ends SIGNOFF PASS too. The top's run with the release bars had not ended when this was committed: the 22 checks that had ended all passed, and the rest waited on its last clock audit (runs/release-1.1.rst).
 Release 1.1 changes no function and no target of release 1.0 (commit 0e39433, runs/release-1.0.rst), which the top did not pass only because of sign-off's ir check.
 doc/release.rst gives what changed and why, the release's contents and known limits, and doc/integration.rst what the chip team needs.
 
@@ -57,6 +57,7 @@ Closed in release 1.1 (doc/release.rst gives what changed against 1.0, and why):
 - What release 1.0 closed stands (runs/release-1.0.rst): the outline and both die-area goals, the slice built to one port budget split that holds in all eight contexts, the hand-off views and lists, and the project's checks, all passing again in the release 1.1 run.
 
 Open:
+- The top's verdict with the release bars: its run had not ended at this commit (22 checks passed, none failed, `clocks` and the checks after it still running), so only the whole run's SIGNOFF PASS is recorded for the top.
 - CI takes 41 minutes in a clean clone against an aim of 30: the top's ECO stage and its layout sign-off, one after the other, set the floor (runs/runs.csv, ci-clean-1).
 - Three further mutants survive at the top, each caught elsewhere: two on the slices' valid bits, which the slice's own testbench catches, and `read_valid` left out of reset, which the project's four-state reset check catches (runs/release-1.0.rst).
 - The SRAMs have typical-only timing views, so every figure that rests on them is an estimate, and the kit's extraction rules hold one process corner, so one SPEF of each level serves SS, TT and FF.
