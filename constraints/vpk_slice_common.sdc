@@ -42,9 +42,7 @@ if {$slice_mode in {func mbist}} {
 }
 switch $slice_mode {
   func {
-    # functional capture: scan shift is off
-    set_case_analysis 0 [get_ports scan_en]
-    # functional capture: the collars release the macros
+    # functional capture: the collars release the macros; scan_en is timed here (below), not held
     set_case_analysis 1 $collar_select
   }
   mbist {
@@ -94,6 +92,16 @@ if {$slice_mode in {flow abstract}} {
   set_input_delay {*}$outside -max 300 [get_ports scan_en]
 }
 
+# The functional mode times scan_en as the top's constraints do: it changes only while the clock runs at the
+# shift's 10 ns, which is more than ten functional periods (the scan shift bench asserts it), so its paths get ten
+# cycles, the outside 10 x 952 - 622 - 30 = 8868 ps of them and the same 622 ps inside as in the layout's own
+# mode; hold stays on the same edge. With scan_en free, this mode also times the scan flops' SI pins at 952 ps.
+if {$slice_mode eq "func"} {
+  set_multicycle_path -setup 10 -from [get_ports scan_en]
+  set_multicycle_path -hold 9 -from [get_ports scan_en]
+  set_input_delay {*}$outside -max 8868 [get_ports scan_en]
+}
+
 # The top's scan ports are on its south edge, so the chains of the upper rows cross most of the die outside
 # the slice, and the scan ports keep 300 ps inside in every mode: 952 - 622 - 30 = 300 in the layout's own mode,
 # 10000 - 300 - 30 = 9670 outside at the shift's 10 ns period. With 172 ps inside, a chain's first port register,
@@ -115,7 +123,7 @@ switch $slice_mode {
     set_output_delay {*}$outside -min -22 $scan_outputs
   }
   default {
-    # The scan ports serve only the shift: with scan_en held at 0 above, every scan flop takes its D input, the
+    # The scan ports serve only the shift: with scan_en at 0, every scan flop takes its D input, the
     # scan inputs reach nothing but scan flops' SI pins (make scan_ports proves it on the netlists) and the
     # scan outputs carry no mission data. As at the top, their paths get ten cycles in the mission and memory
     # test modes, the outside 10 x 952 - 300 - 30 = 9190 ps of them; hold stays on the same edge.
