@@ -40,7 +40,7 @@ package vpk_pkg;
 
   // scan
   localparam int SLICE_CHAINS = 8;
-  localparam int SPINE_CHAINS = 16;
+  localparam int SPINE_CHAINS = 24;
   localparam int TOP_CHAINS = SPINE_CHAINS + NUM_SLICES * SLICE_CHAINS;
 
   // memory test

@@ -5,6 +5,7 @@ module vpk_spine_dispatch
 ) (
   input  logic                                  clk,
   input  logic                                  rst_n,
+  input  logic                                  scan_en,
 
   // compare stage
   input  logic                                  stage_valid,
@@ -23,14 +24,11 @@ module vpk_spine_dispatch
   output logic                                  vector_in_window,
   output logic [LANE_BITS:0]                    dropped_count,
 
-  // dispatch positions
-  output logic [LANES-1:0]                      position_valid,
-  output logic [LANES-1:0][NUM_SLICES-1:0]      position_slice,
-  output logic [LANES-1:0][LOCAL_INDEX_WIDTH-1:0] position_index,
-  output logic [LANES-1:0][VALUE_WIDTH-1:0]     position_value,
-  output logic [LANES-1:0]                      position_next_valid,
-  output logic [LANES-1:0][NUM_SLICES-1:0]      position_next_slice,
-  input  logic [LANES-1:0]                      position_grant
+  // dispatch slots, one for each lane position and slice
+  output logic [NUM_SLICES-1:0][LANES-1:0]                        slot_next_valid,
+  output logic [NUM_SLICES-1:0][LANES-1:0][LOCAL_INDEX_WIDTH-1:0] slot_index,
+  output logic [NUM_SLICES-1:0][LANES-1:0][VALUE_WIDTH-1:0]       slot_value,
+  input  logic [NUM_SLICES-1:0][LANES-1:0]                        slot_grant
 );
 
   // local copy of the reset, so that the spine's reset nets stay within each unit
@@ -40,7 +38,7 @@ module vpk_spine_dispatch
     reset_n <= rst_n;
   end
 
-  localparam int ENTRY_WIDTH = NUM_SLICES + LOCAL_INDEX_WIDTH + VALUE_WIDTH;
+  localparam int ENTRY_WIDTH = LOCAL_INDEX_WIDTH + VALUE_WIDTH;
   localparam int SLICE_LOW = WORD_BITS;
   localparam int TAG_LOW = WORD_BITS + SLICE_BITS;
 
@@ -81,75 +79,73 @@ module vpk_spine_dispatch
   end
 
   // back-pressure
-  logic [LANES-1:0] staging_valid;
-  logic [LANES-1:0] blocked;
-  logic             dispatch_empty;
+  // a lane waits only for the slot of its own position and slice, so a slice's backlog holds back
+  // no lane of another slice
+  logic [NUM_SLICES-1:0][LANES-1:0] slot_valid;
+  logic [NUM_SLICES-1:0][LANES-1:0] lane_for;
+  logic [NUM_SLICES-1:0][LANES-1:0] blocked;
+  logic [LANES-1:0][ENTRY_WIDTH-1:0] lane_entry;
 
-  assign blocked = survive & staging_valid & ~position_grant;
-  assign vector_advance = stage_valid & !stage_config & !(|blocked);
-  assign dispatch_empty = !(|position_valid) & !(|staging_valid);
-  assign packet_take = stage_valid & stage_config & dispatch_empty & config_idle;
-  assign advance = vector_advance | packet_take;
-  assign vector_in_window = vector_advance & (|(stage_lane_valid & stage_in_window));
-
-  // positions and staging registers
-  for (genvar lane = 0; lane < LANES; lane++) begin : gen_position
-    logic                   enter;
-    logic                   dispatch_free;
-    logic                   dispatch_load;
-    logic                   staging_load;
-    logic                   dispatch_valid;
-    logic                   dispatch_valid_next;
-    logic                   waiting;
-    logic [NUM_SLICES-1:0]  lane_slice;
-    logic [ENTRY_WIDTH-1:0] lane_entry;
-    logic [ENTRY_WIDTH-1:0] dispatch_entry;
-    logic [ENTRY_WIDTH-1:0] staging_entry;
+  for (genvar lane = 0; lane < LANES; lane++) begin : gen_lane
     logic [INDEX_WIDTH-1:0] index;
 
     assign index = stage_index[lane*INDEX_WIDTH +: INDEX_WIDTH];
-    assign lane_slice = NUM_SLICES'(1) << index[TAG_LOW-1:SLICE_LOW];
-    assign lane_entry = {lane_slice, index[INDEX_WIDTH-1:TAG_LOW], index[WORD_BITS-1:0], stage_value[lane*VALUE_WIDTH +: VALUE_WIDTH]};
+    assign lane_entry[lane] = {index[INDEX_WIDTH-1:TAG_LOW], index[WORD_BITS-1:0], stage_value[lane*VALUE_WIDTH +: VALUE_WIDTH]};
 
-    assign enter = vector_advance & survive[lane];
-    assign dispatch_free = !dispatch_valid | position_grant[lane];
-    assign dispatch_load = waiting ? position_grant[lane] : enter & dispatch_free;
-    assign staging_load = enter & (waiting | !dispatch_free);
-    assign dispatch_valid_next = waiting | enter | (dispatch_valid & !position_grant[lane]);
-
-    always_ff @(posedge clk) begin
-      if (!reset_n) begin
-        dispatch_valid <= 1'b0;
-        waiting <= 1'b0;
-      end else begin
-        dispatch_valid <= dispatch_valid_next;
-        waiting <= (waiting & !position_grant[lane]) | staging_load;
-      end
+    for (genvar slice = 0; slice < NUM_SLICES; slice++) begin : gen_for
+      assign lane_for[slice][lane] = index[TAG_LOW-1:SLICE_LOW] == SLICE_BITS'(slice);
     end
+  end
 
-    // both load through multiplexers, not clock gates: the load waits on the back-pressure of the
-    // whole vector, which comes too late for a gate's enable, whose clock runs early in the tree
-    always_ff @(posedge clk) begin
-      if (dispatch_load) begin
-        dispatch_entry <= waiting ? staging_entry : lane_entry;
+  for (genvar slice = 0; slice < NUM_SLICES; slice++) begin : gen_blocked
+    assign blocked[slice] = lane_for[slice] & survive & slot_valid[slice] & ~slot_grant[slice];
+  end
+
+  assign vector_advance = stage_valid & !stage_config & !(|blocked);
+  assign packet_take = stage_valid & stage_config & !(|slot_valid) & config_idle;
+  assign advance = vector_advance | packet_take;
+  assign vector_in_window = vector_advance & (|(stage_lane_valid & stage_in_window));
+
+  // slots
+  for (genvar slice = 0; slice < NUM_SLICES; slice++) begin : gen_slice
+    for (genvar lane = 0; lane < LANES; lane++) begin : gen_slot
+      logic                   enter;
+      logic                   valid_next;
+      logic                   load;
+      logic                   slot_clk;
+      logic [ENTRY_WIDTH-1:0] entry;
+
+      assign enter = vector_advance & survive[lane] & lane_for[slice][lane];
+      assign valid_next = enter | (slot_valid[slice][lane] & !slot_grant[slice][lane]);
+
+      always_ff @(posedge clk) begin
+        if (!reset_n) begin
+          slot_valid[slice][lane] <= 1'b0;
+        end else begin
+          slot_valid[slice][lane] <= valid_next;
+        end
       end
-    end
 
-    always_ff @(posedge clk) begin
-      if (staging_load) begin
-        staging_entry <= lane_entry;
+      // The entry loads whenever its slot is free or being freed and the lane holds an update for this
+      // slice, whether or not the vector advances: only the valid bit waits on the back-pressure, which
+      // comes too late for a clock gate's enable.
+      assign load = stage_valid & stage_lane_valid[lane] & lane_for[slice][lane]
+                  & (!slot_valid[slice][lane] | slot_grant[slice][lane]);
+
+      vpk_clock_gate u_gate (
+        .clk         (clk),
+        .enable      (load),
+        .test_enable (scan_en),
+        .gated_clk   (slot_clk)
+      );
+
+      always_ff @(posedge slot_clk) begin
+        entry <= lane_entry[lane];
       end
+
+      assign slot_next_valid[slice][lane] = valid_next;
+      assign {slot_index[slice][lane], slot_value[slice][lane]} = entry;
     end
-
-    // next state of the position, from which the select stage picks a cycle ahead
-    assign position_next_valid[lane] = dispatch_valid_next;
-    assign position_next_slice[lane] = !dispatch_load ? position_slice[lane]
-                                     : waiting ? staging_entry[ENTRY_WIDTH-1 -: NUM_SLICES]
-                                     : lane_slice;
-
-    assign position_valid[lane] = dispatch_valid;
-    assign staging_valid[lane] = waiting;
-    assign {position_slice[lane], position_index[lane], position_value[lane]} = dispatch_entry;
   end
 
 endmodule

@@ -4,12 +4,11 @@ module vpk_spine_select
   input  logic                                       clk,
   input  logic                                       rst_n,
 
-  // dispatch positions, with their state at the next edge
-  input  logic [LANES-1:0][LOCAL_INDEX_WIDTH-1:0]    position_index,
-  input  logic [LANES-1:0][VALUE_WIDTH-1:0]          position_value,
-  input  logic [LANES-1:0]                           position_next_valid,
-  input  logic [LANES-1:0][NUM_SLICES-1:0]           position_next_slice,
-  output logic [LANES-1:0]                           position_grant,
+  // dispatch slots, with their state at the next edge
+  input  logic [NUM_SLICES-1:0][LANES-1:0][LOCAL_INDEX_WIDTH-1:0] slot_index,
+  input  logic [NUM_SLICES-1:0][LANES-1:0][VALUE_WIDTH-1:0]       slot_value,
+  input  logic [NUM_SLICES-1:0][LANES-1:0]                        slot_next_valid,
+  output logic [NUM_SLICES-1:0][LANES-1:0]                        slot_grant,
 
   input  logic [NUM_SLICES-1:0]                      credit_return,
   input  logic                                       flush_send,
@@ -31,8 +30,6 @@ module vpk_spine_select
   localparam int CREDIT_WIDTH = $clog2(UPDATE_CREDITS + 1);
   localparam int UPDATE_WIDTH = LOCAL_INDEX_WIDTH + VALUE_WIDTH;
 
-  logic [NUM_SLICES-1:0][LANES-1:0] slice_grant;
-
   for (genvar slice = 0; slice < NUM_SLICES; slice++) begin : gen_slice
     logic [CREDIT_WIDTH-1:0] credits;
     logic [CREDIT_WIDTH-1:0] credits_next;
@@ -45,9 +42,10 @@ module vpk_spine_select
     logic                    update_valid;
     logic [UPDATE_WIDTH-1:0] update;
 
-    // lowest pending position, chosen a cycle ahead so that the mux select comes from a register
+    // lowest pending slot, chosen a cycle ahead so that the mux select comes from a register
+    assign pending_next = slot_next_valid[slice];
+
     for (genvar lane = 0; lane < LANES; lane++) begin : gen_lane
-      assign pending_next[lane] = position_next_valid[lane] & position_next_slice[lane][slice];
 
       if (lane == 0) begin : gen_first
         assign choice_next[lane] = pending_next[lane];
@@ -69,7 +67,7 @@ module vpk_spine_select
     always_comb begin
       chosen = '0;
       for (int lane = 0; lane < LANES; lane++) begin
-        chosen = chosen | ({UPDATE_WIDTH{choice[lane]}} & {position_index[lane], position_value[lane]});
+        chosen = chosen | ({UPDATE_WIDTH{choice[lane]}} & {slot_index[slice][lane], slot_value[slice][lane]});
       end
     end
 
@@ -103,14 +101,7 @@ module vpk_spine_select
 
     assign select_valid[slice] = update_valid;
     assign {select_index[slice], select_value[slice]} = update;
-    assign slice_grant[slice] = grant;
-  end
-
-  always_comb begin
-    position_grant = '0;
-    for (int slice = 0; slice < NUM_SLICES; slice++) begin
-      position_grant = position_grant | slice_grant[slice];
-    end
+    assign slot_grant[slice] = grant;
   end
 
   always_ff @(posedge clk) begin

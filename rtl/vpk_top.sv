@@ -113,17 +113,15 @@ module vpk_top
   logic                                   packet_take;
   logic                                   vector_in_window;
   logic [LANE_BITS:0]                     dropped_count;
-  logic [LANES-1:0]                       position_valid;
-  logic [LANES-1:0][NUM_SLICES-1:0]       position_slice;
-  logic [LANES-1:0][LOCAL_INDEX_WIDTH-1:0] position_index;
-  logic [LANES-1:0][VALUE_WIDTH-1:0]      position_value;
-  logic [LANES-1:0]                       position_next_valid;
-  logic [LANES-1:0][NUM_SLICES-1:0]       position_next_slice;
-  logic [LANES-1:0]                       position_grant;
+  logic [NUM_SLICES-1:0][LANES-1:0]                        slot_next_valid;
+  logic [NUM_SLICES-1:0][LANES-1:0][LOCAL_INDEX_WIDTH-1:0] slot_index;
+  logic [NUM_SLICES-1:0][LANES-1:0][VALUE_WIDTH-1:0]       slot_value;
+  logic [NUM_SLICES-1:0][LANES-1:0]                        slot_grant;
 
   vpk_spine_dispatch u_dispatch (
     .clk                 (clk),
     .rst_n               (reset_n),
+    .scan_en             (scan_en),
     .stage_valid         (stage_valid),
     .stage_config        (stage_config),
     .stage_lane_valid    (stage_lane_valid),
@@ -137,13 +135,10 @@ module vpk_top
     .packet_take         (packet_take),
     .vector_in_window    (vector_in_window),
     .dropped_count       (dropped_count),
-    .position_valid      (position_valid),
-    .position_slice      (position_slice),
-    .position_index      (position_index),
-    .position_value      (position_value),
-    .position_next_valid (position_next_valid),
-    .position_next_slice (position_next_slice),
-    .position_grant      (position_grant)
+    .slot_next_valid     (slot_next_valid),
+    .slot_index          (slot_index),
+    .slot_value          (slot_value),
+    .slot_grant          (slot_grant)
   );
 
   // select
@@ -157,11 +152,10 @@ module vpk_top
   vpk_spine_select u_select (
     .clk                 (clk),
     .rst_n               (reset_n),
-    .position_index      (position_index),
-    .position_value      (position_value),
-    .position_next_valid (position_next_valid),
-    .position_next_slice (position_next_slice),
-    .position_grant      (position_grant),
+    .slot_index          (slot_index),
+    .slot_value          (slot_value),
+    .slot_next_valid     (slot_next_valid),
+    .slot_grant          (slot_grant),
     .credit_return       (credit_return),
     .flush_send          (flush_send),
     .select_valid        (select_valid),

@@ -50,8 +50,19 @@ spread $north [expr {0.25 * $die_width}] [expr {0.75 * $die_width}] $die_height
 # south: the write channel on both sides, and between its halves the scan ports, with clock and reset in the
 # middle; the scan ports of each column of slices sit beside the spine column, which their wires climb
 set chains [bus_width scan_in]
-set spine_chains 16
-set slice_chains [expr {($chains - $spine_chains) / 8}]
+set slices {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "vpk_slice"} {
+    lappend slices $inst
+  }
+}
+set slice_chains 0
+foreach mterm [[[lindex $slices 0] getMaster] getMTerms] {
+  if {[string match "scan_in*" [$mterm getName]]} {
+    incr slice_chains
+  }
+}
+set spine_chains [expr {$chains - [llength $slices] * $slice_chains}]
 set west {}
 set east {}
 for {set chain 0} {$chain < $spine_chains} {incr chain} {
@@ -61,7 +72,7 @@ for {set chain 0} {$chain < $spine_chains} {incr chain} {
     lappend east "scan_in\[$chain\]" "scan_out\[$chain\]"
   }
 }
-for {set slice 0} {$slice < 8} {incr slice} {
+for {set slice 0} {$slice < [llength $slices]} {incr slice} {
   for {set chain 0} {$chain < $slice_chains} {incr chain} {
     set bit [expr {$spine_chains + $slice * $slice_chains + $chain}]
     if {$slice % 2 == 0} {
