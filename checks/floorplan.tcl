@@ -327,7 +327,22 @@ if {$level eq "vpk_slice"} {
   set widest [expr {[llength $gaps] ? [tcl::mathfunc::max {*}$gaps] : 1e9}]
   set narrowest [expr {[llength $gaps] ? [tcl::mathfunc::min {*}$gaps] : -1e9}]
   judge channels [expr {[llength $gaps] == 10 && $widest <= 12.0 && $narrowest >= 0.0}] [format "%d gaps between slices (spine column included), widest %.2f um, limit 12" [llength $gaps] $widest]
-  set chains 16
+  # the spine's chains are the scan inputs that no slice takes
+  set ports 0
+  foreach bterm [$block getBTerms] {
+    if {[string match "scan_in*" [$bterm getName]]} {
+      incr ports
+    }
+  }
+  set slice_ports 0
+  foreach inst $slices {
+    foreach iterm [$inst getITerms] {
+      if {[string match "scan_in*" [[$iterm getMTerm] getName]]} {
+        incr slice_ports
+      }
+    }
+  }
+  set chains [expr {$ports - $slice_ports}]
 }
 
 # scan chains: from each scan_in port, search through buffers and inverters for the next scan input or the scan_out port
