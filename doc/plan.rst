@@ -19,7 +19,7 @@ Normal operation
 
 The spine accepts a vector at its port registers, compares all lane pairs, and keeps for each pixel only the lane with the smallest value.
 Lanes whose index lies outside the configured window are dropped there.
-The survivors wait in 16 dispatch positions, one per lane, and each is sent to the slice that owns its address as soon as that slice holds an update credit.
+The survivors wait in dispatch slots, one for each lane position and slice, and each is sent to the slice that owns its address as soon as that slice holds an update credit.
 
 A slice first puts an update into its combining queue, where a second update to the same word merges with it by minimum.
 The oldest queue entry then looks up its line in the two-way tag array, reads the word, takes the minimum and writes it back in the same cycle.
@@ -61,8 +61,8 @@ Edge   Stage       Work
 =====  ==========  ==========================================================================================================
 0      accept      Port registers and a two-entry skid buffer. ``req_ready`` is driven from a register.
 1      compare     The head (port register or oldest skid entry, one multiplexer level) feeds 120 address equalities (24 bits), 120 unsigned less-than comparisons (64 bits) over all lane pairs and the window check, and the results are registered.
-2      survive     Survivor choice. Survivors enter their dispatch positions.
-3      select      For each slice with a credit, the lowest pending position for that slice is cleared and its update (87 bits) registered.
+2      survive     Survivor choice. Survivors enter their dispatch slots.
+3      select      For each slice with a credit, its lowest pending slot is cleared and its update (87 bits) registered.
 4      transport   A register beside each slice row in the spine column drives the slice's update port.
 =====  ==========  ==========================================================================================================
 
@@ -72,15 +72,19 @@ The head's source is decoded a cycle early into one-hot registers.
 A valid lane survives when no other valid lane with the same index has a smaller value, or an equal value at a lower lane number.
 The survivor keeps its own value, so no value is multiplexed across lanes.
 
-The dispatch register has 16 positions that refill one at a time.
-A lane of the next vector enters its position as soon as that position is free, and waits in a staging register otherwise.
-The accept stage stops taking vectors while the staging register is occupied, and its skid buffer holds what arrives while ``req_ready`` falls.
-A vector can therefore overlap the one before it, and a slice that has drained its share never waits for a slower one.
-This keeps every slice busy on consecutive sweeps, where one vector gives four lanes each to slices 0 to 3 and the next gives four each to slices 4 to 7.
+The dispatch stage holds one slot for each lane position and slice (128 slots at 8 slices, 64 at 4), each with a valid bit and the update's 21-bit local index and 64-bit value.
+A surviving lane needs only the slot of its own position and of its own slice, so a vector leaves the survive stage when each of those slots is free or is being cleared by select in the same cycle.
+A slice's backlog therefore holds back only lanes for that slice, whatever their positions, and a slice that has drained its share never waits for a slower one.
+A vector can overlap the ones before it, which keeps every slice busy when lane positions change from vector to vector, and on consecutive sweeps, where one vector gives four lanes each to slices 0 to 3 and the next gives four each to slices 4 to 7.
+When a vector is held, the accept stage's skid buffer holds what arrives while ``req_ready`` falls.
 
-The select stage picks each slice's position a cycle ahead.
-From the positions' state at the next edge it registers a one-hot choice per slice, the lowest position that will then be pending for that slice.
-In the following cycle the choice, qualified by the slice's registered credit flag, clears the position and drives the 16:1 multiplexer straight from the register.
+A slot's data loads through a clock gate whenever its lane is valid for its slice and the slot is free or being cleared, whether or not the vector advances.
+Only the valid bit waits on the back-pressure of the whole vector, which comes too late for a gate's enable, and data loaded into a slot that stays free is never read.
+
+The select stage picks each slice's slot a cycle ahead.
+From the slots' state at the next edge it registers a one-hot choice per slice, the lowest lane position that will then be pending for that slice.
+In the following cycle the choice, qualified by the slice's registered credit flag, clears the slot and drives the slice's 16:1 multiplexer over its own 16 slots straight from the register.
+Under sustained traffic to one slice a slot in a high position can wait while lower ones refill, which no port can tell from any other order, and a packet waits for every slot to drain.
 The update therefore leaves select in the same cycle as with a choice made on the spot.
 
 Update credits
@@ -228,7 +232,7 @@ Configuration packets are decoded at the accept stage.
 Once a packet is accepted, ``req_ready`` stays low until the packet has taken effect and its response has been transferred (SR-3, SR-4).
 Requests held back in this way are not updates in flight, so they cannot cause a window write to be refused.
 
-A packet waits at the select stage until every dispatch position and the staging register are empty, which puts it behind every update accepted before it.
+A packet waits at the select stage until every dispatch slot is empty, which puts it behind every update accepted before it.
 
 ==============  ===========================================================================================================
 Operation       Handling in the spine
@@ -334,9 +338,8 @@ Clock gating
 ~~~~~~~~~~~~
 
 Clock gates are ICG cells behind the wrapper ``vpk_clock_gate``, whose test enable is ``scan_en``.
-They gate the data fields of the spine's compare register, of each combining-queue entry and of each write-back queue entry.
-The dispatch and staging registers load through multiplexers instead.
-Their load waits on the back-pressure of the whole vector, and a gate's enable must arrive before the clock edge at the gate, which stands early in the tree, so after the first clock tree those enables missed by up to 75 ps (run top-cts-2).
+They gate the data fields of the spine's compare register, of each dispatch slot, of each combining-queue entry and of each write-back queue entry.
+A dispatch slot's enable comes from registers through a few gates (lane valid, slice number, the slot's valid bit and the select stage's choice), never from the vector's back-pressure, because a gate's enable must arrive before the clock edge at the gate, which stands early in the tree.
 
 Scan
 ~~~~
