@@ -55,7 +55,7 @@ Updates to one pixel may meet anywhere in the block (one vector, one combining q
 The result is always the minimum of the word's previous value and every accepted update, because the minimum commutes.
 The order in which updates are applied is therefore free and not observable.
 
-The L2 line address of pixel ``p`` is the window base plus ``p[23:2]``.
+The L2 line address of pixel ``p`` is the window base plus ``p[23:2]``, modulo 2^35.
 Word ``p[1:0]`` of that line is the pixel.
 
 Lines are allocated without a fill from L2.
@@ -70,7 +70,7 @@ Throughput
 A vector is accepted in every cycle in which the slices can take its lanes.
 Each slice retires one update per cycle when every update hits a resident line.
 A duplicate-free vector that is spread evenly over the slices (two lanes per slice) is therefore accepted every two cycles on average.
-Consecutive sweeps (four lanes to each of four slices, then the other four) keep every slice busy as well.
+At 8 slices, consecutive sweeps (four lanes to each of four slices, then the other four) keep every slice busy as well.
 The figure is measured at the request port, as lanes accepted per slice per 1,000 cycles, over a window that holds no configuration packet.
 
 Configuration packets
@@ -78,7 +78,7 @@ Configuration packets
 
 A request with ``req_config`` high is a configuration packet.
 Lane 0 carries it: ``req_lane_index[23:20]`` is the operation, ``req_lane_index[7:0]`` the register number and ``req_lane_value`` the data.
-The other lanes are ignored.
+Bits ``[19:8]`` of lane 0's index and all other lanes are ignored.
 A packet with ``req_lane_valid[0]`` low is refused.
 
 =========  ============  ========================================================================
@@ -91,7 +91,7 @@ Operation  Name          Effect
 others     (none)        refused
 =========  ============  ========================================================================
 
-Every packet returns exactly one response, in the order the packets were accepted.
+Every packet that a reset does not discard returns exactly one response, in the order the packets were accepted.
 ``rsp_error`` is set when the packet is refused, and a refused packet has no other effect than the response and the refused-packet error bit.
 ``rsp_data`` is 0 for a write, a flush and a refused packet.
 
@@ -113,14 +113,15 @@ Flush
 A flush travels to every slice on the update channel, behind the updates accepted before it.
 A slice waits until its combining queue is empty and its pipeline, including any eviction, has drained, then walks its 128 lines, sends each valid line that holds a written word to L2 and clears every valid bit.
 The response is sent when every slice has finished and every line has been accepted by L2.
-A flush is never refused.
+A flush with ``req_lane_valid[0]`` set is never refused.
 
 Start MBIST
 ~~~~~~~~~~~
 
 Start MBIST is refused unless the block is flushed.
 It runs March C- (``{up or down: w0}; up: r0 w1; up: r1 w0; down: r0 w1; down: r1 w0; {up or down: r0}``) on the 32 data macros together and then on the 8 tag macros together, one operation per cycle and never overlapping a write with the next read.
-The response is sent when the test is done, with the per-macro fail bits in ``rsp_data[39:0]`` (order as in the MBIST results register) and the test's length in cycles in ``rsp_data[63:48]``.
+The response is first offered 1,949 cycles after the edge that accepts the packet, at 8 and at 4 slices.
+It carries the per-macro fail bits in ``rsp_data[39:0]`` (order as in the MBIST results register) and, in ``rsp_data[63:48]``, the test's length as the controller counts it from its start to its end (1,945 cycles).
 All lines are invalid afterwards, and the block is flushed.
 
 Registers
@@ -130,18 +131,20 @@ Registers are read with operation 4.
 A register number not in this table is refused.
 Counts are sampled in the cycle that the read passes the select stage.
 
-========  ================  ======  ===================================================================
+========  ================  ======  ==========================================================================================================================================================
 Number    Name              Access  Contents
-========  ================  ======  ===================================================================
-0x00      window base       R/W     ``[34:0]`` L2 line address of pixel 0; reset 0
-0x01      window size       R/W     ``[24:0]`` pixels in the window; reset 0x1000000 (all pixels)
-0x02      status            R       bit 0 flushed, bit 1 MBIST has run, bit 2 MBIST found a fault
-0x03      MBIST results     R       ``[39:0]`` fail bit per macro: bit ``5s+w`` data macro ``w`` of slice ``s``, bit ``5s+4`` tag macro of slice ``s``
+========  ================  ======  ==========================================================================================================================================================
+0x00      window base       R/W     ``[34:0]`` L2 line address of pixel 0; reset 0; a write ignores the data bits above the field
+0x01      window size       R/W     ``[24:0]`` pixels in the window; reset 0x1000000 (all pixels); a write ignores the data bits above the field
+0x02      status            R       bit 0 flushed, bit 1 MBIST has run, bit 2 MBIST found a fault; reset 1 (flushed)
+0x03      MBIST results     R       ``[39:0]`` fail bit per macro: bit ``5s+w`` data macro ``w`` of slice ``s``, bit ``5s+4`` tag macro of slice ``s``; reset 0
 0x04      dropped lanes     R       ``[31:0]`` lanes dropped by the window check since reset
-0x05      errors            R       bits ``[7:0]`` sticky error of each slice, bit 16 a packet was refused
-0x06      cycle count       R       ``[47:0]`` cycles since reset
+0x05      errors            R       bits ``[7:0]`` error of each slice, bit 16 a packet was refused; every bit sticky until reset
+0x06      cycle count       R       ``[47:0]`` rising edges from the first edge that samples ``rst_n`` high; a read that finds the block idle returns the count up to the edge that accepts it
 0x10+s    retired, slice s  R       ``[31:0]`` updates retired by slice ``s``, ``[63:32]`` cycle count bits ``[31:0]`` sampled in the same cycle
-========  ================  ======  ===================================================================
+========  ================  ======  ==========================================================================================================================================================
+
+Bits outside a register's field read as 0.
 
 The MBIST test runs in two steps: March C- on the 32 data macros together, then on the 8 tag macros together. The macro test-order list (``make macro_test_order``) gives each macro's bit, step and first and last test cycle.
 A retired update is one that slice ``s`` wrote into its data macro.
@@ -155,7 +158,8 @@ Reset
 It must be held low for at least 8 consecutive rising edges of ``clk``.
 Reset clears every valid bit, pointer, credit, counter and state machine in the spine and in every slice, sets the window to base 0 and size 0x1000000, and leaves the block flushed with every line invalid.
 It does not clear the data or tag macros, which are never read before they are written.
-While ``rst_n`` is low, and until every stage of the block is out of reset, ``req_ready``, ``rsp_valid`` and ``l2_valid`` are low.
+``req_ready``, ``rsp_valid`` and ``l2_valid`` are low from the edge after the first edge that samples ``rst_n`` low until every stage of the block is out of reset.
+A transfer at that first edge takes place, but a request accepted there, and every packet not yet answered, is discarded without a response.
 ``req_ready`` is first sampled high at the eighth rising edge after the edge that first samples ``rst_n`` high.
 An update accepted in the first cycle that ``req_ready`` is high is applied like any other.
 
