@@ -209,7 +209,8 @@ The block registers it at the pin but does not synchronize it, so the chip must 
 It must be held low for at least 8 cycles.
 Reset clears every valid bit, pointer, credit, counter and state machine of the spine and the slices, sets the window to base 0 and size 0x1000000, and leaves the block flushed with every line invalid.
 The data and tag macros keep their contents, which are never read before they are written.
-``req_ready``, ``rsp_valid`` and ``l2_valid`` stay low during reset and until every stage is out of reset, and ``req_ready`` is first sampled high at the eighth rising edge after the edge that first samples ``rst_n`` high.
+``req_ready``, ``rsp_valid`` and ``l2_valid`` are low from the edge after the first edge that samples ``rst_n`` low until every stage is out of reset, and ``req_ready`` is first sampled high at the eighth rising edge after the edge that first samples ``rst_n`` high.
+A transfer at that first low edge takes place, but a request accepted there, and every packet not yet answered, is discarded without a response.
 The first request may be presented in that cycle, and is accepted like any other.
 
 Configuration
@@ -218,14 +219,14 @@ Configuration
 The block is configured in band, by configuration packets on the request port (``req_config`` high, lane 0 only), as Maipure-VPK interface, Configuration packets, specifies.
 Each packet gets exactly one response, in order, and the block accepts nothing behind a packet until the packet has taken effect and its response has been transferred.
 
-=====================  ==========================================================================================
+=====================  =====================================================================================================
 Operation              Use at integration
-=====================  ==========================================================================================
+=====================  =====================================================================================================
 write window           base (register 0x00) and size (0x01) of the buffer; refused unless the block is flushed
-flush                  writes every written line back to L2 and leaves all lines invalid; never refused
+flush                  writes every written line back to L2 and leaves all lines invalid; never refused when lane 0 is valid
 start MBIST            refused unless the block is flushed; answers with the 40 fail bits and the test's length
 read                   status (0x02), MBIST results (0x03), dropped lanes (0x04), errors (0x05), cycle count (0x06)
-=====================  ==========================================================================================
+=====================  =====================================================================================================
 
 The usual order after reset is: optionally start MBIST and check that ``rsp_data[39:0]`` is zero, write the window base and size, then send updates.
 To move the window, flush first, then write.
@@ -299,7 +300,7 @@ The scan chain list gives every chain's flops in shift order, from its scan inpu
 
 MBIST has no pins of its own.
 It is started by a configuration packet on the request port and runs March C- on the 32 data macros together (cycles 8 to 1,287 after the start) and then on the 8 tag macros together (cycles 1,288 to 1,927).
-It answers on the response port after 1,945 cycles with a fail bit for each macro in ``rsp_data[39:0]`` (bit ``5s+w`` data macro ``w`` of slice ``s``, bit ``5s+4`` its tag macro) and the length in ``rsp_data[63:48]``.
+Its response is first offered on the response port 1,949 cycles after the edge that accepts the packet, with a fail bit for each macro in ``rsp_data[39:0]`` (bit ``5s+w`` data macro ``w`` of slice ``s``, bit ``5s+4`` its tag macro) and the test's length, 1,945 cycles from the controller's start to its end, in ``rsp_data[63:48]``.
 The macro test-order list gives each macro's instance name, bit, step and cycles, and ``make macro_test_order_check`` holds it against the testbench.
 The block must be flushed before the test, and every line is invalid afterwards.
 
