@@ -104,6 +104,7 @@ To keep that take from running through every row, the middle row's stage (row 2 
 It takes a line whenever the spare is empty and moves the spare into its output register when that is free, so the rows above it never wait on the rows below it in the same cycle.
 The foot has a spare register of its own for the same reason, towards ``l2_ready``.
 The path still moves one line per cycle into L2.
+A slice sends at most one line in five cycles, the loop of its one write-back credit, so at 4 slices the port carries at most 0.8 lines a cycle (a flush of 512 written lines takes about 640 cycles).
 
 A slice holds one write-back credit.
 A line that it sends waits in the row's input register until the merge stage takes it, and the credit then returns.
@@ -291,7 +292,8 @@ The single clock ``clk`` enters at the middle of the south edge, and its trunk r
 Each slice has one clock pin on its spine-facing edge.
 The slice's tree is built with the slice alone.
 The top's tree delivers each slice pin early by the slice's own insertion delay, so that spine and slice registers are clocked together.
-The SRAM clock pins hang from the register tree a little early, which eases the SRAMs' 50 ps input hold.
+Each SRAM's clock pins hang on a buffer of its own beside the nearest leaf buffer of the register tree, and the macros are clocked about 40 ps after the registers' mean at SS.
+The write paths into the macros need that delay for their setup, and the macros' 50 ps input hold is met with hold buffers.
 
 Port registers are never behind a clock gate, since sign-off holds every register on a port path to within 30 ps of the mean clock arrival (DR-12).
 
