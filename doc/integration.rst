@@ -217,7 +217,7 @@ Configuration
 -------------
 
 The block is configured in band, by configuration packets on the request port (``req_config`` high, lane 0 only), as Maipure-VPK interface, Configuration packets, specifies.
-Each packet gets exactly one response, in order, and the block accepts nothing behind a packet until the packet has taken effect and its response has been transferred.
+Each packet that a reset does not discard gets exactly one response, in order, and the block accepts nothing behind a packet until the packet has taken effect and its response has been transferred.
 
 =====================  =====================================================================================================
 Operation              Use at integration

@@ -67,9 +67,9 @@ L2 must apply each written word as an atomic minimum, so several write-backs of 
 Throughput
 ~~~~~~~~~~
 
-A vector is accepted in every cycle in which the slices can take its lanes.
+A vector is accepted in every cycle in which the slices can take its lanes, in whatever lane positions they stand.
 Each slice retires one update per cycle when every update hits a resident line.
-A duplicate-free vector that is spread evenly over the slices (two lanes per slice) is therefore accepted every two cycles on average.
+A duplicate-free vector that is spread evenly over the slices (two lanes per slice at 8 slices, four at 4) is therefore accepted every two cycles at 8 slices and every four at 4 on average, and a vector with one lane per slice is accepted every cycle.
 At 8 slices, consecutive sweeps (four lanes to each of four slices, then the other four) keep every slice busy as well.
 The figure is measured at the request port, as lanes accepted per slice per 1,000 cycles, over a window that holds no configuration packet.
 
