@@ -18,7 +18,7 @@ netlist                   final Verilog netlist of the top and of ``vpk_slice``
 SPEF                      extracted parasitics of each level, which serve every corner
 SDC                       the block's constraints for the ``func``, ``mbist`` and ``shift`` modes
 slice abstract            LEF and Liberty of ``vpk_slice``, with the slice port budgets
-scan chain list           the 80 chains in port order, each with its partition, length and flop order
+scan chain list           the 88 chains in port order, each with its partition, length and flop order
 macro test-order list     the 40 macros with their instance names, results bit, test step and first test cycle
 ========================  ======================================================================================
 
@@ -245,7 +245,8 @@ north (``req_*``, ``rsp_*``)               620 ps      BUFx2_ASAP7_75t_R   10 fF
 south (``l2_*``, ``scan_*``, ``rst_n``)    430 ps      BUFx2_ASAP7_75t_R   10 fF
 =========================================  ==========  ==================  ===========
 
-The same outside delays apply in every mode. The scan ports serve only the shift, so in the functional and MBIST modes their paths get ten cycles (a multicycle of 10 for setup and 9 for hold, with ``scan_en`` held low).
+The same outside delays apply in every mode. The scan ports serve only the shift, so in the functional and MBIST modes their paths get ten cycles (a multicycle of 10 for setup and 9 for hold).
+``scan_en`` is timed in the ``func`` mode with the same ten cycles, and held low in ``mbist`` and high in ``shift``.
 Every output is driven by a register, and every north input is captured by a port register under its pin.
 ``l2_ready`` drives the load enables of the L2 output register directly, and ``scan_en`` drives the scan flops and clock gates through a buffer tree.
 
@@ -292,11 +293,12 @@ Sign-off's own check, which enters each slice's current over the 121 pieces of e
 Test
 ----
 
-Scan has 80 chains, ``scan_in[k]`` to ``scan_out[k]``, shifted at 100 MHz (10 ns) with ``scan_en`` high and captured with ``scan_en`` low for one functional cycle.
-Chains 0 to 15 are in the spine and hold 984 or 985 flops each, and chain ``16+8s+c`` is chain ``c`` of slice ``s``, with 612 or 613 flops; 54,962 flops in all.
+Scan has 88 chains, ``scan_in[k]`` to ``scan_out[k]``, shifted at 100 MHz (10 ns) with ``scan_en`` high and captured with ``scan_en`` low for one cycle of that clock.
+Chains 0 to 23 are in the spine and hold 989 or 990 flops each, and chain ``24+8s+c`` is chain ``c`` of slice ``s``, with 612 or 613 flops; 62,962 flops in all.
 Every clock gate is held open while ``scan_en`` is high, and every scan flop inverts, so a chain shifts out the complement of the bits that were shifted in after an odd number of flops.
 The scan chain list gives every chain's flops in shift order, from its scan input to its scan output, and the slices' orientations (the left column is placed mirrored); the order through a slice is the slice netlist's in both orientations.
-``scan_en`` and the scan ports are timed over ten functional cycles outside the shift, and the chip must take those multicycle paths from the block's SDC.
+``scan_en`` and the scan ports are timed over ten functional cycles outside the shift (``scan_en`` in the ``func`` SDC), and the chip must take those multicycle paths from the block's SDC.
+They hold only if ``scan_en`` changes while the clock runs at the shift's period, with at least 9.52 ns between the rising edges before and after each change.
 
 MBIST has no pins of its own.
 It is started by a configuration packet on the request port and runs March C- on the 32 data macros together (cycles 8 to 1,287 after the start) and then on the 8 tag macros together (cycles 1,288 to 1,927).
@@ -319,7 +321,7 @@ port registers' window, top            within 13.6 ps of the mean clock arrival 
 setup and hold, top                    +5.8 ps at SS, +7.1 ps at FF, every mode
 power at the workload                  416.5 mW at TT (46.1 mW a slice)
 IR drop, top and slice                 top 0.898% VDD, 0.700% VSS (sign-off); slice 0.666%, 0.472%
-scan chain lengths                     16 spine chains of 984 or 985 flops, 64 slice chains of 612 or 613
+scan chain lengths                     24 spine chains of 989 or 990 flops, 64 slice chains of 612 or 613
 MBIST cycles on the netlist            1,949 from acceptance to response (1,945 reported)
 =====================================  ==========================================================
 

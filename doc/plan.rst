@@ -304,13 +304,17 @@ Port registers are never behind a clock gate, since sign-off holds every registe
 Modes
 ~~~~~
 
-===========  ========  ================================  ==================================================
+===========  ========  ================================  ===============================================================================
 Mode         Period    Case analysis                     Paths timed
-===========  ========  ================================  ==================================================
-``func``     952 ps    ``scan_en`` 0, collar select 0    functional logic and the SRAMs' functional inputs
+===========  ========  ================================  ===============================================================================
+``func``     952 ps    collar select 0                   functional logic, the SRAMs' functional inputs, ``scan_en`` over ten cycles
 ``mbist``    952 ps    ``scan_en`` 0, collar select 1    MBIST broadcast, collars and macro inputs
 ``shift``    10 ns     ``scan_en`` 1                     scan chains and scan ports
-===========  ========  ================================  ==================================================
+===========  ========  ================================  ===============================================================================
+
+``scan_en`` changes only while the clock runs at the shift's 10 ns, more than ten functional periods, so the ``func`` mode times its paths to every scan flop's SE pin and every clock gate's test enable as a multicycle of 10 for setup and 9 for hold.
+The scan shift bench asserts that spacing of the clock edges around each change of ``scan_en``.
+With ``scan_en`` free, the ``func`` mode also times the scan flops' SI pins at 952 ps.
 
 The collar select is the output of the MBIST controller's mode register, and its copies in the slices follow ``mbist_mode``.
 Each of these registers is an ASAP7 flop instantiated behind the wrapper ``vpk_mode_register`` (``u_mbist.u_mode_register.u_flop`` at the top, ``u_collar_select.u_flop`` in a slice).
@@ -350,15 +354,14 @@ Scan flops are swapped in after the floorplan and stitched by location after the
 Every chain stays within one partition and holds at most 1,000 flops.
 
 ============  =======  =======================  ===============  ====================================
-Partition     Chains   Flops (estimate)         Flops a chain    Top ports
+Partition     Chains   Flops                    Flops a chain    Top ports
 ============  =======  =======================  ===============  ====================================
-spine         16       about 11,500             about 720        ``scan_in[15:0]``, ``scan_out[15:0]``
-slice ``s``   8        about 4,300              about 540        bits ``16+8s`` to ``23+8s``
+spine         24       23,754                   989 or 990       ``scan_in[23:0]``, ``scan_out[23:0]``
+slice ``s``   8        4,901                    612 or 613       bits ``24+8s`` to ``31+8s``
 ============  =======  =======================  ===============  ====================================
 
-The top has 80 chains.
-The flop counts come from the register list of this plan and are replaced by the synthesized counts.
-Chain ``c`` of slice ``s`` is slice port ``scan_in[c]`` and top port ``scan_in[16+8s+c]``, and likewise for ``scan_out``.
+The top has 88 chains, with the flop counts of the synthesized netlists.
+Chain ``c`` of slice ``s`` is slice port ``scan_in[c]`` and top port ``scan_in[24+8s+c]``, and likewise for ``scan_out``.
 The chains are the same netlist in both slice orientations, and scan shift is simulated through every chain at the top.
 
 Floorplan
