@@ -5,7 +5,6 @@ module vpk_spine_dispatch
 ) (
   input  logic                                  clk,
   input  logic                                  rst_n,
-  input  logic                                  scan_en,
 
   // compare stage
   input  logic                                  stage_valid,
@@ -25,7 +24,9 @@ module vpk_spine_dispatch
   output logic [LANE_BITS:0]                    dropped_count,
 
   // dispatch slots, one for each lane position and slice
-  output logic [NUM_SLICES-1:0][LANES-1:0]                        slot_next_valid,
+  output logic                                                    slot_advance,
+  output logic [NUM_SLICES-1:0][LANES-1:0]                        slot_keep,
+  output logic [NUM_SLICES-1:0][LANES-1:0]                        slot_arrive,
   output logic [NUM_SLICES-1:0][LANES-1:0][LOCAL_INDEX_WIDTH-1:0] slot_index,
   output logic [NUM_SLICES-1:0][LANES-1:0][VALUE_WIDTH-1:0]       slot_value,
   input  logic [NUM_SLICES-1:0][LANES-1:0]                        slot_grant
@@ -107,43 +108,42 @@ module vpk_spine_dispatch
   assign vector_in_window = vector_advance & (|(stage_lane_valid & stage_in_window));
 
   // slots
+  // The select stage gets the slots' next state in two parts, those that stay and those that a vector
+  // would bring, so that its choice waits on the vector's back-pressure only at its last multiplexer.
+  assign slot_advance = vector_advance;
+
   for (genvar slice = 0; slice < NUM_SLICES; slice++) begin : gen_slice
     for (genvar lane = 0; lane < LANES; lane++) begin : gen_slot
-      logic                   enter;
-      logic                   valid_next;
+      logic                   keep;
+      logic                   arrive;
       logic                   load;
-      logic                   slot_clk;
       logic [ENTRY_WIDTH-1:0] entry;
 
-      assign enter = vector_advance & survive[lane] & lane_for[slice][lane];
-      assign valid_next = enter | (slot_valid[slice][lane] & !slot_grant[slice][lane]);
+      assign keep = slot_valid[slice][lane] & !slot_grant[slice][lane];
+      assign arrive = survive[lane] & lane_for[slice][lane];
 
       always_ff @(posedge clk) begin
         if (!reset_n) begin
           slot_valid[slice][lane] <= 1'b0;
         end else begin
-          slot_valid[slice][lane] <= valid_next;
+          slot_valid[slice][lane] <= keep | (vector_advance & arrive);
         end
       end
 
       // The entry loads whenever its slot is free or being freed and the lane holds an update for this
-      // slice, whether or not the vector advances: only the valid bit waits on the back-pressure, which
-      // comes too late for a clock gate's enable.
-      assign load = stage_valid & stage_lane_valid[lane] & lane_for[slice][lane]
-                  & (!slot_valid[slice][lane] | slot_grant[slice][lane]);
+      // slice, whether or not the vector advances, so only the valid bit waits on the back-pressure. It
+      // loads through a multiplexer: a clock gate's enable would have to settle some 300 ps earlier,
+      // since the gate stands early in the clock tree.
+      assign load = stage_valid & stage_lane_valid[lane] & lane_for[slice][lane] & !keep;
 
-      vpk_clock_gate u_gate (
-        .clk         (clk),
-        .enable      (load),
-        .test_enable (scan_en),
-        .gated_clk   (slot_clk)
-      );
-
-      always_ff @(posedge slot_clk) begin
-        entry <= lane_entry[lane];
+      always_ff @(posedge clk) begin
+        if (load) begin
+          entry <= lane_entry[lane];
+        end
       end
 
-      assign slot_next_valid[slice][lane] = valid_next;
+      assign slot_keep[slice][lane] = keep;
+      assign slot_arrive[slice][lane] = arrive;
       assign {slot_index[slice][lane], slot_value[slice][lane]} = entry;
     end
   end

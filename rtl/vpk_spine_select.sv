@@ -7,7 +7,9 @@ module vpk_spine_select
   // dispatch slots, with their state at the next edge
   input  logic [NUM_SLICES-1:0][LANES-1:0][LOCAL_INDEX_WIDTH-1:0] slot_index,
   input  logic [NUM_SLICES-1:0][LANES-1:0][VALUE_WIDTH-1:0]       slot_value,
-  input  logic [NUM_SLICES-1:0][LANES-1:0]                        slot_next_valid,
+  input  logic                                                    slot_advance,
+  input  logic [NUM_SLICES-1:0][LANES-1:0]                        slot_keep,
+  input  logic [NUM_SLICES-1:0][LANES-1:0]                        slot_arrive,
   output logic [NUM_SLICES-1:0][LANES-1:0]                        slot_grant,
 
   input  logic [NUM_SLICES-1:0]                      credit_return,
@@ -30,39 +32,38 @@ module vpk_spine_select
   localparam int CREDIT_WIDTH = $clog2(UPDATE_CREDITS + 1);
   localparam int UPDATE_WIDTH = LOCAL_INDEX_WIDTH + VALUE_WIDTH;
 
+  function automatic logic [LANES-1:0] lowest(logic [LANES-1:0] pending);
+    logic [LANES-1:0] below;
+    below = '0;
+    for (int lane = 1; lane < LANES; lane++) begin
+      below[lane] = below[lane-1] | pending[lane-1];
+    end
+    return pending & ~below;
+  endfunction
+
   for (genvar slice = 0; slice < NUM_SLICES; slice++) begin : gen_slice
     logic [CREDIT_WIDTH-1:0] credits;
     logic [CREDIT_WIDTH-1:0] credits_next;
-    logic                    has_credit;
-    logic [LANES-1:0]        pending_next;
-    logic [LANES-1:0]        choice_next;
+    logic [LANES-1:0]        choice_hold;
+    logic [LANES-1:0]        choice_advance;
     logic [LANES-1:0]        choice;
-    logic [LANES-1:0]        grant;
     logic [UPDATE_WIDTH-1:0] chosen;
     logic                    update_valid;
     logic [UPDATE_WIDTH-1:0] update;
 
-    // lowest pending slot, chosen a cycle ahead so that the mux select comes from a register
-    assign pending_next = slot_next_valid[slice];
-
-    for (genvar lane = 0; lane < LANES; lane++) begin : gen_lane
-
-      if (lane == 0) begin : gen_first
-        assign choice_next[lane] = pending_next[lane];
-      end else begin : gen_later
-        assign choice_next[lane] = pending_next[lane] & !(|pending_next[lane-1:0]);
-      end
-    end
+    // Lowest pending slot, chosen a cycle ahead, so that the multiplexer's select comes from a register. The
+    // choice holds the slice's credit as well, so it is the grant itself.
+    assign choice_hold = lowest(slot_keep[slice]);
+    assign choice_advance = lowest(slot_keep[slice] | slot_arrive[slice]);
+    assign credits_next = credits - CREDIT_WIDTH'(|choice) + CREDIT_WIDTH'(credit_return[slice]);
 
     always_ff @(posedge clk) begin
       if (!reset_n) begin
         choice <= '0;
       end else begin
-        choice <= choice_next;
+        choice <= (slot_advance ? choice_advance : choice_hold) & {LANES{credits_next != '0}};
       end
     end
-
-    assign grant = choice & {LANES{has_credit}};
 
     always_comb begin
       chosen = '0;
@@ -72,17 +73,11 @@ module vpk_spine_select
     end
 
     // credits
-    // has_credit is kept as its own register to take the count compare off the path from
-    // the grant back to the accept stage
-    assign credits_next = credits - CREDIT_WIDTH'(|grant) + CREDIT_WIDTH'(credit_return[slice]);
-
     always_ff @(posedge clk) begin
       if (!reset_n) begin
         credits <= CREDIT_WIDTH'(UPDATE_CREDITS);
-        has_credit <= 1'b1;
       end else begin
         credits <= credits_next;
-        has_credit <= credits_next != '0;
       end
     end
 
@@ -91,7 +86,7 @@ module vpk_spine_select
       if (!reset_n) begin
         update_valid <= 1'b0;
       end else begin
-        update_valid <= |grant;
+        update_valid <= |choice;
       end
     end
 
@@ -101,7 +96,7 @@ module vpk_spine_select
 
     assign select_valid[slice] = update_valid;
     assign {select_index[slice], select_value[slice]} = update;
-    assign slot_grant[slice] = grant;
+    assign slot_grant[slice] = choice;
   end
 
   always_ff @(posedge clk) begin

@@ -113,7 +113,9 @@ module vpk_top
   logic                                   packet_take;
   logic                                   vector_in_window;
   logic [LANE_BITS:0]                     dropped_count;
-  logic [NUM_SLICES-1:0][LANES-1:0]                        slot_next_valid;
+  logic                                                    slot_advance;
+  logic [NUM_SLICES-1:0][LANES-1:0]                        slot_keep;
+  logic [NUM_SLICES-1:0][LANES-1:0]                        slot_arrive;
   logic [NUM_SLICES-1:0][LANES-1:0][LOCAL_INDEX_WIDTH-1:0] slot_index;
   logic [NUM_SLICES-1:0][LANES-1:0][VALUE_WIDTH-1:0]       slot_value;
   logic [NUM_SLICES-1:0][LANES-1:0]                        slot_grant;
@@ -121,7 +123,6 @@ module vpk_top
   vpk_spine_dispatch u_dispatch (
     .clk                 (clk),
     .rst_n               (reset_n),
-    .scan_en             (scan_en),
     .stage_valid         (stage_valid),
     .stage_config        (stage_config),
     .stage_lane_valid    (stage_lane_valid),
@@ -135,7 +136,9 @@ module vpk_top
     .packet_take         (packet_take),
     .vector_in_window    (vector_in_window),
     .dropped_count       (dropped_count),
-    .slot_next_valid     (slot_next_valid),
+    .slot_advance        (slot_advance),
+    .slot_keep           (slot_keep),
+    .slot_arrive         (slot_arrive),
     .slot_index          (slot_index),
     .slot_value          (slot_value),
     .slot_grant          (slot_grant)
@@ -154,7 +157,9 @@ module vpk_top
     .rst_n               (reset_n),
     .slot_index          (slot_index),
     .slot_value          (slot_value),
-    .slot_next_valid     (slot_next_valid),
+    .slot_advance        (slot_advance),
+    .slot_keep           (slot_keep),
+    .slot_arrive         (slot_arrive),
     .slot_grant          (slot_grant),
     .credit_return       (credit_return),
     .flush_send          (flush_send),
