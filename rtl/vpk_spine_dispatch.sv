@@ -84,7 +84,7 @@ module vpk_spine_dispatch
   // no lane of another slice
   logic [NUM_SLICES-1:0][LANES-1:0] slot_valid;
   logic [NUM_SLICES-1:0][LANES-1:0] lane_for;
-  logic [NUM_SLICES-1:0][LANES-1:0] blocked;
+  logic [LANES-1:0]                 blocked;
   logic [LANES-1:0][ENTRY_WIDTH-1:0] lane_entry;
 
   for (genvar lane = 0; lane < LANES; lane++) begin : gen_lane
@@ -98,11 +98,18 @@ module vpk_spine_dispatch
     end
   end
 
-  for (genvar slice = 0; slice < NUM_SLICES; slice++) begin : gen_blocked
-    assign blocked[slice] = lane_for[slice] & survive & slot_valid[slice] & ~slot_grant[slice];
+  // each lane's own slot is still held, taken from registers alone, so that the survivors come last
+  for (genvar lane = 0; lane < LANES; lane++) begin : gen_held
+    logic [NUM_SLICES-1:0] held;
+
+    for (genvar slice = 0; slice < NUM_SLICES; slice++) begin : gen_slice
+      assign held[slice] = lane_for[slice][lane] & slot_valid[slice][lane] & !slot_grant[slice][lane];
+    end
+
+    assign blocked[lane] = |held;
   end
 
-  assign vector_advance = stage_valid & !stage_config & !(|blocked);
+  assign vector_advance = stage_valid & !stage_config & !(|(survive & blocked));
   assign packet_take = stage_valid & stage_config & !(|slot_valid) & config_idle;
   assign advance = vector_advance | packet_take;
   assign vector_in_window = vector_advance & (|(stage_lane_valid & stage_in_window));

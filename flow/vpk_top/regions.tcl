@@ -1,7 +1,8 @@
 # fences for the registers whose place the floorplan fixes: the accept registers under the request pins, the
-# select, configuration and memory-test registers above the
-# spine column, the foot's copy of the window base beside its adder, and the transport and merge registers of each row
-# in the column beside that row
+# configuration and memory-test registers above the spine column, the foot's copy of the window base beside its
+# adder, and the transport and merge registers of each row in the column beside that row
+# The select stage is left to the placer: each slice's choice and multiplexer serve slots across the whole
+# head band, and fenced above the column they left the choices' fan-out 460 ps of buffers (run top-dispatch-1).
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
@@ -46,7 +47,7 @@ set control_top [expr {$control_bottom + round($height * $dbu)}]
 dict set fences {^u_foot\.base} [fence $block window_base [list [expr {$middle - round($::env(SPINE_COLUMN) * $dbu)}] \
   [$core yMin] [expr {$middle + round($::env(SPINE_COLUMN) * $dbu)}] \
   [expr {[[lindex $rows end] yMin] - $halo - round($::env(ROW_TRANSPORT_DEPTH) * $dbu)}]]]
-dict set fences {^u_(select|config|mbist)\.} [fence $block head_control [list [expr {$middle - round($width * $dbu / 2)}] \
+dict set fences {^u_(config|mbist)\.} [fence $block head_control [list [expr {$middle - round($width * $dbu / 2)}] \
   $control_bottom [expr {$middle + round($width * $dbu / 2)}] $control_top]]
 # A row's merge stage stands in the column beside its slices, where the write-back pins of the two
 # slices meet the bus bit by bit, since the two columns mirror each other. Its transport and status
