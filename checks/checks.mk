@@ -31,6 +31,29 @@ floorplan_check_top:
 	  openroad -no_init -no_splash -exit checks/floorplan.tcl 2>&1 | tee $(CHECK_DIR)/floorplan_top.log; \
 	  test $${PIPESTATUS[0]} -eq 0
 
+# SLVT share of each level's final layout, read from the DEF that the GDS is written from
+.PHONY: vt_share vt_share_slice vt_share_top vt_share_fault
+VT_LIMIT ?= 32
+VT_SLICE_DEF ?= $(SLICE_RESULTS)/6_final.def
+VT_TOP_DEF ?= $(TOP_RESULTS)/6_final.def
+VT_DIR ?= $(CHECK_DIR)/vt_share
+
+# $(call vt_share_run,LEVEL,DEF,LEFS)
+vt_share_run = mkdir -p $(VT_DIR) && set -o pipefail && VT_LEVEL=$(1) VT_DEF=$(2) VT_LEFS="$(3)" VT_LIMIT=$(VT_LIMIT) \
+  openroad -no_init -no_splash -exit checks/vt_share.tcl 2>&1 | tee $(VT_DIR)/$(1).log
+
+vt_share: vt_share_slice vt_share_top
+
+vt_share_slice:
+	$(call vt_share_run,$(SLICE),$(VT_SLICE_DEF),$(CELL_LEFS))
+
+vt_share_top:
+	$(call vt_share_run,$(TOP),$(VT_TOP_DEF),$(CELL_LEFS) $(TOP_SLICE_LEF))
+
+# seen to fail: a third of the slice's RVT and LVT cells made SLVT, a layout with no counted cell, a missing file
+vt_share_fault:
+	VT_LEFS="$(CELL_LEFS)" VT_LIMIT=$(VT_LIMIT) checks/vt_share_fault.sh $(VT_SLICE_DEF) $(VT_DIR)/fault
+
 # the floorplan check seen to fail on a planted fault
 floorplan_check_fault:
 	CHECK_LEFS="$(CELL_LEFS)" checks/floorplan_fault.sh $(BUILD)/vpk_slice/placed.def
