@@ -54,5 +54,5 @@ SIGNOFF_ARGS ?=
 SIGNOFF_JOBS ?= $(shell nproc)
 .PHONY: signoff
 signoff: signoff_slice signoff_top
-	$(MAKE) --no-print-directory -k reset_check floorplan_check scan_shift scan_ports flat_timing slice_budgets sram_slack sram_slack_fault ir_top ir_top_fault ir_sum ir_sum_fault \
+	$(MAKE) --no-print-directory -k reset_check floorplan_check vt_share scan_shift scan_ports flat_timing slice_budgets sram_slack sram_slack_fault ir_top ir_top_fault ir_sum ir_sum_fault \
 	  macro_test_order_check views views_check views_model_compare views_model_compare_fault

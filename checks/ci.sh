@@ -103,6 +103,8 @@ slice_checks() {
   step early_slice make early_slice SIGNOFF_JOBS=3
   step floorplan_check_fault make floorplan_check_fault
   after gds_slice
+  step vt_share_slice make vt_share_slice
+  step vt_share_fault make vt_share_fault
   step signoff_slice_layout signoff run signoff/vpk_slice.toml --only routing,slack -j 3 --out build/ci/signoff_slice_layout
   step sram_slack make sram_slack
   step sram_slack_fault make sram_slack_fault
@@ -113,9 +115,10 @@ slice_checks() {
   step floorplan_check make floorplan_check
 }
 
-# the routed top: equivalence, scan ports and flat timing
+# the routed top: SLVT share, equivalence, scan ports and flat timing
 routed_timing() {
   after gds_top
+  step vt_share_top make vt_share_top
   step equiv_top make equiv_top THREADS=$check_threads
   step scan_ports make scan_ports
   step scan_ports_fault make scan_ports_fault
