@@ -1,11 +1,12 @@
 #!/usr/bin/env bash
-# usage: scan_shift.sh TOP_NETLIST SLICE_NETLIST CHAIN_LIST WORK_DIR
+# usage: scan_shift.sh TOP_NETLIST SLICE_NETLIST CHAIN_LIST WORK_DIR [PLUSARG...]
 # SIM_NETLIST holds the simulator command, ending in the option that names the top
 set -uo pipefail
 top_netlist=$1
 slice_netlist=$2
 chain_list=$3
 work=$4
+shift 4
 
 fail() {
   echo "SCAN SHIFT FAIL: cannot run, $*"
@@ -33,7 +34,7 @@ models+=("${renamed[@]}")
 log=$work/scan_shift.log
 start=$SECONDS
 $SIM_NETLIST scan_shift_tb rtl/vpk_pkg.sv "${models[@]}" sim/fakeram7_64x28.sv sim/fakeregfile_128x64.sv \
-  "$slice_netlist" "$top_netlist" checks/scan_shift_tb.sv +chains="$chain_list" > "$log" 2>&1
+  "$slice_netlist" "$top_netlist" checks/scan_shift_tb.sv +chains="$chain_list" "$@" > "$log" 2>&1
 status=$?
 echo "simulation took $((SECONDS - start)) s, exit $status, log $log"
 grep -m 20 '^chain ' "$log"

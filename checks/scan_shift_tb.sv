@@ -31,7 +31,47 @@ module scan_shift_tb;
 
   vpk_top dut (.*);
 
-  always #0.476 clk = ~clk;
+  // The shift runs at the shift mode's 10 ns unless +shift_period_ps=N gives another period.
+  realtime period = 10.0;
+
+  // one shift-clock cycle, rising half a period in
+  task automatic clock_cycle();
+    #(period / 2) clk = 1'b1;
+    #(period / 2) clk = 1'b0;
+  endtask
+
+  // The func constraints give scan_en ten cycles, hold on the same edge. Asserted: the rising clock edges
+  // before and after every change of scan_en are at least 10 x 952 ps apart.
+  localparam int SCAN_EN_GAP_PS = 10 * 952;
+  realtime last_rise = -1.0;
+  realtime scan_en_moved_at = -1.0;
+  int narrowest = 0;
+  bit scan_en_moved = 1'b0;
+  int scan_en_changes = 0;
+  int scan_en_faults = 0;
+
+  always @(scan_en) begin
+    scan_en_moved = 1'b1;
+    scan_en_moved_at = $realtime;
+  end
+
+  // A change in the same time step as a rising edge counts as after it, as the edge's own flops see it.
+  always @(posedge clk) begin
+    int gap;
+    if (scan_en_moved && scan_en_moved_at < $realtime && last_rise >= 0.0) begin
+      // Compared in whole picoseconds, the time precision, because a sum of real half periods can come out a
+      // hair under 9520 ps.
+      gap = $rtoi(($realtime - last_rise) * 1000.0 + 0.5);
+      if (scan_en_changes == 0 || gap < narrowest) narrowest = gap;
+      scan_en_changes++;
+      if (gap < SCAN_EN_GAP_PS) scan_en_faults++;
+      scan_en_gap: assert (gap >= SCAN_EN_GAP_PS)
+        else $error("scan_en changed at %0.3f ns between rising edges %0d ps apart, under %0d ps",
+                    scan_en_moved_at, gap, SCAN_EN_GAP_PS);
+    end
+    if (scan_en_moved && scan_en_moved_at < $realtime) scan_en_moved = 1'b0;
+    last_rise = $realtime;
+  end
 
   int length [CHAINS];
   bit [CHAINS-1:0] stream [];
@@ -89,15 +129,19 @@ module scan_shift_tb;
     int longest;
     int flops;
     int cycles;
+    int capture;
+    int shift_period_ps;
     int checked;
     int failing;
     int wrong [CHAINS];
     int first_wrong [CHAINS];
+    int tested [CHAINS];
 
     longest = 0;
     flops = 0;
     checked = 0;
     failing = 0;
+    if ($value$plusargs("shift_period_ps=%d", shift_period_ps)) period = shift_period_ps / 1000.0;
     read_lengths(ok);
     if (!ok) begin
       $display("SCAN SHIFT FAIL: chain list unusable, nothing shifted");
@@ -109,9 +153,12 @@ module scan_shift_tb;
       flops += length[chain];
       wrong[chain] = 0;
       first_wrong[chain] = -1;
+      tested[chain] = 0;
     end
 
-    cycles = longest + TAIL;
+    // every chain filled and checked, one capture, then every chain filled and checked again
+    capture = longest + TAIL;
+    cycles = 2 * capture;
     stream = new[cycles];
     foreach (stream[cycle]) begin
       for (int chain = 0; chain < CHAINS; chain++) stream[cycle][chain] = 1'($urandom);
@@ -119,17 +166,24 @@ module scan_shift_tb;
 
     // new bit before each rising edge, scan_out read at the falling edge
     for (int cycle = 0; cycle < cycles; cycle++) begin
+      // scan capture: scan_en low for one shift-clock cycle, changed while the clock is low
+      if (cycle == capture) begin
+        scan_en = 1'b0;
+        clock_cycle();
+        scan_en = 1'b1;
+      end
       scan_in = stream[cycle];
-      @(posedge clk);
-      @(negedge clk);
+      clock_cycle();
       for (int chain = 0; chain < CHAINS; chain++) begin
         int entered;
         logic expected;
         entered = cycle - length[chain] + 1;
-        if (entered < 0) continue;
+        // bits still in the chain at the capture edge were replaced
+        if (entered < 0 || (entered < capture && cycle >= capture)) continue;
         // every flop of the chain inverts
         expected = stream[entered][chain] ^ length[chain][0];
         checked++;
+        tested[chain]++;
         if (scan_out[chain] !== expected) begin
           if (wrong[chain] == 0) first_wrong[chain] = cycle;
           wrong[chain]++;
@@ -142,17 +196,24 @@ module scan_shift_tb;
         failing++;
         if (failing <= 20) begin
           $display("chain %0d (%0d flops): %0d of %0d bits wrong, first at cycle %0d",
-                   chain, length[chain], wrong[chain], cycles - length[chain] + 1, first_wrong[chain]);
+                   chain, length[chain], wrong[chain], tested[chain], first_wrong[chain]);
         end
         problems += wrong[chain];
       end
     end
-    if (failing == 0) begin
-      $display("SCAN SHIFT PASS: %0d chains, %0d flops, %0d cycles, %0d bits checked, 0 wrong",
-               CHAINS, flops, cycles, checked);
+    // the capture's fall and rise of scan_en, both judged
+    if (failing == 0 && scan_en_faults == 0 && scan_en_changes == 2) begin
+      $display("SCAN SHIFT PASS: %0d chains, %0d flops, %0d cycles of %0.3f ns and a capture, %0d bits checked, 0 wrong, scan_en gaps %0d ps or more",
+               CHAINS, flops, cycles, period, checked, narrowest);
     end else begin
-      $display("SCAN SHIFT FAIL: %0d of %0d chains wrong, %0d flops, %0d cycles, %0d bits checked, %0d wrong",
-               failing, CHAINS, flops, cycles, checked, problems);
+      if (failing != 0) begin
+        $display("SCAN SHIFT FAIL: %0d of %0d chains wrong, %0d flops, %0d cycles, %0d bits checked, %0d wrong",
+                 failing, CHAINS, flops, cycles, checked, problems);
+      end
+      if (scan_en_faults != 0 || scan_en_changes != 2) begin
+        $display("SCAN SHIFT FAIL: scan_en changed %0d times, %0d between rising edges under %0d ps apart (narrowest %0d ps)",
+                 scan_en_changes, scan_en_faults, SCAN_EN_GAP_PS, narrowest);
+      end
       $error("scan shift");
     end
     $finish;
