@@ -72,7 +72,7 @@ SCAN_DIR ?= $(CHECK_DIR)/scan
 SCAN_LIST := $(SCAN_DIR)/vpk_top_scan_chains.txt
 SCAN_HANDOFF := $(SCAN_DIR)/vpk_top_scan_chains
 
-.PHONY: scan_chain_list scan_shift scan_shift_fault
+.PHONY: scan_chain_list scan_shift scan_shift_fault scan_en_fault
 
 # the list that the shift check reads, and the hand-off form traced in the final netlists (.csv, every flop;
 # .rst, the chains and the slices' orientations in the layout)
@@ -89,6 +89,16 @@ scan_shift: scan_chain_list
 scan_shift_fault: scan_chain_list
 	SIM_NETLIST="$(SIM_NETLIST)" checks/scan_shift_fault.sh $(SCAN_TOP_NETLIST) $(SCAN_SLICE_NETLIST) \
 	  $(SCAN_TOP_CHAINS) $(SCAN_SLICE_CHAINS) $(SCAN_LIST) $(SCAN_DIR)/fault
+
+# the scan_en assertion seen to fire: the shift clock at 952 ps, so that the capture changes scan_en between
+# rising edges one functional period apart, while every chain still shifts
+scan_en_fault: scan_chain_list
+	rm -rf $(SCAN_DIR)/scan_en_fault
+	! SIM_NETLIST="$(SIM_NETLIST)" checks/scan_shift.sh $(SCAN_TOP_NETLIST) $(SCAN_SLICE_NETLIST) $(SCAN_LIST) \
+	  $(SCAN_DIR)/scan_en_fault +shift_period_ps=952
+	grep -q '^SCAN SHIFT FAIL: scan_en changed 2 times, 2 between rising edges under' $(SCAN_DIR)/scan_en_fault/scan_shift.log
+	! grep -q -E '^SCAN SHIFT (PASS|FAIL: [0-9])' $(SCAN_DIR)/scan_en_fault/scan_shift.log
+	@echo "the scan shift failed on scan_en changed inside a 952 ps period, as it must"
 
 # the scan ports' ten-cycle paths outside the shift: every scan input reaches only scan flops' SI pins
 .PHONY: scan_ports scan_ports_fault

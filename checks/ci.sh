@@ -135,6 +135,7 @@ routed_lists() {
   after gds_top
   step scan_shift make scan_shift THREADS=$check_threads
   step scan_shift_fault make scan_shift_fault THREADS=$check_threads
+  step scan_en_fault make scan_en_fault THREADS=$check_threads
   step macro_test_order_check make macro_test_order_check
   step macro_test_order_fault make macro_test_order_fault
   step views make views
