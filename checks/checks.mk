@@ -31,6 +31,29 @@ floorplan_check_top:
 	  openroad -no_init -no_splash -exit checks/floorplan.tcl 2>&1 | tee $(CHECK_DIR)/floorplan_top.log; \
 	  test $${PIPESTATUS[0]} -eq 0
 
+# SLVT share of each level's final layout, read from the DEF that the GDS is written from
+.PHONY: vt_share vt_share_slice vt_share_top vt_share_fault
+VT_LIMIT ?= 32
+VT_SLICE_DEF ?= $(SLICE_RESULTS)/6_final.def
+VT_TOP_DEF ?= $(TOP_RESULTS)/6_final.def
+VT_DIR ?= $(CHECK_DIR)/vt_share
+
+# $(call vt_share_run,LEVEL,DEF,LEFS)
+vt_share_run = mkdir -p $(VT_DIR) && set -o pipefail && VT_LEVEL=$(1) VT_DEF=$(2) VT_LEFS="$(3)" VT_LIMIT=$(VT_LIMIT) \
+  openroad -no_init -no_splash -exit checks/vt_share.tcl 2>&1 | tee $(VT_DIR)/$(1).log
+
+vt_share: vt_share_slice vt_share_top
+
+vt_share_slice:
+	$(call vt_share_run,$(SLICE),$(VT_SLICE_DEF),$(CELL_LEFS))
+
+vt_share_top:
+	$(call vt_share_run,$(TOP),$(VT_TOP_DEF),$(CELL_LEFS) $(TOP_SLICE_LEF))
+
+# seen to fail: a third of the slice's RVT and LVT cells made SLVT, a layout with no counted cell, a missing file
+vt_share_fault:
+	VT_LEFS="$(CELL_LEFS)" VT_LIMIT=$(VT_LIMIT) checks/vt_share_fault.sh $(VT_SLICE_DEF) $(VT_DIR)/fault
+
 # the floorplan check seen to fail on a planted fault
 floorplan_check_fault:
 	CHECK_LEFS="$(CELL_LEFS)" checks/floorplan_fault.sh $(BUILD)/vpk_slice/placed.def
@@ -49,7 +72,7 @@ SCAN_DIR ?= $(CHECK_DIR)/scan
 SCAN_LIST := $(SCAN_DIR)/vpk_top_scan_chains.txt
 SCAN_HANDOFF := $(SCAN_DIR)/vpk_top_scan_chains
 
-.PHONY: scan_chain_list scan_shift scan_shift_fault
+.PHONY: scan_chain_list scan_shift scan_shift_fault scan_en_fault
 
 # the list that the shift check reads, and the hand-off form traced in the final netlists (.csv, every flop;
 # .rst, the chains and the slices' orientations in the layout)
@@ -66,6 +89,16 @@ scan_shift: scan_chain_list
 scan_shift_fault: scan_chain_list
 	SIM_NETLIST="$(SIM_NETLIST)" checks/scan_shift_fault.sh $(SCAN_TOP_NETLIST) $(SCAN_SLICE_NETLIST) \
 	  $(SCAN_TOP_CHAINS) $(SCAN_SLICE_CHAINS) $(SCAN_LIST) $(SCAN_DIR)/fault
+
+# the scan_en assertion seen to fire: the shift clock at 952 ps, so that the capture changes scan_en between
+# rising edges one functional period apart, while every chain still shifts
+scan_en_fault: scan_chain_list
+	rm -rf $(SCAN_DIR)/scan_en_fault
+	! SIM_NETLIST="$(SIM_NETLIST)" checks/scan_shift.sh $(SCAN_TOP_NETLIST) $(SCAN_SLICE_NETLIST) $(SCAN_LIST) \
+	  $(SCAN_DIR)/scan_en_fault +shift_period_ps=952
+	grep -q '^SCAN SHIFT FAIL: scan_en changed 2 times, 2 between rising edges under' $(SCAN_DIR)/scan_en_fault/scan_shift.log
+	! grep -q -E '^SCAN SHIFT (PASS|FAIL: [0-9])' $(SCAN_DIR)/scan_en_fault/scan_shift.log
+	@echo "the scan shift failed on scan_en changed inside a 952 ps period, as it must"
 
 # the scan ports' ten-cycle paths outside the shift: every scan input reaches only scan flops' SI pins
 .PHONY: scan_ports scan_ports_fault
