@@ -498,41 +498,112 @@ module tb;
     return request;
   endfunction
 
-  function automatic request_t paired_vector(int number);
+  // shuffled traffic
+  // Each slice walks its 512 resident words in order, so a word comes back only after the
+  // queue has long retired it and no update merges in a queue.
+  typedef enum {TRAFFIC_EVEN, TRAFFIC_SWEEPS, TRAFFIC_SINGLE} traffic_t;
+
+  localparam int SLICE_WORDS = SETS * WAYS * WORDS;
+  localparam int SWEEP_SLICES = LANES / WORDS;
+  localparam int WARM_VECTORS = 64;
+  localparam int WINDOW_CYCLES = 4000;
+
+  int next_word [NUM_SLICES] = '{default: 0};
+
+  // lanes_each lanes to each of count slices from first, in lane positions drawn afresh
+  function automatic request_t shuffled_vector(int first, int count, int lanes_each);
     request_t request;
+    int order [LANES];
+    int pick;
+    int held;
+    int slice;
+
+    for (int lane = 0; lane < LANES; lane++) order[lane] = lane;
+    for (int lane = LANES - 1; lane > 0; lane--) begin
+      pick = $urandom_range(lane);
+      held = order[lane];
+      order[lane] = order[pick];
+      order[pick] = held;
+    end
+
     request = new_vector();
-    for (int lane = 0; lane < LANES; lane++) begin
-      request = with_lane(request, lane, resident_pixel(lane / 2, (2 * number + lane % 2) % (SETS * WAYS * WORDS)), random_value());
+    for (int number = 0; number < count * lanes_each; number++) begin
+      slice = first + number / lanes_each;
+      request = with_lane(request, order[number], resident_pixel(slice, next_word[slice]), random_value());
+      next_word[slice] = (next_word[slice] + 1) % SLICE_WORDS;
     end
     return request;
   endfunction
 
-  // workload: resident lines, duplicate-free, spread evenly
-  task automatic test_workload();
-    int first;
-    int sweep_rate;
-    int paired_rate;
-    int least;
-    logic [VALUE_WIDTH-1:0] value;
+  function automatic int traffic_lanes(traffic_t traffic);
+    return traffic == TRAFFIC_SINGLE ? NUM_SLICES : LANES;
+  endfunction
 
-    for (int number = 0; number < 256; number++) send(sweep_vector(number));
+  function automatic request_t traffic_vector(traffic_t traffic, int number);
+    case (traffic)
+      TRAFFIC_EVEN: return shuffled_vector(0, NUM_SLICES, LANES / NUM_SLICES);
+      TRAFFIC_SWEEPS: return shuffled_vector(number * SWEEP_SLICES % NUM_SLICES, SWEEP_SLICES, WORDS);
+      default: return shuffled_vector(0, NUM_SLICES, 1);
+    endcase
+  endfunction
+
+  // every line of every slice allocated and written
+  task automatic fill_lines();
+    for (int number = 0; number < SLICE_WORDS * NUM_SLICES / LANES; number++) send(sweep_vector(number));
     wait_sent();
     tick(40);
+  endtask
 
-    first = history.size();
-    for (int number = 0; number < 768; number++) send(sweep_vector(number));
+  // The window holds as many vectors as span WINDOW_CYCLES at one update per slice per cycle, and
+  // starts after a warm-up. first and last index the history.
+  task automatic run_traffic(traffic_t traffic, output int first, output int last);
+    int vectors;
+    vectors = WINDOW_CYCLES * NUM_SLICES / traffic_lanes(traffic);
+    first = history.size() + WARM_VECTORS;
+    last = first + vectors;
+    for (int number = 0; number <= WARM_VECTORS + vectors; number++) send(traffic_vector(traffic, number));
     wait_sent();
-    sweep_rate = least_rate(first + 64, history.size() - 1, "consecutive sweeps");
+  endtask
 
-    first = history.size();
-    for (int number = 0; number < 768; number++) send(paired_vector(number));
-    wait_sent();
-    paired_rate = least_rate(first + 64, history.size() - 1, "two lanes per slice");
+  // Each end of a window is the mean over END_VECTORS vectors up to it. The port takes vectors in
+  // uneven gaps (1 and 3 cycles around a mean of 2), so a single vector's edge can lie 3 cycles off,
+  // and over 4,000 cycles that alone reads 999.
+  localparam int END_VECTORS = 16;
 
-    least = sweep_rate < paired_rate ? sweep_rate : paired_rate;
-    $display("FIGURE slice_atomics_per_kcycle %0d", least);
-    if (least < 1000) fail($sformatf("a slice took %0d lanes per 1,000 cycles, below 1,000", least));
+  function automatic real end_cycle(int last);
+    real sum;
+    sum = 0.0;
+    for (int number = last - END_VECTORS + 1; number <= last; number++) sum += real'(history[number].cycle);
+    return sum / END_VECTORS;
+  endfunction
 
+  function automatic real end_lanes(int last, int slice);
+    real sum;
+    sum = 0.0;
+    for (int number = last - END_VECTORS + 1; number <= last; number++) sum += real'(history[number].lanes[slice]);
+    return sum / END_VECTORS;
+  endfunction
+
+  // least over the slices of lanes accepted per 1,000 cycles, rounded to the nearest
+  function automatic int window_rate(int first, int last, string label);
+    real cycles;
+    int least;
+    int rate;
+    string line;
+    cycles = end_cycle(last) - end_cycle(first);
+    least = 1 << 30;
+    line = $sformatf("%s, per slice:", label);
+    for (int s = 0; s < NUM_SLICES; s++) begin
+      rate = int'((end_lanes(last, s) - end_lanes(first, s)) * 1000.0 / cycles);
+      line = {line, $sformatf(" %0d", rate)};
+      if (rate < least) least = rate;
+    end
+    $display("%s (%0d vectors over %.1f cycles)", line, last - first, cycles);
+    return least;
+  endfunction
+
+  task automatic check_retired();
+    logic [VALUE_WIDTH-1:0] value;
     flush();
     for (int s = 0; s < NUM_SLICES; s++) begin
       read_register(REG_RETIRED_BASE + 8'(s), value);
@@ -544,6 +615,50 @@ module tb;
     read_register(REG_DROPPED, value);
     read_register(REG_ERRORS, value);
     read_register(REG_STATUS, value);
+  endtask
+
+  // workload: resident lines, duplicate-free, spread evenly
+  task automatic test_workload();
+    int first;
+    int last;
+    int least;
+
+    fill_lines();
+    run_traffic(TRAFFIC_EVEN, first, last);
+    least = window_rate(first, last, $sformatf("%0d lanes to each slice", LANES / NUM_SLICES));
+    $display("FIGURE slice_atomics_per_kcycle %0d", least);
+    if (least < 1000) fail($sformatf("a slice took %0d lanes per 1,000 cycles, below 1,000", least));
+    check_retired();
+  endtask
+
+  // consecutive sweeps: 16 consecutive pixels give four lanes to each of four slices, and the
+  // next 16 go to the next four (the same four at 4 slices)
+  task automatic test_sweeps();
+    int first;
+    int last;
+    int least;
+
+    fill_lines();
+    run_traffic(TRAFFIC_SWEEPS, first, last);
+    least = window_rate(first, last, "consecutive sweeps");
+    $display("FIGURE sweep_atomics_per_kcycle %0d", least);
+    if (least < 1000) fail($sformatf("on sweeps a slice took %0d lanes per 1,000 cycles, below 1,000", least));
+    check_retired();
+  endtask
+
+  // one lane to every slice: a vector every cycle
+  task automatic test_single_lanes();
+    int first;
+    int last;
+    int rate;
+
+    fill_lines();
+    run_traffic(TRAFFIC_SINGLE, first, last);
+    void'(window_rate(first, last, "one lane to each slice"));
+    rate = int'((last - first) * 1000.0 / (end_cycle(last) - end_cycle(first)));
+    $display("FIGURE single_lane_vectors_per_kcycle %0d", rate);
+    if (rate < 1000) fail($sformatf("one lane to each slice: %0d vectors per 1,000 cycles, below 1,000", rate));
+    check_retired();
   endtask
 
   task automatic random_burst(int vectors, int pixels, bit wait_for_all = 1);
@@ -1328,6 +1443,8 @@ module tb;
 
     case (test_name)
       "workload": test_workload();
+      "sweeps": test_sweeps();
+      "single_lanes": test_single_lanes();
       "mbist": test_mbist();
       "mbist_fault": test_mbist_fault();
       "random": test_random();
