@@ -661,6 +661,47 @@ module tb;
     check_retired();
   endtask
 
+  // Slice 0 takes a whole vector, then lane 15 alone goes to the other slices in turn. Every
+  // lone lane finds its slice idle, so the port must take a vector at every edge.
+  task automatic test_busy_slice();
+    localparam int FOLLOWERS = 28;
+    int first;
+    int missed;
+    longint start;
+    longint run_start;
+    string accepted;
+    request_t request;
+
+    fill_lines();
+    tick(60);
+
+    first = history.size();
+    request = new_vector();
+    for (int lane = 0; lane < LANES; lane++) request = with_lane(request, lane, resident_pixel(0, lane), random_value());
+    send(request);
+    for (int number = 0; number < FOLLOWERS; number++) begin
+      send(with_lane(new_vector(), LANES - 1, resident_pixel(1 + number % (NUM_SLICES - 1), number / (NUM_SLICES - 1)), random_value()));
+    end
+    wait_sent();
+
+    // edges counted from the full vector's acceptance
+    start = history[first].cycle;
+    missed = -1;
+    accepted = "";
+    run_start = 0;
+    for (int number = 1; number <= FOLLOWERS; number++) begin
+      if (history[first + number].cycle != history[first + number - 1].cycle + 1) begin
+        if (missed < 0) missed = int'(history[first + number - 1].cycle - start) + 1;
+        accepted = {accepted, $sformatf(" %0d-%0d", run_start, history[first + number - 1].cycle - start)};
+        run_start = history[first + number].cycle - start;
+      end
+    end
+    accepted = {accepted, $sformatf(" %0d-%0d", run_start, history[first + FOLLOWERS].cycle - start)};
+    $display("busy slice: vectors accepted at edges%s", accepted);
+    if (missed >= 0) fail($sformatf("busy slice: no vector accepted at edge %0d", missed));
+    check_retired();
+  endtask
+
   task automatic random_burst(int vectors, int pixels, bit wait_for_all = 1);
     request_t request;
     for (int number = 0; number < vectors; number++) begin
@@ -1445,6 +1486,7 @@ module tb;
       "workload": test_workload();
       "sweeps": test_sweeps();
       "single_lanes": test_single_lanes();
+      "busy_slice": test_busy_slice();
       "mbist": test_mbist();
       "mbist_fault": test_mbist_fault();
       "random": test_random();
