@@ -57,6 +57,34 @@ tb-two-state: tb-build
 	done < <($(TB_RUNS)); \
 	exit $$failed
 
+# the throughput runs at 4 slices, on the package with NUM_SLICES = 4
+TB4_DIR := $(BUILD)/tb4
+TB4_RUNS := +test=workload +test=sweeps +test=single_lanes +test=busy_slice
+
+.PHONY: tb-4slice
+
+$(TB4_DIR)/vpk_pkg.sv: $(call content,rtl/vpk_pkg.sv)
+	mkdir -p $(TB4_DIR)
+	sed 's/NUM_SLICES = 8;/NUM_SLICES = 4;/' rtl/vpk_pkg.sv > $@
+	grep -q 'NUM_SLICES = 4;' $@
+
+$(TB4_DIR)/files.f: $(TB4_DIR)/vpk_pkg.sv $(call content,$(TB_RTL) $(TB_MODELS) $(TB_FILES))
+	printf '%s\n' $(TB4_DIR)/vpk_pkg.sv $(filter-out rtl/vpk_pkg.sv,$(TB_RTL)) $(TB_MODELS) $(TB_FILES) > $@
+
+tb-4slice: $(TB4_DIR)/files.f
+	@failed=0; \
+	for args in $(TB4_RUNS); do \
+	  name=$${args#+}; \
+	  $(SIM_RUN) -f $(TB4_DIR)/files.f --top tb $$args $(TB_PERIOD) > $(TB4_DIR)/$$name.log 2>&1; \
+	  status=$$?; \
+	  if [ $$status -eq 0 ] && [ "$$(tail -n 1 $(TB4_DIR)/$$name.log)" = "BENCH PASS" ]; then \
+	    echo "pass  $$name"; \
+	  else \
+	    echo "FAIL  $$name (exit $$status, see $(TB4_DIR)/$$name.log)"; failed=1; \
+	  fi; \
+	done; \
+	exit $$failed
+
 # the reference model against its own cases
 tb-model:
 	mkdir -p $(TB_DIR)
