@@ -94,11 +94,11 @@ tb-model:
 # the slice's own bench, whose memory-test ports the top never drives with lines still valid
 # its runs are the plusargs of the slice's [[extra_bench]] in signoff/vpk_slice.toml
 TB_SLICE_DIR := $(BUILD)/tb_slice
-TB_SLICE_RTL = rtl/vpk_pkg.sv rtl/vpk_clock_gate.sv rtl/vpk_ram_data.sv rtl/vpk_ram_tag.sv rtl/vpk_mbist_collar.sv \
-  rtl/vpk_slice_lookup.sv rtl/vpk_slice_queue.sv rtl/vpk_slice_update.sv rtl/vpk_slice_writeback.sv rtl/vpk_slice.sv
+# the RTL is the slice's design file list, which sign-off and the slice's flow read as well
+TB_SLICE_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/vpk_slice.json"))["files"]))')
 TB_SLICE_RUNS = python3 -c 'import tomllib; print("\n".join(b for t in tomllib.load(open("signoff/vpk_slice.toml", "rb"))["extra_bench"] if t["top"] == "tb_slice" for b in t["plusargs"]))'
 
-$(TB_SLICE_DIR)/files.f: $(call content,$(TB_SLICE_RTL) $(TB_MODELS) tb/tb_slice.sv)
+$(TB_SLICE_DIR)/files.f: $(call content,$(TB_SLICE_RTL) $(TB_MODELS) tb/tb_slice.sv designs/vpk_slice.json tb/tb.mk)
 	mkdir -p $(TB_SLICE_DIR)
 	printf '%s\n' $(TB_SLICE_RTL) $(TB_MODELS) tb/tb_slice.sv > $@
 
