@@ -97,8 +97,12 @@ rtl_checks() {
   step signoff_slice_function run_function signoff/vpk_slice.toml build/ci/signoff_slice
 }
 
-# the placed and routed slice beside the top's flow, then the placed top
+# the slice's own bench and the 4-slice throughput runs while the slice is placed, then the placed
+# and routed slice beside the top's flow, then the placed top
 slice_checks() {
+  step tb_slice make tb-slice THREADS=$check_threads
+  step tb_slice_two_state make tb-slice-two-state THREADS=$check_threads
+  step tb_4slice make tb-4slice THREADS=$check_threads
   after place_slice
   step early_slice make early_slice SIGNOFF_JOBS=3
   step floorplan_check_fault make floorplan_check_fault
