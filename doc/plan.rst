@@ -579,6 +579,21 @@ Eight slices then take one 16-lane vector every two cycles.
 
 The figure is measured at the request port, as lanes accepted per slice, over a window that holds no configuration packet (DR-9).
 The testbench's workload run prints ``FIGURE slice_atomics_per_kcycle N``, the least over the slices of updates accepted per 1,000 cycles in a steady window, and the top's goal holds it at 1,000 or more.
+Its vectors give two lanes to every slice in lane positions drawn afresh for each vector, since a dispatch stage that holds lanes by position can keep up with fixed positions and still fall behind on shuffled ones.
+The window spans 4,000 cycles at the required rate, after a warm-up of 64 vectors.
+Each of its ends is the mean over 16 vectors, because the port takes vectors in uneven gaps (1 and 3 cycles around a mean of 2) and a single vector's edge would move the figure by one.
+
+Three more runs cover the other cases of the requirement:
+
+=====================  ==========================================================  ===================================
+Run                    Traffic                                                     Pass
+=====================  ==========================================================  ===================================
+``test=sweeps``        four lanes to each of slices 0 to 3, then to 4 to 7         1,000 per slice per kcycle
+``test=single_lanes``  one lane to every slice, positions drawn afresh             1,000 vectors per kcycle
+``test=busy_slice``    16 lanes to slice 0, then lane 15 alone to slices 1 to 7    a vector accepted at every edge
+=====================  ==========================================================  ===================================
+
+``make tb-4slice`` runs all four on the package with ``NUM_SLICES`` = 4, where a sweep gives four lanes to each slice and the busy-slice run uses slices 1 to 3.
 The retire counters read after the window confirm that each slice retired its share.
 In-band reads cannot give this figure, since each read takes a dispatch slot and the counters lag the dispatch by about 10 cycles.
 
