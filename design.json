@@ -50,9 +50,6 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
-      "+test=sweeps",
-      "+test=single_lanes",
-      "+test=busy_slice",
       "+test=mbist",
       "+test=mbist_fault +macro_fault=u_macro +fault_bit=all",
       "+test=mbist_fault +macro_fault=gen_slice[6].u_slice.u_tag_ram +fault_bit=34",

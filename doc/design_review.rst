@@ -39,7 +39,7 @@ First review
      - high
      - With one dispatch register, a sweep of consecutive pixels feeds slices 0 to 3 in one vector and 4 to 7 in the next, so every slice idles half the time and the workload reads 500 per 1,000 cycles.
      - 16 dispatch positions refill one by one from a staging register, so vectors overlap (plan, Spine pipeline).
-     - ``test=workload`` (two lanes a slice) and ``test=sweeps``, both in lane positions drawn afresh, ``test=single_lanes``, ``test=busy_slice``, ``test=random``
+     - ``test=workload`` (two lanes a slice, sweeps and one lane a slice, in lane positions drawn afresh, and a busy slice), ``test=random``
    * - DR-5
      - high
      - A flush arrives while updates to line L still wait in the queue. The walk writes L back and clears it, a queued update then allocates L again, and the flush responds without that update in L2.

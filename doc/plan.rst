@@ -583,19 +583,23 @@ Its vectors give two lanes to every slice in lane positions drawn afresh for eac
 The window spans 4,000 cycles at the required rate, after a warm-up of 64 vectors.
 Each of its ends is the mean over 16 vectors, because the port takes vectors in uneven gaps (1 and 3 cycles around a mean of 2) and a single vector's edge would move the figure by one.
 
-Three more runs cover the other cases of the requirement:
-
-=====================  ==========================================================  ===================================
-Run                    Traffic                                                     Pass
-=====================  ==========================================================  ===================================
-``test=sweeps``        four lanes to each of slices 0 to 3, then to 4 to 7         1,000 per slice per kcycle
-``test=single_lanes``  one lane to every slice, positions drawn afresh             1,000 vectors per kcycle
-``test=busy_slice``    16 lanes to slice 0, then lane 15 alone to slices 1 to 7    a vector accepted at every edge
-=====================  ==========================================================  ===================================
-
-``make tb-4slice`` runs all four on the package with ``NUM_SLICES`` = 4, where a sweep gives four lanes to each slice and the busy-slice run uses slices 1 to 3.
 The retire counters read after the window confirm that each slice retired its share.
 In-band reads cannot give this figure, since each read takes a dispatch slot and the counters lag the dispatch by about 10 cycles.
+
+The same run covers the other cases of the requirement.
+They stay in one run because sign-off takes at most twelve bench runs.
+
+==========================  ==========================================================  ===================================
+Case                        Traffic                                                     Pass
+==========================  ==========================================================  ===================================
+busy slice                  16 lanes to slice 0, then lane 15 alone to slices 1 to 7    a vector accepted at every edge
+consecutive sweeps          four lanes to each of slices 0 to 3, then to 4 to 7         ``sweep_atomics_per_kcycle``
+                                                                                        1,000 or more
+one lane to every slice     one lane to each slice, positions drawn afresh, straight    ``single_lane_vectors_per_kcycle``
+                            behind the sweeps                                           1,000 or more
+==========================  ==========================================================  ===================================
+
+``make tb-4slice`` runs the workload on the package with ``NUM_SLICES`` = 4, where a sweep gives four lanes to every slice and the busy-slice case uses slices 1 to 3.
 
 Misses cost throughput.
 Each miss blocks one lookup for its tag write, and a miss that replaces a valid line waits up to three cycles for the writes ahead of it.

@@ -59,7 +59,7 @@ tb-two-state: tb-build
 
 # the throughput runs at 4 slices, on the package with NUM_SLICES = 4
 TB4_DIR := $(BUILD)/tb4
-TB4_RUNS := +test=workload +test=sweeps +test=single_lanes +test=busy_slice
+TB4_RUNS := +test=workload
 
 .PHONY: tb-4slice
 

@@ -617,53 +617,9 @@ module tb;
     read_register(REG_STATUS, value);
   endtask
 
-  // workload: resident lines, duplicate-free, spread evenly
-  task automatic test_workload();
-    int first;
-    int last;
-    int least;
-
-    fill_lines();
-    run_traffic(TRAFFIC_EVEN, first, last);
-    least = window_rate(first, last, $sformatf("%0d lanes to each slice", LANES / NUM_SLICES));
-    $display("FIGURE slice_atomics_per_kcycle %0d", least);
-    if (least < 1000) fail($sformatf("a slice took %0d lanes per 1,000 cycles, below 1,000", least));
-    check_retired();
-  endtask
-
-  // consecutive sweeps: 16 consecutive pixels give four lanes to each of four slices, and the
-  // next 16 go to the next four (the same four at 4 slices)
-  task automatic test_sweeps();
-    int first;
-    int last;
-    int least;
-
-    fill_lines();
-    run_traffic(TRAFFIC_SWEEPS, first, last);
-    least = window_rate(first, last, "consecutive sweeps");
-    $display("FIGURE sweep_atomics_per_kcycle %0d", least);
-    if (least < 1000) fail($sformatf("on sweeps a slice took %0d lanes per 1,000 cycles, below 1,000", least));
-    check_retired();
-  endtask
-
-  // one lane to every slice: a vector every cycle
-  task automatic test_single_lanes();
-    int first;
-    int last;
-    int rate;
-
-    fill_lines();
-    run_traffic(TRAFFIC_SINGLE, first, last);
-    void'(window_rate(first, last, "one lane to each slice"));
-    rate = int'((last - first) * 1000.0 / (end_cycle(last) - end_cycle(first)));
-    $display("FIGURE single_lane_vectors_per_kcycle %0d", rate);
-    if (rate < 1000) fail($sformatf("one lane to each slice: %0d vectors per 1,000 cycles, below 1,000", rate));
-    check_retired();
-  endtask
-
   // Slice 0 takes a whole vector, then lane 15 alone goes to the other slices in turn. Every
   // lone lane finds its slice idle, so the port must take a vector at every edge.
-  task automatic test_busy_slice();
+  task automatic busy_slice();
     localparam int FOLLOWERS = 28;
     int first;
     int missed;
@@ -672,9 +628,8 @@ module tb;
     string accepted;
     request_t request;
 
-    fill_lines();
-    tick(60);
-
+    wait_sent();
+    tick(100);
     first = history.size();
     request = new_vector();
     for (int lane = 0; lane < LANES; lane++) request = with_lane(request, lane, resident_pixel(0, lane), random_value());
@@ -699,6 +654,44 @@ module tb;
     accepted = {accepted, $sformatf(" %0d-%0d", run_start, history[first + FOLLOWERS].cycle - start)};
     $display("busy slice: vectors accepted at edges%s", accepted);
     if (missed >= 0) fail($sformatf("busy slice: no vector accepted at edge %0d", missed));
+  endtask
+
+  // workload: resident lines, duplicate-free
+  // Every case runs in this one run, because sign-off takes twelve runs at most and the bench has
+  // them all.
+  task automatic test_workload();
+    int first;
+    int last;
+    int least;
+    int rate;
+
+    fill_lines();
+    busy_slice();
+
+    // spread evenly
+    run_traffic(TRAFFIC_EVEN, first, last);
+    least = window_rate(first, last, $sformatf("%0d lanes to each slice", LANES / NUM_SLICES));
+    $display("FIGURE slice_atomics_per_kcycle %0d", least);
+    if (least < 1000) fail($sformatf("a slice took %0d lanes per 1,000 cycles, below 1,000", least));
+
+    // consecutive sweeps
+    // 16 consecutive pixels give four lanes to each of four slices, and the next 16 go to the
+    // next four (the same four at 4 slices)
+    run_traffic(TRAFFIC_SWEEPS, first, last);
+    least = window_rate(first, last, "consecutive sweeps");
+    $display("FIGURE sweep_atomics_per_kcycle %0d", least);
+    if (least < 1000) fail($sformatf("on sweeps a slice took %0d lanes per 1,000 cycles, below 1,000", least));
+
+    // one lane to every slice
+    // This case follows the sweeps without a pause, so the dispatch stage starts with a backlog.
+    // From an empty stage the pre-mend dispatch (9a6dcc5) kept up with this traffic, and behind a
+    // backlog it stayed at 700 vectors per 1,000 cycles at 8 slices.
+    run_traffic(TRAFFIC_SINGLE, first, last);
+    void'(window_rate(first, last, "one lane to each slice"));
+    rate = int'((last - first) * 1000.0 / (end_cycle(last) - end_cycle(first)));
+    $display("FIGURE single_lane_vectors_per_kcycle %0d", rate);
+    if (rate < 1000) fail($sformatf("one lane to each slice: %0d vectors per 1,000 cycles, below 1,000", rate));
+
     check_retired();
   endtask
 
@@ -1484,9 +1477,6 @@ module tb;
 
     case (test_name)
       "workload": test_workload();
-      "sweeps": test_sweeps();
-      "single_lanes": test_single_lanes();
-      "busy_slice": test_busy_slice();
       "mbist": test_mbist();
       "mbist_fault": test_mbist_fault();
       "random": test_random();
