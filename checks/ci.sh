@@ -97,7 +97,7 @@ rtl_checks() {
   step signoff_slice_function run_function signoff/vpk_slice.toml build/ci/signoff_slice
 }
 
-# the slice's own bench and the 4-slice throughput runs while the slice is placed, then the placed
+# the slice's own bench and the workload at 4 slices while the slice is placed, then the placed
 # and routed slice beside the top's flow, then the placed top
 slice_checks() {
   step tb_slice make tb-slice THREADS=$check_threads

@@ -71,8 +71,8 @@ The test command, which CI runs, is
     make ci
 
 It lints the RTL at 8 and 4 slices, runs the four-state reset check, takes the slice to GDS through its ECO stage and runs sign-off's routing and slack checks on it and the project's SRAM path slack check with its bad-input twin, takes the top at full size through placement, clock tree, routing, the ECO stage and GDS, runs the early sign-off on each placed level, holds the placed layouts to the floorplan and scan targets, proves both levels' last netlists equal to the RTL, runs the scan shift check through every chain of the routed top, runs the scan-port proof, the flat timing of both levels and the slice budgets in the eight routed contexts, each with its bad-input twin, checks the MBIST test-order list against the testbench and the scan chain list against the layout (each with its bad-input twin), builds the hand-off views and reads them back (with its bad-input twin) and compares the top's timing model with flat timing, runs sign-off's routing and slack checks on the routed top, and runs the sign-off command's lock, design, bench, mutant and coverage checks at both levels.
-The steps run in five lanes side by side (checks/ci.sh), each step waiting only for the steps whose results it reads. Both levels are synthesized together, sign-off's function checks start with the flow, the slice's checks and both early sign-off runs go beside the top's flow (the slice's own testbench in both simulators and the throughput runs at 4 slices first, while the slice is placed), and the routed top's checks go beside the top's layout sign-off. The flow takes eight threads and each other lane three or four, about 15 in all. Every step keeps its log in build/ci, and the output ends with each step's start and length, the wall time and the totals.
-Other targets: `make tb` (every testbench run in the simulator), `make tb-4slice` (the throughput runs on the 4-slice package), `make tb-slice` and `make tb-slice-two-state` (the slice's own testbench), `make model` (the Murphi models, outside CI), `make synth_4slice` (the 4-slice build), `make route_slice eco_slice gds_slice views_slice signoff_slice` (the slice to GDS, its views and its whole sign-off), `make cts_top grt_top route_top eco_top gds_top signoff_top picture_top`, `make floorplan_check`, `make reset_check`, `make scan_shift`, `make scan_ports` (with `scan_ports_fault`), `make scan_chain_list` (the scan chain list and its hand-off form, with `scan_chain_list_fault`), `make macro_test_order` (the MBIST test-order list, build/checks/mbist/vpk_macro_test_order.txt) and `make macro_test_order_check` (the list against the bench, with `macro_test_order_fault`), `make equiv_slice equiv_top`, `make flat_timing slice_budgets sram_slack ir_top ir_sum` (each with a `_fault` twin that must fail; `ir_top` reads the power of the top's whole sign-off run and the slice's), `make views views_check views_model_compare` (the hand-off views of both levels, their read-back with its `views_check_fault` twin, and the top's timing model against flat timing), `make power_sources` (the IR analysis's feed points), and `make signoff`, which rebuilds both levels from the checkout, runs each level's whole sign-off and then the project's checks.
+The steps run in five lanes side by side (checks/ci.sh), each step waiting only for the steps whose results it reads. Both levels are synthesized together, sign-off's function checks start with the flow, the slice's checks and both early sign-off runs go beside the top's flow (the slice's own testbench in both simulators and the workload run at 4 slices first, while the slice is placed), and the routed top's checks go beside the top's layout sign-off. The flow takes eight threads and each other lane three or four, about 15 in all. Every step keeps its log in build/ci, and the output ends with each step's start and length, the wall time and the totals.
+Other targets: `make tb` (every testbench run in the simulator), `make tb-4slice` (the workload run on the 4-slice package), `make tb-slice` and `make tb-slice-two-state` (the slice's own testbench), `make model` (the Murphi models, outside CI), `make synth_4slice` (the 4-slice build), `make route_slice eco_slice gds_slice views_slice signoff_slice` (the slice to GDS, its views and its whole sign-off), `make cts_top grt_top route_top eco_top gds_top signoff_top picture_top`, `make floorplan_check`, `make reset_check`, `make scan_shift`, `make scan_ports` (with `scan_ports_fault`), `make scan_chain_list` (the scan chain list and its hand-off form, with `scan_chain_list_fault`), `make macro_test_order` (the MBIST test-order list, build/checks/mbist/vpk_macro_test_order.txt) and `make macro_test_order_check` (the list against the bench, with `macro_test_order_fault`), `make equiv_slice equiv_top`, `make flat_timing slice_budgets sram_slack ir_top ir_sum` (each with a `_fault` twin that must fail; `ir_top` reads the power of the top's whole sign-off run and the slice's), `make views views_check views_model_compare` (the hand-off views of both levels, their read-back with its `views_check_fault` twin, and the top's timing model against flat timing), `make power_sources` (the IR analysis's feed points), and `make signoff`, which rebuilds both levels from the checkout, runs each level's whole sign-off and then the project's checks.
 
 The flow needs OpenROAD-flow-scripts with its ASAP7 platform, OpenROAD, Verilator, Yosys, KLayout, the sign-off command `signoff` (the project's sign-off: only its SIGNOFF PASS counts as signed off), and the synthesis, layout, simulation and equivalence tools named in tools/README.rst, which also says which tool runs each step.
 `.ci/run` in a clean clone of commit c4c8e38 with an empty HOME and an empty build folder took 2,461 s (41 minutes), and all 44 steps passed; the release run's top sign-off and the top's run with the release bars shared the machine for all of it. Its longest chain is the flow of both levels to the top's GDS (the top's ECO stage took 679 s) followed by the top's layout sign-off (1,110 s), so the aim of 30 minutes is not met; the limit is 180 minutes. An earlier run of the lanes at b0bcbdd, in a working checkout with an empty build, took 2,581 s, and the last run with the steps one after another took 4,443 s. CI's processes peaked at about 24 GB, in the top's layout sign-off. The release 1.1 run (`make signoff SIGNOFF_ARGS=--record` from a clean checkout) took 6,949 s on this machine.
