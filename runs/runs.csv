@@ -73,3 +73,4 @@ top-ir-3,top,ir,,,,,,,0629626,slice supply pins cut at the M7 crossings (121 pie
 ci-lanes-1,both,ci,,,,,,,b0bcbdd,CI steps in five lanes side by side in a working checkout with an empty build: 2581 s (was 4443 s one after another); 43 of 43 steps passed; layouts byte for byte the release's
 ci-clean-1,both,ci,,,,,,,c4c8e38,.ci/run in a clean clone with an empty HOME and build: 2461 s (41 min) with 44 of 44 steps passed while the release runs shared the machine; ECO stage 679 s and top layout sign-off 1110 s set the floor; aim of 30 min not met
 release-1.1,top,signoff,5.8,0,7.1,,0,101002,8aeb598,make signoff SIGNOFF_ARGS=--record on a clean checkout (6949 s): slice SIGNOFF PASS (27; release bars PASS 28); top SIGNOFF PASS (28; release-bars run not ended at landing, 22 checks passed); 416.5 mW; ir 0.898%/0.700%; every project check passes (flat +11.9/+10.7 ps; slice budgets +15.4 ps; SRAM +69.6 ps; IR top 1.001%/0.775%; sum 1.667%/1.247%; scan shift 80 chains; no timing model optimistic)
+tb-dispatch-1,top,function,,,,,,,a21235c,workload in lane positions drawn afresh with busy-slice / sweep / one-lane cases in the same run (twelve runs at most): pre-mend dispatch 9a6dcc5 fails at 8 slices (699/934/700 per kcycle; no vector at edge 5) and at 4 (845/839/838); e999481 reads 1000 in all at both; old workload read 1000 on 9a6dcc5
