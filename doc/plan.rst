@@ -592,7 +592,7 @@ The window spans 4,000 cycles at the required rate, after a warm-up of 64 vector
 Each of its ends is the mean over 16 vectors, because the port takes vectors in uneven gaps (1 and 3 cycles around a mean of 2) and a single vector's edge would move the figure by one.
 
 The retire counters read after the window confirm that each slice retired its share.
-In-band reads cannot give this figure, since each read takes a dispatch slot and the counters lag the dispatch by about 10 cycles.
+In-band reads cannot give this figure, since each read is a packet that waits for every dispatch slot to drain, and the counters lag the dispatch by about 10 cycles.
 
 The same run covers the other cases of the requirement.
 They stay in one run because sign-off takes at most twelve bench runs.
