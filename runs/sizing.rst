@@ -49,3 +49,19 @@ after split     18,204           4,901             3,970.2
 ==============  ===============  ================  ==============
 
 The spine, block and 4-slice figures above were not redone, because ``make synth_4slice`` and the block total also need the top's synthesis.
+
+With dispatch slots for each lane position and slice
+----------------------------------------------------
+
+Both builds were synthesized again once the dispatch stage held one slot for each lane position and slice (``make synth_slice synth_top`` and ``make synth_4slice``, same settings, RTL of commit 56ffcaf).
+The slice's RTL is unchanged; its figure differs from the one above only by the synthesis run.
+
+=========  ===============  ==============  ===============  ================
+Build      Slice cells      Spine cells     Block cells      Registers
+=========  ===============  ==============  ===============  ================
+8 slices   18,135           86,036          231,116          62,954
+4 slices   18,063           62,559          134,811          35,332
+=========  ===============  ==============  ===============  ================
+
+The spine grew by about 15,000 cells at 8 slices: the 128 slots of 85 bits (about 8,000 registers more than the 16 dispatch and 16 staging registers they replace) and each slot's load multiplexer.
+The 4-slice build elaborates and maps with 64 slots.
