@@ -13,7 +13,7 @@ TOP_SDC := $(ROOT)/constraints/$(TOP)_flow.sdc
 TOP_FLOORPLAN_HOOKS := $(addprefix $(ROOT)/flow/$(TOP)/,config.mk outline.tcl pins.tcl slices.tcl regions.tcl taps.tcl \
   pdn.tcl rc.tcl) $(ROOT)/flow/scripts/scan_swap.tcl $(wildcard $(ROOT)/constraints/$(TOP)_*.sdc)
 TOP_PLACE_HOOKS := $(addprefix $(ROOT)/flow/$(TOP)/,global_place.tcl scan_stitch.tcl place_repair.tcl evict.tcl)
-TOP_CTS_HOOKS := $(addprefix $(ROOT)/flow/$(TOP)/,route.mk cts_post.tcl evict.tcl)
+TOP_CTS_HOOKS := $(addprefix $(ROOT)/flow/$(TOP)/,route.mk cts_post.tcl evict.tcl port_buffers.tcl)
 TOP_ROUTE_HOOKS := $(ROOT)/flow/$(TOP)/global_route.tcl
 
 # the slice's abstract and timing views

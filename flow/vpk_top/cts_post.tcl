@@ -11,6 +11,10 @@ report_clock_skew -digits 1
 # of the first lanes crowded the head's north-west corner, where detailed routing stalled at about 1,100
 # violations (runs/top-route-4.rst)
 unset_dont_use [get_lib_cells */HB*]
+# Long nets are buffered here with a fifth of the slew limit in hand: the ECO stage can only resize on routed
+# wires, and without it twelve routed nets came out up to 45 ps over the 320 ps limit at SS in sign-off
+# (the slots' first layout, runs/top-dispatch-1.rst).
+repair_design -slew_margin 20 -cap_margin 20
 repair_timing_helper
 set_dont_use [get_lib_cells */HB*]
 
@@ -74,6 +78,8 @@ mend_hold_ends
 source [file join $::env(VPK_ROOT) flow vpk_top evict.tcl]
 evict_column_buffers
 mirror_crossing_runs
+source [file join $::env(VPK_ROOT) flow vpk_top port_buffers.tcl]
+buffer_bare_inputs
 detailed_placement
 check_placement
 estimate_parasitics -placement
