@@ -123,12 +123,27 @@ $(TOP_DIR)/eco.def: $(TOP_DIR)/routed.def $(call content,$(TOP_ECO_SCRIPT) $(ROO
 	  LAYOUT_LIBS_FF="$(call asap7_libs,FF,$(TOP_VT)) $(TOP_SLICE_FF)" \
 	  $(call pnr_script,$(TOP_THREADS),$(TOP_DIR)/eco.log) $(TOP_ECO_SCRIPT)
 	grep '^eco ' $(TOP_DIR)/eco.log
+	cp $(TOP_RESULTS)/5_route.odb $(TOP_RESULTS)/5_5_eco.odb
+	LAYOUT_DB=$(TOP_RESULTS)/5_route.odb LAYOUT_DEF=$@ $(call TOP_LAYOUT,write_def)
+
+# slews that the ECO stage leaves within 15% of the limit get a buffer halfway along their wire (sign-off read
+# up to 7% more slew than this extraction on the slots' first layout)
+.PHONY: eco_slews_top
+eco_slews_top: $(TOP_DIR)/slews.def
+
+$(TOP_DIR)/slews.def: $(TOP_DIR)/eco.def $(call content,$(ROOT)/flow/$(TOP)/eco_slews.tcl)
+	rm -f $(TOP_RESULTS)/6_*
+	ECO_IN=$(TOP_RESULTS)/5_5_eco.odb ECO_OUT=$(TOP_RESULTS)/5_route.odb ECO_SDC=$(TOP_SDC) ECO_SLEW_MARGIN=15 \
+	  ECO_RULES=$(FLOW_HOME)/platforms/asap7/rcx_patterns.rules ECO_DRC_REPORT=$(TOP_DIR)/slews_drc.rpt \
+	  LAYOUT_LIBS_SS="$(call asap7_libs,SS,$(TOP_VT)) $(TOP_SLICE_SS)" LAYOUT_LIBS_FF="$(call asap7_libs,FF,$(TOP_VT)) $(TOP_SLICE_FF)" \
+	  $(call pnr_script,$(TOP_THREADS),$(TOP_DIR)/eco_slews.log) $(ROOT)/flow/$(TOP)/eco_slews.tcl
+	grep '^eco slews' $(TOP_DIR)/eco_slews.log
 	LAYOUT_DB=$(TOP_RESULTS)/5_route.odb LAYOUT_DEF=$@ $(call TOP_LAYOUT,write_def)
 
 # final database, netlist and GDS with the slices merged, and the DEF that sign-off reads
 gds_top: $(TOP_DIR)/$(TOP).gds
 
-$(TOP_DIR)/$(TOP).gds: $(TOP_DIR)/eco.def $(TOP_SLICE_GDS)
+$(TOP_DIR)/$(TOP).gds: $(TOP_DIR)/slews.def $(TOP_SLICE_GDS)
 	rm -f $(TOP_RESULTS)/6_*
 	$(TOP_FLOW) finish
 	LAYOUT_DB=$(TOP_RESULTS)/6_final.odb LAYOUT_DEF=$(TOP_DIR)/$(TOP).def $(call TOP_LAYOUT,write_def)
