@@ -114,8 +114,10 @@ TOP_ECO_SCRIPT := $(ROOT)/tools/eco_routed.tcl
 # and 20% below the slew limit.
 TOP_ECO_HOLD_MARGIN := 12
 TOP_ECO_SLEW_MARGIN := 20
-$(TOP_DIR)/eco.def: $(TOP_DIR)/routed.def $(call content,$(TOP_ECO_SCRIPT) $(ROOT)/flow/scripts/vt_swap.tcl)
+$(TOP_DIR)/eco.def: $(TOP_DIR)/routed.def $(call content,$(TOP_ECO_SCRIPT) $(ROOT)/flow/scripts/vt_swap.tcl \
+  $(ROOT)/flow/$(TOP)/eco_prepare.tcl)
 	rm -f $(TOP_RESULTS)/6_*
+	LAYOUT_DB=$(TOP_RESULTS)/5_4_routed.odb $(call pnr_script,2,$(TOP_DIR)/eco_prepare.log) $(ROOT)/flow/$(TOP)/eco_prepare.tcl
 	ECO_IN=$(TOP_RESULTS)/5_4_routed.odb ECO_OUT=$(TOP_RESULTS)/5_route.odb ECO_SDC=$(TOP_SDC) \
 	  ECO_RULES=$(FLOW_HOME)/platforms/asap7/rcx_patterns.rules ECO_SETUP_MARGIN=10 ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) \
 	  ECO_SLEW_MARGIN=$(TOP_ECO_SLEW_MARGIN) ECO_VT_SWAP=$(ROOT)/flow/scripts/vt_swap.tcl \
@@ -126,14 +128,15 @@ $(TOP_DIR)/eco.def: $(TOP_DIR)/routed.def $(call content,$(TOP_ECO_SCRIPT) $(ROO
 	cp $(TOP_RESULTS)/5_route.odb $(TOP_RESULTS)/5_5_eco.odb
 	LAYOUT_DB=$(TOP_RESULTS)/5_route.odb LAYOUT_DEF=$@ $(call TOP_LAYOUT,write_def)
 
-# slews that the ECO stage leaves within 15% of the limit get a buffer halfway along their wire (sign-off read
+# input ports that the ECO stage's repair left bare get their buffer again, and slews that it leaves within 15%
+# of the limit get a buffer a third of the way along their wire (sign-off read
 # up to 7% more slew than this extraction on the slots' first layout)
 .PHONY: eco_slews_top
 eco_slews_top: $(TOP_DIR)/slews.def
 
-$(TOP_DIR)/slews.def: $(TOP_DIR)/eco.def $(call content,$(ROOT)/flow/$(TOP)/eco_slews.tcl)
+$(TOP_DIR)/slews.def: $(TOP_DIR)/eco.def $(call content,$(addprefix $(ROOT)/flow/$(TOP)/,eco_slews.tcl port_buffers.tcl))
 	rm -f $(TOP_RESULTS)/6_*
-	ECO_IN=$(TOP_RESULTS)/5_5_eco.odb ECO_OUT=$(TOP_RESULTS)/5_route.odb ECO_SDC=$(TOP_SDC) ECO_SLEW_MARGIN=15 \
+	VPK_ROOT=$(ROOT) ECO_IN=$(TOP_RESULTS)/5_5_eco.odb ECO_OUT=$(TOP_RESULTS)/5_route.odb ECO_SDC=$(TOP_SDC) ECO_SLEW_MARGIN=15 \
 	  ECO_RULES=$(FLOW_HOME)/platforms/asap7/rcx_patterns.rules ECO_DRC_REPORT=$(TOP_DIR)/slews_drc.rpt \
 	  LAYOUT_LIBS_SS="$(call asap7_libs,SS,$(TOP_VT)) $(TOP_SLICE_SS)" LAYOUT_LIBS_FF="$(call asap7_libs,FF,$(TOP_VT)) $(TOP_SLICE_FF)" \
 	  $(call pnr_script,$(TOP_THREADS),$(TOP_DIR)/eco_slews.log) $(ROOT)/flow/$(TOP)/eco_slews.tcl

@@ -49,6 +49,55 @@ set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
+# input ports that the ECO stage's repair left without a buffer get one again, placed and routed in place
+proc bare_inputs {block} {
+  set ports {}
+  foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    if {[$bterm getIoType] ne "INPUT" || $name eq "clk" || [$bterm getNet] eq "NULL"} {
+      continue
+    }
+    foreach iterm [[$bterm getNet] getITerms] {
+      set master [[$iterm getInst] getMaster]
+      if {![$master isBlock] && ![regexp {^(BUF|HB)} [$master getName]]} {
+        lappend ports $name
+        break
+      }
+    }
+  }
+  return $ports
+}
+
+source [file join $::env(VPK_ROOT) flow vpk_top port_buffers.tcl]
+set bare [bare_inputs $block]
+puts "eco slews ports: [llength $bare] input ports drive logic directly"
+if {[llength $bare]} {
+  set fillers {}
+  foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[string match FILLER* $master] || [string match DECAP* $master]} {
+      dict set fillers $master 1
+    }
+  }
+  remove_fillers
+  set_routing_layers -signal M2-M7
+  global_route -start_incremental
+  buffer_bare_inputs
+  detailed_placement
+  check_placement
+  foreach port $bare {
+    set wire [[[$block findBTerm $port] getNet] getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  global_route -end_incremental
+  detailed_route -output_drc $::env(ECO_DRC_REPORT) -verbose 0
+  filler_placement [dict keys $fillers]
+  check_placement
+  global_connect
+}
+
 define_process_corner -ext_model_index 0 X
 extract_parasitics -for_timing -ext_model_file $::env(ECO_RULES)
 set limit [expr {320.0 * (100 - $::env(ECO_SLEW_MARGIN)) / 100}]
