@@ -129,8 +129,8 @@ $(TOP_DIR)/eco.def: $(TOP_DIR)/routed.def $(call content,$(TOP_ECO_SCRIPT) $(ROO
 	LAYOUT_DB=$(TOP_RESULTS)/5_route.odb LAYOUT_DEF=$@ $(call TOP_LAYOUT,write_def)
 
 # input ports that the ECO stage's repair left bare get their buffer again, and slews that it leaves within 15%
-# of the limit get a buffer a third of the way along their wire (sign-off read
-# up to 7% more slew than this extraction on the slots' first layout)
+# of the limit get a buffer a third of the way along their wire (sign-off read up to 7% more slew than this
+# extraction, runs/top-dispatch-1.rst)
 .PHONY: eco_slews_top
 eco_slews_top: $(TOP_DIR)/slews.def
 
