@@ -74,3 +74,6 @@ ci-lanes-1,both,ci,,,,,,,b0bcbdd,CI steps in five lanes side by side in a workin
 ci-clean-1,both,ci,,,,,,,c4c8e38,.ci/run in a clean clone with an empty HOME and build: 2461 s (41 min) with 44 of 44 steps passed while the release runs shared the machine; ECO stage 679 s and top layout sign-off 1110 s set the floor; aim of 30 min not met
 release-1.1,top,signoff,5.8,0,7.1,,0,101002,8aeb598,make signoff SIGNOFF_ARGS=--record on a clean checkout (6949 s): slice SIGNOFF PASS (27; release bars PASS 28); top SIGNOFF PASS (28; release-bars run not ended at landing, 22 checks passed); 416.5 mW; ir 0.898%/0.700%; every project check passes (flat +11.9/+10.7 ps; slice budgets +15.4 ps; SRAM +69.6 ps; IR top 1.001%/0.775%; sum 1.667%/1.247%; scan shift 80 chains; no timing model optimistic)
 tb-dispatch-1,top,function,,,,,,,a21235c,workload in lane positions drawn afresh with busy-slice / sweep / one-lane cases in the same run (twelve runs at most): pre-mend dispatch 9a6dcc5 fails at 8 slices (699/934/700 per kcycle; no vector at edge 5) and at 4 (845/839/838); e999481 reads 1000 in all at both; old workload read 1000 on 9a6dcc5
+top-dispatch-1,top,grt,-187.4,-47840.3,-85.1,,,,e999481,dispatch slots behind 128 clock gates: gates clocked 304 ps before the select registers (slot enable -187.4 ps at global route); head registers clocked 548 to 691 ps; hold repair after the tree added about 17500 cells; stopped in detailed routing
+top-dispatch-2,top,eco,12.1,0,5.1,,0,,0dd3879,slots load through multiplexers; choice holds the credit; routed -127.2 ps (accept to compare 134 ends; configuration; select choice fan-out 460 ps of buffers in the fence); after the ECO stage +12.1/+5.1 ps on its extraction
+top-dispatch-3,top,eco,11.8,0,5.1,,0,,56ffcaf,select unfenced and back-pressure by lane: routed -120.8 ps; after the ECO stage +11.8/+5.1 ps; sign-off slack PASS but electrical FAIL (12 slews up to 365 ps at SS; req_valid and req_config without port buffers)
