@@ -97,30 +97,30 @@ Top model, ``vpk_top``:
 ============================  =====  ======  ==========  =========  ===========  ==========  ===========  ==========  ==============  =============
 Port group                    Ports  Corner  func setup  func hold  mbist setup  mbist hold  shift setup  shift hold  abstract setup  abstract hold
 ============================  =====  ======  ==========  =========  ===========  ==========  ===========  ==========  ==============  =============
-request inputs                1427   SS      -1.2        -0.2       -1.2         -0.2        -1.2         -0.2        -1.2            -0.2
-                                     TT      -1.1        -0.4       -1.1         -0.4        -1.1         -0.4        -1.1            -0.4
-                                     FF      -1.1        -0.5       -1.1         -0.5        -1.1         -0.5        -1.1            -0.5
-request and response outputs  67     SS      -0.2        -1.9       -0.2         -1.9        -0.2         -1.9        -0.2            -1.9
-                                     TT      -0.5        -1.3       -0.5         -1.3        -0.5         -1.3        -0.5            -1.3
-                                     FF      -0.4        -1.1       -0.4         -1.1        -0.4         -1.1        -0.4            -1.1
-``l2_ready``                  1      SS      -1.7        -1.8       -1.7         -1.8        -1.7         -1.8        -1.7            -1.8
-                                     TT      -1.6        -1.8       -1.6         -1.8        -1.6         -1.8        -1.6            -1.8
-                                     FF      -1.4        -1.8       -1.4         -1.8        -1.4         -1.8        -1.4            -1.8
-L2 outputs                    296    SS      -0.3        -1.8       -0.3         -1.8        -0.3         -1.8        -0.3            -1.8
-                                     TT      -0.5        -1.2       -0.5         -1.2        -0.5         -1.2        -0.5            -1.2
-                                     FF      -0.5        -1.1       -0.5         -1.1        -0.5         -1.1        -0.5            -1.1
-``rst_n``                     1      SS      -1.3        -0.5       -1.3         -0.5        -1.3         -0.5        -1.3            -0.5
-                                     TT      -1.1        -0.7       -1.1         -0.7        -1.1         -0.7        -1.1            -0.7
-                                     FF      -1.1        -0.7       -1.1         -0.7        -1.1         -0.7        -1.1            -0.7
-``scan_en``                   1      SS      held        held       held         held        held         held        -1.6            -1.0
-                                     TT      held        held       held         held        held         held        -1.4            -1.1
-                                     FF      held        held       held         held        held         held        -1.4            -1.1
-scan inputs                   80     SS      -1.4        -0.3       -1.4         -0.3        -1.4         -0.3        -1.4            -0.3
-                                     TT      -1.1        -0.4       -1.1         -0.4        -1.1         -0.4        -1.1            -0.4
-                                     FF      -1.1        -0.5       -1.1         -0.5        -1.1         -0.5        -1.1            -0.5
-scan outputs                  80     SS      -0.3        -2.0       -0.3         -2.0        -0.3         -2.0        -0.3            -2.0
-                                     TT      -0.4        -1.5       -0.4         -1.5        -0.4         -1.5        -0.4            -1.5
-                                     FF      -0.5        -1.1       -0.5         -1.1        -0.5         -1.1        -0.5            -1.1
+request inputs                1427   SS      -0.2        -0.1       -0.2         -0.1        -0.2         -0.1        -0.2            -0.1
+                                     TT      -0.3        -0.1       -0.3         -0.1        -0.3         -0.1        -0.3            -0.1
+                                     FF      -0.2        -0.1       -0.2         -0.1        -0.3         -0.1        -0.2            -0.1
+request and response outputs  67     SS      -0.2        -0.5       -0.2         -0.5        -0.2         -0.5        -0.2            -0.5
+                                     TT      -0.2        -0.3       -0.2         -0.3        -0.2         -0.3        -0.2            -0.3
+                                     FF      -0.1        -0.4       -0.1         -0.4        -0.1         -0.4        -0.1            -0.4
+``l2_ready``                  1      SS      -0.3        -0.1       -0.3         -0.1        -0.3         -0.1        -0.3            -0.1
+                                     TT      -0.3        -0.2       -0.3         -0.2        -0.3         -0.2        -0.3            -0.2
+                                     FF      -0.3        -0.2       -0.3         -0.2        -0.3         -0.2        -0.3            -0.2
+L2 outputs                    296    SS      -0.1        -0.5       -0.1         -0.5        -0.1         -0.5        -0.1            -0.5
+                                     TT      -0.2        -0.3       -0.2         -0.3        -0.2         -0.3        -0.2            -0.3
+                                     FF      -0.0        -0.4       -0.0         -0.4        -0.0         -0.4        -0.0            -0.4
+``rst_n``                     1      SS      -0.3        -0.4       -0.3         -0.4        -0.3         -0.4        -0.3            -0.4
+                                     TT      -0.4        -0.4       -0.4         -0.4        -0.4         -0.4        -0.4            -0.4
+                                     FF      -0.4        -0.4       -0.4         -0.4        -0.4         -0.4        -0.4            -0.4
+``scan_en``                   1      SS      -2.0        -4.9       held         held        held         held        -2.0            -4.9
+                                     TT      -2.2        -5.0       held         held        held         held        -2.2            -5.0
+                                     FF      -2.6        -4.4       held         held        held         held        -2.6            -4.4
+scan inputs                   88     SS      -0.3        -0.1       -0.3         -0.1        -0.3         -0.1        -0.3            -0.1
+                                     TT      -0.3        -0.2       -0.3         -0.2        -0.3         -0.2        -0.3            -0.2
+                                     FF      -0.3        -0.2       -0.3         -0.2        -0.3         -0.2        -0.3            -0.2
+scan outputs                  88     SS      +0.1        -0.7       +0.1         -0.7        +0.1         -0.7        +0.1            -0.7
+                                     TT      -0.1        -0.5       -0.1         -0.5        -0.1         -0.5        -0.1            -0.5
+                                     FF      +0.0        -0.4       +0.0         -0.4        +0.0         -0.4        +0.0            -0.4
 ============================  =====  ======  ==========  =========  ===========  ==========  ===========  ==========  ==============  =============
 
 Slice model, ``vpk_slice``:
@@ -140,9 +140,9 @@ MBIST inputs               13     SS      -4.9        -1.5       -4.9         -1
 ``rst_n``                  1      SS      -4.9        -1.5       -4.9         -1.5        -4.9         -1.5        -4.9            -1.5
                                   TT      -4.3        -2.1       -4.3         -2.1        -4.3         -2.1        -4.3            -2.1
                                   FF      -4.3        -2.0       -4.3         -2.0        -4.3         -2.0        -4.3            -2.0
-``scan_en``                1      SS      held        held       held         held        held         held        -4.9            -1.6
-                                  TT      held        held       held         held        held         held        -4.3            -2.2
-                                  FF      held        held       held         held        held         held        -4.3            -2.0
+``scan_en``                1      SS      -4.9        -1.6       held         held        held         held        -4.9            -1.6
+                                  TT      -4.3        -2.2       held         held        held         held        -4.3            -2.2
+                                  FF      -4.3        -2.0       held         held        held         held        -4.3            -2.0
 scan inputs                8      SS      -4.8        -1.5       -4.8         -1.5        -4.8         -1.5        -4.8            -1.5
                                   TT      -4.2        -2.1       -4.2         -2.1        -4.2         -2.1        -4.2            -2.1
                                   FF      -4.2        -1.9       -4.2         -1.9        -4.2         -1.9        -4.2            -1.9
@@ -160,10 +160,10 @@ scan outputs               8      SS      -1.6        -5.0       -1.6         -5
                                   FF      -1.9        -4.2       -1.9         -4.2        -1.9         -4.2        -1.9            -4.2
 =========================  =====  ======  ==========  =========  ===========  ==========  ===========  ==========  ==============  =============
 
-The figures come from the release 1.1 run (``make signoff`` on a clean checkout of commit 8aeb598, runs/release-1.1.rst).
-No port of either model is optimistic.
+The figures come from run dispatch-signoff-1 (runs/dispatch-signoff-1.rst).
+No port of either model is optimistic by more than 1 ps.
 Every port of the slice's model reads 1.4 to 5.5 ps pessimistic, 4 ps or more on the setup of its inputs and the hold of its outputs.
-Every group of the top's model reads at least 0.2 ps pessimistic at its most optimistic port, and its scan ports, whose paths run into the slices, up to 8.2 ps at their most pessimistic port.
+The top's model is pessimistic on every group but the setup of its scan outputs, which reads up to 0.1 ps optimistic at SS, and up to 6.4 ps pessimistic at the most pessimistic port of a group.
 
 That pessimism comes from the wire behind each input pin.
 The model writer drives a pin with an ideal edge, which the pin's wire then slows by its whole RC, while behind a driving cell the same wire slows it far less.
@@ -294,7 +294,7 @@ Test
 ----
 
 Scan has 88 chains, ``scan_in[k]`` to ``scan_out[k]``, shifted at 100 MHz (10 ns) with ``scan_en`` high and captured with ``scan_en`` low for one cycle of that clock.
-Chains 0 to 23 are in the spine and hold 989 or 990 flops each, and chain ``24+8s+c`` is chain ``c`` of slice ``s``, with 612 or 613 flops; 62,962 flops in all.
+Chains 0 to 23 are in the spine and hold 989 or 990 flops each, and chain ``24+8s+c`` is chain ``c`` of slice ``s``, with 612 or 613 flops; 62,954 flops in all.
 Every clock gate is held open while ``scan_en`` is high, and every scan flop inverts, so a chain shifts out the complement of the bits that were shifted in after an odd number of flops.
 The scan chain list gives every chain's flops in shift order, from its scan input to its scan output, and the slices' orientations (the left column is placed mirrored); the order through a slice is the slice netlist's in both orientations.
 ``scan_en`` and the scan ports are timed over ten functional cycles outside the shift (``scan_en`` in the ``func`` SDC), and the chip must take those multicycle paths from the block's SDC.

@@ -356,7 +356,7 @@ Every chain stays within one partition and holds at most 1,000 flops.
 ============  =======  =======================  ===============  ====================================
 Partition     Chains   Flops                    Flops a chain    Top ports
 ============  =======  =======================  ===============  ====================================
-spine         24       23,754                   989 or 990       ``scan_in[23:0]``, ``scan_out[23:0]``
+spine         24       23,746                   989 or 990       ``scan_in[23:0]``, ``scan_out[23:0]``
 slice ``s``   8        4,901                    612 or 613       bits ``24+8s`` to ``31+8s``
 ============  =======  =======================  ===============  ====================================
 

@@ -1,19 +1,21 @@
 name,figure,value
 vpk_slice,bench_mbist_cycles,1949
-vpk_slice,bench_random_atomics_per_kcycle,556
+vpk_slice,bench_random_atomics_per_kcycle,660
+vpk_slice,bench_single_lane_vectors_per_kcycle,1000
 vpk_slice,bench_slice_atomics_per_kcycle,1000
+vpk_slice,bench_sweep_atomics_per_kcycle,1000
 vpk_slice,cell_area_um2,3547.18
 vpk_slice,core_area_um2,7257.05
 vpk_slice,die_area_um2,7459.59
-vpk_slice,excepted_endpoints,64
-vpk_slice,exceptions,9
+vpk_slice,excepted_endpoints,9908
+vpk_slice,exceptions,10
 vpk_slice,hold_slack_ns,0.011487
 vpk_slice,multicycles,19
 vpk_slice,period_ns,0.952
-vpk_slice,power_mw,46.1043
+vpk_slice,power_mw,46.8812
 vpk_slice,setup_slack_ns,0.052211
 vpk_slice,synth_cells,18130
-vpk_slice,timed_endpoints,31420
+vpk_slice,timed_endpoints,36342
 vpk_slice,wire_length_um,145144
 vpk_top,bench_mbist_cycles,1949
 vpk_top,bench_random_atomics_per_kcycle,556
