@@ -286,9 +286,9 @@ The chip's own drop up to those points is outside the block's 3%, and a chip pla
 
 The SRAMs are taken as 3 mW for each of the 32 data macros and 1 mW for each of the 8 tag macros, 104 mW in all.
 The whole block was planned at about 160 mW.
-Sign-off's power check at the workload's activity, at the typical corner, reads 416.5 mW for the block: 46.1 mW for each slice, 39.2 mW of it in its macros, and 47.6 mW for the spine's own cells (release 1.1 run, runs/release-1.1.rst), about 4.1 W/mm2 over the die.
-At that power the project's check of the top's static drop reads 1.001% on VDD and 0.775% on VSS, within the top's 2.2% share, and with the slice's own 0.666% and 0.472% the drops add to 1.667% and 1.247% against 3%.
-Sign-off's own check, which enters each slice's current over the 121 pieces of each supply pin, reads 0.898% on VDD and 0.700% on VSS, both at cells of the spine column.
+Sign-off's power check at the workload's activity, at the typical corner, reads 446.4 mW for the block: 46.9 mW for each slice and 71.4 mW for the spine's own cells (run dispatch-signoff-1, runs/dispatch-signoff-1.rst), about 4.4 W/mm2 over the die.
+At that power the project's check of the top's static drop reads 1.008% on VDD and 0.796% on VSS, within the top's 2.2% share, and with the slice's own 0.665% and 0.504% the drops add to 1.673% and 1.300% against 3%.
+Sign-off's own check, which enters each slice's current over the 121 pieces of each supply pin, reads 0.80% on VDD and 0.71% on VSS.
 
 Test
 ----
@@ -309,18 +309,18 @@ The block must be flushed before the test, and every line is invalid afterwards.
 Sign-off figures
 ----------------
 
-The figures come from the release 1.1 run of both levels' whole sign-off (runs/release-1.1.rst), in which both levels end SIGNOFF PASS.
+The figures come from run dispatch-signoff-1 of both levels' whole sign-off (runs/dispatch-signoff-1.rst), in which both levels end SIGNOFF PASS.
 
 =====================================  ==========================================================
 Figure                                 Value
 =====================================  ==========================================================
 die size                               278.748 x 362.34 um (101,002 um2); slice 132.192 x 56.43 um
-clock insertion delay, top             567.1 ps at SS, 405.5 ps at TT, 313.1 ps at FF (mean arrival at the registers)
+clock insertion delay, top             499.7 ps at SS, 364.4 ps at TT, 285.6 ps at FF (mean arrival at the registers)
 clock insertion delay, slice           272.7 ps at SS, 185.2 ps at TT, 137.1 ps at FF (the slice's own run)
-port registers' window, top            within 13.6 ps of the mean clock arrival (47.6 ps allowed)
-setup and hold, top                    +5.8 ps at SS, +7.1 ps at FF, every mode
-power at the workload                  416.5 mW at TT (46.1 mW a slice)
-IR drop, top and slice                 top 0.898% VDD, 0.700% VSS (sign-off); slice 0.666%, 0.472%
+port registers' window, top            within 25.2 ps of the mean clock arrival (47.6 ps allowed)
+setup and hold, top                    +11.1 ps at SS, +2.0 ps at FF, every mode
+power at the workload                  446.4 mW at TT (46.9 mW a slice)
+IR drop, top and slice                 top 0.80% VDD, 0.71% VSS (sign-off); slice 0.665%, 0.504%
 scan chain lengths                     24 spine chains of 989 or 990 flops, 64 slice chains of 612 or 613
 MBIST cycles on the netlist            1,949 from acceptance to response (1,945 reported)
 =====================================  ==========================================================

@@ -77,3 +77,4 @@ tb-dispatch-1,top,function,,,,,,,a21235c,workload in lane positions drawn afresh
 top-dispatch-1,top,grt,-187.4,-47840.3,-85.1,,,,e999481,dispatch slots behind 128 clock gates: gates clocked 304 ps before the select registers (slot enable -187.4 ps at global route); head registers clocked 548 to 691 ps; hold repair after the tree added about 17500 cells; stopped in detailed routing
 top-dispatch-2,top,eco,12.1,0,5.1,,0,,0dd3879,slots load through multiplexers; choice holds the credit; routed -127.2 ps (accept to compare 134 ends; configuration; select choice fan-out 460 ps of buffers in the fence); after the ECO stage +12.1/+5.1 ps on its extraction
 top-dispatch-3,top,eco,11.8,0,5.1,,0,,56ffcaf,select unfenced and back-pressure by lane: routed -120.8 ps; after the ECO stage +11.8/+5.1 ps; sign-off slack PASS but electrical FAIL (12 slews up to 365 ps at SS; req_valid and req_config without port buffers)
+dispatch-signoff-1,top,signoff,11.1,0,2.0,,0,101002,a2768ca,make signoff_slice and signoff_top with --record and every project check of make signoff on one working-checkout build: slice SIGNOFF PASS (28); top SIGNOFF PASS (29); 446.4 mW; ir 0.80%/0.71%; flat +8.9/+3.2 ps; slice budgets +16.7 ps; SRAM +69.6 ps; IR top 1.008%/0.796%, sum 1.673%/1.300%; scan shift 88 chains with a capture; SLVT on final layouts 0% / 12.1%; no model optimistic over 1 ps; release bars and CI not run

@@ -18,18 +18,20 @@ vpk_slice,synth_cells,18130
 vpk_slice,timed_endpoints,36342
 vpk_slice,wire_length_um,145144
 vpk_top,bench_mbist_cycles,1949
-vpk_top,bench_random_atomics_per_kcycle,556
+vpk_top,bench_random_atomics_per_kcycle,660
+vpk_top,bench_single_lane_vectors_per_kcycle,1000
 vpk_top,bench_slice_atomics_per_kcycle,1000
-vpk_top,cell_area_um2,15195
+vpk_top,bench_sweep_atomics_per_kcycle,1000
+vpk_top,cell_area_um2,20007.2
 vpk_top,core_area_um2,99920.2
 vpk_top,die_area_um2,101002
-vpk_top,excepted_endpoints,640
-vpk_top,exceptions,13
-vpk_top,hold_slack_ns,0.007093
+vpk_top,excepted_endpoints,48214
+vpk_top,exceptions,14
+vpk_top,hold_slack_ns,0.001995
 vpk_top,multicycles,19
 vpk_top,period_ns,0.952
-vpk_top,power_mw,416.451
-vpk_top,setup_slack_ns,0.005791
-vpk_top,synth_cells,71076
-vpk_top,timed_endpoints,98490
-vpk_top,wire_length_um,1.28613e+06
+vpk_top,power_mw,446.433
+vpk_top,setup_slack_ns,0.011077
+vpk_top,synth_cells,86028
+vpk_top,timed_endpoints,170221
+vpk_top,wire_length_um,1.55647e+06
