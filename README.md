@@ -11,7 +11,7 @@ The specification is in doc/: the plan (`doc/plan.rst`), the interface (`doc/int
 
 ## Sign-off
 
-The layout is the one that the make targets of commit a2768ca build, and later commits change only documents, run records and sign-off figures.
+The layout is the one that the make targets of commit a2768ca build, and later commits change only documents, comments, run records and sign-off figures.
 Its sign-off is the run dispatch-signoff-1 (runs/runs.csv, runs/dispatch-signoff-1.rst): `make signoff_slice` and `make signoff_top` with `SIGNOFF_ARGS=--record`, then each of the project's checks that `make signoff` runs, on one build of that commit in a working checkout (not a clean one).
 Both levels are signed off: `vpk_slice` ends SIGNOFF PASS (28 checks) and `vpk_top` SIGNOFF PASS (29 checks), with nothing pending.
 Release 1.1 (commit 8aeb598, runs/release-1.1.rst) is the last release; since then the dispatch stage holds one slot for each lane position and slice, so that a slice's backlog never holds back lanes for other slices, the `func` constraints of both levels time `scan_en`, and the SLVT share is measured on each level's final layout (doc/release.rst).
