@@ -12,30 +12,30 @@ All ports are synchronous to the rising edge of ``clk``.
 Top-level ports
 ---------------
 
-==================  =====  =========  ==========================================================
-Port                Width  Direction  Meaning
-==================  =====  =========  ==========================================================
-``clk``             1      in         the only clock
-``rst_n``           1      in         synchronous reset, active low
-``req_valid``       1      in         a request (update vector or configuration packet) is offered
-``req_ready``       1      out        the block takes the request at this edge; driven by a register
-``req_config``      1      in         the request is a configuration packet
-``req_lane_valid``  16     in         lane ``i`` carries an update
-``req_lane_index``  384    in         lane ``i`` pixel index in bits ``[24i+23:24i]``
-``req_lane_value``  1024   in         lane ``i`` value in bits ``[64i+63:64i]``
-``rsp_valid``       1      out        a response is offered
-``rsp_ready``       1      in         the engine takes the response at this edge
-``rsp_error``       1      out        the packet was refused
-``rsp_data``        64     out        response data
-``l2_valid``        1      out        a line write is offered
-``l2_ready``        1      in         L2 takes the write at this edge
-``l2_addr``         35     out        32-byte line address in L2
-``l2_data``         256    out        word ``w`` in bits ``[64w+63:64w]``
-``l2_mask``         4      out        word ``w`` is written when bit ``w`` is set
-``scan_en``         1      in         scan shift enable
-``scan_in``         80     in         scan chain inputs
-``scan_out``        80     out        scan chain outputs
-==================  =====  =========  ==========================================================
+==================  ===================  =========  ==========================================================
+Port                Width                Direction  Meaning
+==================  ===================  =========  ==========================================================
+``clk``             1                    in         the only clock
+``rst_n``           1                    in         synchronous reset, active low
+``req_valid``       1                    in         a request (update vector or configuration packet) is offered
+``req_ready``       1                    out        the block takes the request at this edge; driven by a register
+``req_config``      1                    in         the request is a configuration packet
+``req_lane_valid``  16                   in         lane ``i`` carries an update
+``req_lane_index``  384                  in         lane ``i`` pixel index in bits ``[24i+23:24i]``
+``req_lane_value``  1024                 in         lane ``i`` value in bits ``[64i+63:64i]``
+``rsp_valid``       1                    out        a response is offered
+``rsp_ready``       1                    in         the engine takes the response at this edge
+``rsp_error``       1                    out        the packet was refused
+``rsp_data``        64                   out        response data
+``l2_valid``        1                    out        a line write is offered
+``l2_ready``        1                    in         L2 takes the write at this edge
+``l2_addr``         35                   out        32-byte line address in L2
+``l2_data``         256                  out        word ``w`` in bits ``[64w+63:64w]``
+``l2_mask``         4                    out        word ``w`` is written when bit ``w`` is set
+``scan_en``         1                    in         scan shift enable
+``scan_in``         88 (56 at 4 slices)  in         scan chain inputs
+``scan_out``        88 (56 at 4 slices)  out        scan chain outputs
+==================  ===================  =========  ==========================================================
 
 A transfer happens at a rising edge where both valid and ready are high.
 Valid, data and error stay unchanged from the first cycle that valid is high until the transfer.

@@ -213,7 +213,7 @@ These points are settled in the models and are not stated in Maipure-VPK interfa
 
 * A credit for an update that passes an empty queue falls due at the edge it enters the tag stage, like an issue.
 * A repeat that arrives at the edge its entry issues becomes a new entry, and both updates pass the pipeline, where forwarding orders them.
-* A configuration packet takes effect at the select stage once the dispatch positions and the transport register are empty, so the flush can take the update channel at that edge.
+* A configuration packet takes effect at the select stage once the dispatch slots and the transport register are empty, so the flush can take the update channel at that edge.
 * The flushed state is cleared when an in-window lane passes the survive stage. This matches "cleared when accepted" only because no request is accepted behind a packet.
 * The flush response waits for ``sts_flush_done`` of every slice and then for the merge stages and the L2 output register to be empty.
 * The MBIST response waits until every slice has seen ``mbist_mode`` low.
@@ -228,7 +228,7 @@ These points are settled in the models and are not stated in Maipure-VPK interfa
 Cuts
 ----
 
-Both models leave out what the sizes above exclude: more than one slice (the merge arbitration between slices, flush responses from several slices), more than one set or line in the message model, the spine's lane combining and its 16 dispatch positions, register reads, resets in mid-traffic and the MBIST March sequence itself.
+Both models leave out what the sizes above exclude: more than one slice (the merge arbitration between slices, flush responses from several slices), more than one set or line in the message model, the spine's lane combining and its dispatch slots, register reads, resets in mid-traffic and the MBIST March sequence itself.
 The pipeline model has one set, so a lookup to another set and the tag bypass across sets are not covered.
 The message model has no pipeline timing: its busy pipeline stands for the stalls that the pipeline model checks.
 Longer queues, deeper write-back queues and larger values give the same orders at larger sizes, which the models do not check.

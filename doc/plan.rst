@@ -78,12 +78,13 @@ A slice's backlog therefore holds back only lanes for that slice, whatever their
 A vector can overlap the ones before it, which keeps every slice busy when lane positions change from vector to vector, and on consecutive sweeps, where one vector gives four lanes each to slices 0 to 3 and the next gives four each to slices 4 to 7.
 When a vector is held, the accept stage's skid buffer holds what arrives while ``req_ready`` falls.
 
-A slot's data loads through a clock gate whenever its lane is valid for its slice and the slot is free or being cleared, whether or not the vector advances.
-Only the valid bit waits on the back-pressure of the whole vector, which comes too late for a gate's enable, and data loaded into a slot that stays free is never read.
+A slot's data loads through a multiplexer under a plain load enable, which is set whenever its lane is valid for its slice and the slot is free or being cleared, whether or not the vector advances.
+Only the valid bit waits on the back-pressure of the whole vector, and data loaded into a slot that stays free is never read.
 
 The select stage picks each slice's slot a cycle ahead.
 From the slots' state at the next edge it registers a one-hot choice per slice, the lowest lane position that will then be pending for that slice.
-In the following cycle the choice, qualified by the slice's registered credit flag, clears the slot and drives the slice's 16:1 multiplexer over its own 16 slots straight from the register.
+The choice is registered only when the slice will hold a credit at that edge, so the choice itself is the grant.
+In the following cycle it clears the slot and drives the slice's 16:1 multiplexer over its own 16 slots straight from the register.
 Under sustained traffic to one slice a slot in a high position can wait while lower ones refill, which no port can tell from any other order, and a packet waits for every slot to drain.
 The update therefore leaves select in the same cycle as with a choice made on the spot.
 
@@ -344,8 +345,7 @@ Clock gating
 ~~~~~~~~~~~~
 
 Clock gates are ICG cells behind the wrapper ``vpk_clock_gate``, whose test enable is ``scan_en``.
-They gate the data fields of the spine's compare register, of each dispatch slot, of each combining-queue entry and of each write-back queue entry.
-A dispatch slot's enable comes from registers through a few gates (lane valid, slice number, the slot's valid bit and the select stage's choice), never from the vector's back-pressure, because a gate's enable must arrive before the clock edge at the gate, which stands early in the tree.
+They gate the data fields of the spine's compare register, of each combining-queue entry and of each write-back queue entry.
 
 Scan
 ~~~~
