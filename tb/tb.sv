@@ -185,7 +185,8 @@ module tb;
         l2_waiting = 0;
       end
       low_edges++;
-      if (low_edges > RESET_MIN_CYCLES && (req_ready !== 1'b0 || rsp_valid !== 1'b0 || l2_valid !== 1'b0)) begin
+      // what the first low edge registers is seen here at the second
+      if (low_edges > 1 && (req_ready !== 1'b0 || rsp_valid !== 1'b0 || l2_valid !== 1'b0)) begin
         fail($sformatf("in reset: req_ready %b, rsp_valid %b, l2_valid %b", req_ready, rsp_valid, l2_valid));
       end
       return;
