@@ -162,3 +162,95 @@ The slice was reshaped wider and lower, and a review of the revised floorplan fo
      - The plan gave 7,260 um2 as the die area at 62%, where 62% of the routed contents needs a 7,434 um2 core, and misstated the empty strips (45,000 um2 against 36,100 um2) and the strip above the macros.
      - 62% is the placed utilization that the floorplan check measures, and the figures are corrected (plan, Slice).
      - ``make floorplan_check`` on the placed slice
+
+Dispatch review
+---------------
+
+The dispatch stage was rebuilt with one slot for each lane position and slice, a select stage whose registered choice is the grant, 24 spine scan chains and new pin and repair steps in the top's flow.
+A review of the revised plan, by reviewers who had only the requirements and the plan, found the cases below.
+None needed a change to the RTL, and the plan was corrected for each one that it misstated.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 7 35 32 20
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - DS-1
+     - medium
+     - One vector gives all 16 lanes to slice 0, and the next gives lane 15 to slice 0 and one lane to each other slice. The second waits about 15 cycles for slot 15 of slice 0, and the other seven slices sit idle, which the plan's "a slice that has drained its share never waits for a slower one" denies.
+     - The plan states that a vector that needs a full slot waits whole and holds the slices behind it, and that traffic spread evenly over the slices builds no such backlog (plan, Spine pipeline). The requirements ask the rate on evenly spread traffic, which the design meets, so the RTL stays.
+     - ``test=workload`` measures the rate on evenly spread traffic; the case itself is not run
+   * - DS-2
+     - medium
+     - A window write is accepted at edge 0 and, with ``req_ready`` driven by a register, a vector at edge 1. The vector is checked against the old window, and the write is then refused because the block is no longer flushed.
+     - No change to the RTL: the ``req_ready`` register takes in the packet at the pins, so it is low from the edge that accepts a packet and no request is accepted at edge 1. The plan now says so (plan, Configuration).
+     - ``test=review`` (SR-3, SR-4), ``test=config``
+   * - DS-3
+     - medium
+     - The plan registers ``rst_n`` three times before the head's registers, while ``req_ready`` comes from a register, so requests would be accepted for three edges after reset takes hold and be lost.
+     - No change to the RTL: the registers of ``req_ready``, ``rsp_valid`` and ``l2_valid`` take ``rst_n`` from the pin as well, as Maipure-VPK interface, Reset, states. The plan now says so (plan, Reset). The testbench checked these outputs only from the eighth edge of a reset; it now checks them from the second, and fails when the accept stage's ready register loses the pin's reset.
+     - ``test=reset`` and every other run, on RTL and netlists
+   * - DS-4
+     - medium
+     - The plan's size table (spine 69,426 cells, 15,757 registers) predates the dispatch slots, while its scan table counts 23,746 spine flops, so neither the fit under the sign-off size of a level nor the choice of slice count was shown on the current RTL.
+     - The table gives the synthesis of the RTL with dispatch slots: 18,135 cells a slice, 86,036 in the spine, 231,116 in all, 62,954 registers; 134,811 cells at 4 slices. The spine's 24 chains hold at most 990 flops each (plan, Sizes).
+     - runs/sizing.rst, ``make floorplan_check`` (chain lengths)
+   * - DS-5
+     - medium
+     - The requirement's 3% of static drop is a target at SS, 0.63 V (18.9 mV), but the plan converts the shares at 0.7 V. 5.5 mV in the slice and 15.0 mV at the top pass the plan's figures and are 3.25% of 0.63 V.
+     - The plan gives the shares at 0.63 V. Sign-off judges each level's share at the typical corner. Its ir check at SS on the layout of run dispatch-signoff-1 reads the slice at 0.82% of 0.63 V, above its 0.8% share (plan, Power and IR drop).
+     - runs/ir-ss-1.rst; the slice's share at SS is listed as open
+   * - DS-6
+     - medium
+     - With 209-row slices and 44-row gaps, the slices stand at four different offsets from the M4 track grid, so the pins of most slices are 6 to 12 nm off the top's tracks.
+     - No change: the router reaches every slice pin, detailed routing of the top ends with no violation, and sign-off's routing and DRC checks pass on the top.
+     - sign-off's ``routing`` and ``drc`` checks of the top
+   * - DS-7
+     - medium
+     - 4,540 um2 of contents over a 7,257 um2 core is 62.5%, and a core at exactly 62% needs a slice 133.38 um wide, not 133.2 um.
+     - The figure is corrected. The slice stays at 62.5%, which the floorplan check holds within 3 points of the 62% target (plan, Slice).
+     - ``make floorplan_check``
+   * - DS-8
+     - medium
+     - The first flop of each slice chain is a port register, and a register clocked 45 ps ahead of the mean, as the plan allows, would fall outside the port-register window that sign-off checks.
+     - No change: sign-off reads the slice's port-register skew at 9.3 ps. The plan's sentence is corrected (plan, Slice ports).
+     - sign-off's port-skew figure of the slice
+   * - DS-9
+     - medium
+     - The 40 ps of SRAM slack is given to the flow as setup uncertainty at the macros' clock pins, which does not reach the read-data paths that end at registers.
+     - No change: ``make sram_slack`` holds both the input and the read-data paths of every macro to 40 ps at SS on the final layout. The plan's repair table names it (plan, Repair targets).
+     - ``make sram_slack``
+   * - DS-10
+     - low
+     - At 4 slices the local index is 22 bits and the line address 20, and a flush cannot wait for an eighth ``sts_flush_done``.
+     - No change to the RTL, whose widths and flush wait follow ``NUM_SLICES``. The plan gives the 4-slice widths and waits for every slice (plan, Address split and Configuration).
+     - ``make tb-4slice``, ``make synth_4slice``
+   * - DS-11
+     - low
+     - The middle half of the 278.75 um north edge is 139.37 um, not 142 um, and M5 at every second track gives about 1,450 places there, not 1,480.
+     - The figures are corrected. The pins are placed between a quarter and three quarters of the die's width (plan, Pins).
+     - ``make floorplan_check`` (pin sides)
+   * - DS-12
+     - low
+     - 104 mW over eight slices of 7,460 um2 is 1.74 W/mm2, not 1.3 W/mm2.
+     - The figure is corrected. The drop is computed from each instance's power on the layout, not from the density (plan, Power and IR drop).
+     - sign-off's ``ir`` check, ``make ir_top``, ``make ir_sum``
+   * - DS-13
+     - low
+     - The slice's M6 pieces are cut at 4.806 um, which lies halfway between a crossing of each rail (2.106 and 7.506 um), not between two crossings of the same rail.
+     - The wording is corrected; the cut positions stay (plan, Layers).
+     - sign-off's ``ir`` and ``grid`` checks
+   * - DS-14
+     - low
+     - The 128 slots hold 10,880 flops that are clocked every cycle while at most 16 slots load.
+     - No change: the requirements ask for clock gating, which the compare register, combining queues and write-back queues have, and set no power limit. Gated slots were laid out once and skewed the head's clock tree (runs/top-dispatch-1.rst).
+     - sign-off's ``power`` figure
+   * - DS-15
+     - low
+     - The plan's repair targets name only the tree and the ECO stage, while the top's flow also restores port buffers after the tree and repairs slews after the ECO, and the ECO's hold target was set on a database that the slew stage then changes.
+     - The plan names both steps. Sign-off times the database that the slew stage leaves (plan, Repair targets).
+     - sign-off's ``slack`` and ``electrical`` checks of the top

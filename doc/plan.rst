@@ -45,6 +45,7 @@ Index bits      Use
 ==============  ===================================================
 
 A slice receives the 21-bit local index ``{p[23:5], p[1:0]}`` and sends back the 19-bit local line address ``p[23:5]``.
+At 4 slices they are 22 bits (``{p[23:4], p[1:0]}``) and 20 bits (``p[23:4]``), since the widths follow ``NUM_SLICES``.
 The spine restores the slice bits from the slice number, and the foot stage adds the window base to form the 35-bit L2 line address.
 
 Each way of the tag macro holds a 14-bit field, so the 4-slice tag fits the same 28-bit word.
@@ -72,10 +73,12 @@ The head's source is decoded a cycle early into one-hot registers.
 A valid lane survives when no other valid lane with the same index has a smaller value, or an equal value at a lower lane number.
 The survivor keeps its own value, so no value is multiplexed across lanes.
 
-The dispatch stage holds one slot for each lane position and slice (128 slots at 8 slices, 64 at 4), each with a valid bit and the update's 21-bit local index and 64-bit value.
+The dispatch stage holds one slot for each lane position and slice (128 slots at 8 slices, 64 at 4), each with a valid bit and the update's local index and 64-bit value.
 A surviving lane needs only the slot of its own position and of its own slice, so a vector leaves the survive stage when each of those slots is free or is being cleared by select in the same cycle.
-A slice's backlog therefore holds back only lanes for that slice, whatever their positions, and a slice that has drained its share never waits for a slower one.
-A vector can overlap the ones before it, which keeps every slice busy when lane positions change from vector to vector, and on consecutive sweeps, where one vector gives four lanes each to slices 0 to 3 and the next gives four each to slices 4 to 7.
+Lanes for other slices or in other positions never hold a vector back, so it can overlap the ones before it, which keeps every slice busy when lane positions change from vector to vector, and on consecutive sweeps, where one vector gives four lanes each to slices 0 to 3 and the next gives four each to slices 4 to 7.
+A vector that needs a slot still full waits whole, and the slices behind it wait with it.
+When one vector gives all 16 lanes to slice 0 and the next gives lane 15 to slice 0 and one lane to each other slice, the second waits about 15 cycles for slot 15 of slice 0 while the other slices have nothing to do.
+Traffic spread evenly over the slices, as in the sustained workload, does not build such a backlog.
 When a vector is held, the accept stage's skid buffer holds what arrives while ``req_ready`` falls.
 
 A slot's data loads through a multiplexer under a plain load enable, which is set whenever its lane is valid for its slice and the slot is free or being cleared, whether or not the vector advances.
@@ -127,7 +130,7 @@ The edges continue from the spine's count.
 Edge   Stage         Work
 =====  ============  =======================================================================================================
 5      input         Slice port register.
-6      queue         16-entry combining queue, fully associative on the 21-bit local index.
+6      queue         16-entry combining queue, fully associative on the local index.
 7      tag read      Tag macro read at the set.
 8      hit           Two-way compare with the valid bits, LRU update, victim choice, written bits read.
 9      data read     Read port of the macro that holds the word, at address ``{set, way}``.
@@ -232,6 +235,7 @@ Configuration
 
 Configuration packets are decoded at the accept stage.
 Once a packet is accepted, ``req_ready`` stays low until the packet has taken effect and its response has been transferred (SR-3, SR-4).
+The ``req_ready`` register takes in the packet at the pins, so it is low from the edge that accepts the packet and no request is accepted right behind it.
 Requests held back in this way are not updates in flight, so they cannot cause a window write to be refused.
 
 A packet waits at the select stage until every dispatch slot is empty, which puts it behind every update accepted before it.
@@ -240,7 +244,7 @@ A packet waits at the select stage until every dispatch slot is empty, which put
 Operation       Handling in the spine
 ==============  ===========================================================================================================
 write           Checked against the flushed flag at the select stage. The window registers feed the survive stage.
-flush           Sent as ``in_flush`` to every slice on the update channel. The response follows the eighth ``sts_flush_done`` and the last line's acceptance by L2.
+flush           Sent as ``in_flush`` to every slice on the update channel. The response follows ``sts_flush_done`` of every slice and the last line's acceptance by L2.
 start MBIST     Checked against the flushed flag, then runs the MBIST controller. The response carries the summary.
 read            Counts are sampled as the read passes the select stage and returned on the response channel.
 ==============  ===========================================================================================================
@@ -334,6 +338,7 @@ A pulse that a slice sends just before its reset takes hold (a credit, a write-b
 It can arrive up to three cycles after the spine's units entered reset, and the spine must still be in reset to discard it.
 The minimum reset length is set at 8 cycles, which covers that with margin.
 The testbench's reset runs use exactly that length.
+The registers of ``req_ready``, ``rsp_valid`` and ``l2_valid`` also take ``rst_n`` straight from the pin, so these outputs are low from the first edge that samples it low, and not only once the registered reset arrives.
 After reset ends, ``req_ready`` rises once every stage is out of reset.
 
 Reset clears the state that Maipure-VPK interface lists.
@@ -389,7 +394,7 @@ The data macros stand in one row, so the height is one macro (33.6 um) with its 
 That gives 209 rows, an outline 56.43 um tall and a core 55.35 um tall.
 The width is then the smallest that the top's aspect ratio and die goal allow (below): 2,448 sites, 132.192 um, with a core 131.112 um wide.
 The slice is 132.192 x 56.43 um (7,460 um2), and its placed utilization is 62.5%.
-A core at exactly 62% would make the slice 133.2 um wide, and the die, at 1.3 to 1, would then exceed its 102,000 um2 goal.
+A core at exactly 62% would make the slice 133.38 um wide, and the die, at 1.3 to 1, would then exceed its 102,000 um2 goal.
 
 The four data macros stand at the east edge in one row, as two facing pairs: words 0 and 1, then words 2 and 3, with word 3 flush with the core's east edge.
 Within a pair the first word is mirrored, so the two pin edges face each other across a datapath channel of about 11 um that holds the pair's part of the update stage and its collars.
@@ -462,8 +467,8 @@ The buses therefore also run on M7 over the inner 30 um of each slice, where abo
 Pins
 ~~~~
 
-The request, ready and response pins (about 1,494) take the middle half of the north edge, 142 um.
-M5 at every second track gives about 1,480 places there, just short, so the pins alternate between M5 and M7.
+The request, ready and response pins (1,494) take the middle half of the north edge, 139.37 um.
+M5 at every second track gives about 1,450 places there, too few, so the pins alternate between M5 and M7.
 The L2 channel and the scan ports are on the south edge, with ``clk`` and ``rst_n`` at its middle.
 
 Layers
@@ -480,7 +485,7 @@ M8 and M9 carry nothing but power.
 
 The top's M7 straps stand in pairs every 10.8 um, VDD and VSS 5.4 um apart, placed symmetrically about the middle of the spine column.
 The slices of the left column are mirrored, so a slice meets the same strap positions in either column, 2.106 um plus a multiple of 5.4 um from its own west edge, with the two rails swapped between the columns.
-The slice's abstract states each supply pin as its M6 straps cut into pieces at 4.806 um plus a multiple of 10.8 um, halfway between two crossings of the same rail, so that every inner piece holds exactly one crossing of its rail in either column.
+The slice's abstract states each supply pin as its M6 straps cut into pieces at 4.806 um plus a multiple of 10.8 um, halfway between a crossing of each rail, so that every inner piece holds exactly one crossing of its rail in either column.
 The end pieces, which would be shorter than 10.8 um, join their neighbours.
 Together the pieces are the whole strap, so any M7 strap still lands on a pin, and a grid of each rail no more than 10.8 um apart reaches every piece.
 
@@ -524,7 +529,7 @@ scan outputs        as the scan inputs       300 ps        -22 ps
 The reshaped top's eight routed contexts took up to 600.0 ps before an input and 540.7 ps after an output (runs/top-outline-2.rst), from which the input and output budgets were set.
 Its capture registers asked the write-back outputs to hold up to 61.4 ps past the slice's mean clock arrival, because the top's hold repair had counted on each output's own clock-to-output from the slice's timing view, which is longer than the budget on most pins.
 The outputs now hold 66 ps and the scan outputs 22 ps, and the top's flow takes the slices' clock-to-output 10% early (5% above the on-chip variation derate), so that the top supplies the rest of the hold itself; the contexts then ask 51.9 ps and 14.4 ps at most (runs/top-crossings-1.rst).
-The scan ports' 300 ps inside cover a chain's first port register, which may be clocked about 45 ps ahead of the mean with two hold buffers in front of it.
+The scan ports' 300 ps inside cover the wire to a chain's first port register and two hold buffers in front of it.
 In the mission and memory-test modes the scan ports get the top's ten-cycle multicycle, with the same reason (``make scan_ports`` proves that the scan inputs reach only scan flops' SI pins); the shift's 10 ns period gives them the rest of the cycle.
 The budgets assume a ``BUFx2_ASAP7_75t_R`` driver and a 10 fF load at each pin, as at the top.
 
@@ -541,7 +546,8 @@ The slice budgets are the project's own and are not locked.
 Repair targets
 ~~~~~~~~~~~~~~
 
-The flow repairs timing three times: after the clock tree on estimated wires, not after global routing (there it buffered nearly every net for margins that no limit asks for), and in an ECO stage on the routed database with its own extraction.
+The flow repairs timing after the clock tree on estimated wires, not after global routing (there it buffered nearly every net for margins that no limit asks for), and in an ECO stage on the routed database with its own extraction.
+At the top, every input port that the repair after the tree leaves without a buffer gets one again, and a last stage after the ECO buffers every pin whose slew on extracted wires comes within 15% of its limit and routes the buffers incrementally; sign-off times the database that it leaves.
 Sign-off extracts again and times the top with the slices' timing views, so the ECO stage aims above zero by the gap measured between the two on the same layout.
 
 ======================  ============  ================================  =======================================================================================================================================================
@@ -549,7 +555,7 @@ Stage                   Setup target  Hold target                       Reason
 ======================  ============  ================================  =======================================================================================================================================================
 after the clock tree    10 ps         15 ps                             estimated wires
 slice ECO               10 ps         5 ps                              sign-off read the slice at +53.1 ps and +8.2 ps where the stage read +27.4 and +9.0 ps in the layout's own mode
-slice SRAM input paths  40 ps more    as above                          the requirement's 40 ps, as setup uncertainty at the macros' clock pins in the layout's own mode
+slice SRAM input paths  40 ps more    as above                          the requirement's 40 ps, as setup uncertainty at the macros' clock pins in the layout's own mode; ``make sram_slack`` holds input and read-data paths to 40 ps
 top ECO                 10 ps         12 ps; slews 20% under the limit  sign-off read hold 6.7 ps below the stage (-2.5 against +4.2 ps, runs/top-signoff-5.rst); with 12 ps it reads +3.4 ps (runs/top-eco-2.rst) and +6.1 ps (runs/top-crossings-1.rst)
 ======================  ============  ================================  =======================================================================================================================================================
 
@@ -562,16 +568,16 @@ Source                       Power               Note
 data macro                   3 mW each           requirement
 tag macro                    1 mW each           requirement
 one slice's macros           13 mW
-eight slices' macros         104 mW              1.3 W/mm2 over the slices
+eight slices' macros         104 mW              1.74 W/mm2 over the slices
 whole block                  about 160 mW        planning figure, about 1.5 W/mm2
 ===========================  ==================  ==============
 
 The logic's power is measured from the workload run's activity on the final netlist, and the whole-block figure is replaced by it.
 
-The requirement allows 3% static drop on each rail.
-The drops of the two levels add, so the 3% is shared as 0.8% inside the slice, from its M6 pins to its cells, and 2.2% at the top, from the feed points to the slice pins and the spine's cells.
-At the typical corner's 0.7 V these are 5.6 mV and 15.4 mV.
-The sum of both levels' worst drops must stay at or under 3%.
+The requirement allows 3% static drop on each rail at SS, 0.63 V, which is 18.9 mV.
+The drops of the two levels add, so the 3% is shared as 0.8% inside the slice, from its M6 pins to its cells, and 2.2% at the top, from the feed points to the slice pins and the spine's cells, 5.04 mV and 13.86 mV at 0.63 V.
+Sign-off judges each level's share at the typical corner, 0.7 V, with the macros' stated power.
+At SS the same power draws about a ninth more current from a lower supply, so the same grid reads about a quarter more in percent, and the sum of both levels' worst drops at SS must stay at or under 3%.
 
 The block has no pads.
 The analysis assumes that the chip feeds the top on its M9 straps through pad-sized clusters of points, about 16 um across, standing in for the chip's bumps.
@@ -616,22 +622,22 @@ The figure for uniformly random traffic is taken from the reference model and ha
 Sizes
 -----
 
-The first synthesis at the slow corner, with register names kept, gave these counts.
+Synthesis at the slow corner, with register names kept, gives these counts for the RTL with dispatch slots.
 They replace the planning estimates of 34,000 cells a slice, 36,000 in the spine and 310,000 in all.
 
 ====================  ===============  ==========  =======
 Part                  Cells            Registers   Macros
 ====================  ===============  ==========  =======
-one slice             17,288           4,610       5
-eight slices          138,304          36,880      40
-spine                 69,426           15,757      0
-block                 207,730          52,637      40
+one slice             18,135           4,901       5
+eight slices          145,080          39,208      40
+spine                 86,036           23,746      0
+block                 231,116          62,954      40
 ====================  ===============  ==========  =======
 
 The slice is about half the estimate, because its tables (valid, LRU and written bits) and queues are smaller in cells than the estimate allowed.
-The spine is about twice the estimate, because the all-pairs compare (about 23,000 cells) and the accept stage with its skid buffer (about 16,000 cells) are larger than allowed.
+The spine is more than twice the estimate, because the all-pairs compare (about 23,000 cells), the accept stage with its skid buffer (about 16,000 cells) and the 128 dispatch slots with their load multiplexers (about 11,000 registers) are larger than allowed.
 No logic was added or removed to approach the estimates.
-At 4 slices the block has 126,337 cells (57,625 in the spine and 17,178 a slice), farther from the planned total than the 8-slice build, so ``NUM_SLICES`` stays at 8.
+At 4 slices the block has 134,811 cells (62,559 in the spine and 18,063 a slice), farther from the planned total than the 8-slice build, so ``NUM_SLICES`` stays at 8.
 The counts, the scripts that made them and the choice are recorded in runs/.
 
 RTL freeze and outline
