@@ -202,7 +202,7 @@ None needed a change to the RTL, and the plan was corrected for each one that it
    * - DS-5
      - medium
      - The requirement's 3% of static drop is a target at SS, 0.63 V (18.9 mV), but the plan converts the shares at 0.7 V. 5.5 mV in the slice and 15.0 mV at the top pass the plan's figures and are 3.25% of 0.63 V.
-     - The plan gives the shares at 0.63 V. Sign-off judges each level's share at the typical corner. Its ir check at SS on the layout of run dispatch-signoff-1 reads the slice at 0.82% of 0.63 V, above its 0.8% share (plan, Power and IR drop).
+     - The plan gives the shares at 0.63 V. Sign-off judges each level's share at the typical corner. Its ir check at SS on the layout of run dispatch-signoff-1 reads the slice at 0.821% of 0.63 V on VDD, above its 0.8% share, and the top at 0.863%, so the sum at SS, 1.684% on VDD and 1.334% on VSS, stays inside the requirement's 3% (plan, Power and IR drop).
      - runs/ir-ss-1.rst; the slice's share at SS is listed as open
    * - DS-6
      - medium
