@@ -78,3 +78,7 @@ top-dispatch-1,top,grt,-187.4,-47840.3,-85.1,,,,e999481,dispatch slots behind 12
 top-dispatch-2,top,eco,12.1,0,5.1,,0,,0dd3879,slots load through multiplexers; choice holds the credit; routed -127.2 ps (accept to compare 134 ends; configuration; select choice fan-out 460 ps of buffers in the fence); after the ECO stage +12.1/+5.1 ps on its extraction
 top-dispatch-3,top,eco,11.8,0,5.1,,0,,56ffcaf,select unfenced and back-pressure by lane: routed -120.8 ps; after the ECO stage +11.8/+5.1 ps; sign-off slack PASS but electrical FAIL (12 slews up to 365 ps at SS; req_valid and req_config without port buffers)
 dispatch-signoff-1,top,signoff,11.1,0,2.0,,0,101002,a2768ca,make signoff_slice and signoff_top with --record and every project check of make signoff on one working-checkout build: slice SIGNOFF PASS (28); top SIGNOFF PASS (29); 446.4 mW; ir 0.80%/0.71%; flat +8.9/+3.2 ps; slice budgets +16.7 ps; SRAM +69.6 ps; IR top 1.008%/0.796%, sum 1.673%/1.300%; scan shift 88 chains with a capture; SLVT on final layouts 0% / 12.1%; no model optimistic over 1 ps; release bars and CI not run
+ci-clean-2,both,ci,,,,,,,1f2b14b,.ci/run in a clean clone with an empty HOME and build: 4560 s (76 min) with 51 of 51 steps passed while sign-off runs at SS and make signoff shared the machine
+ir-ss-1,both,signoff,,,,,,101002,a2768ca,sign-off's power and ir checks at SS on the layout of dispatch-signoff-1: slice 0.821%/0.580% (VDD over its 0.8% share); top 0.863%/0.754%; sum 1.684%/1.334% against 3% of 0.63 V
+ci-clean-3,both,ci,,,,,,,5bb0556,.ci/run in a clean clone with an empty HOME and build: 5117 s (85 min) with 51 of 51 steps passed while make signoff shared the machine; ECO stage 2002 s and top layout sign-off 1118 s set the floor; aim of 30 min missed
+signoff-clean-1,top,signoff,11.1,0,2.0,,0,101002,5bb0556,make signoff SIGNOFF_ARGS=--record on a clean clone (9587 s; exit 0): slice SIGNOFF PASS (27; lock N/A in the clone); top SIGNOFF PASS (28); every project check passed; every DEF byte for byte that of dispatch-signoff-1; signoff lock PASS in the working checkout
