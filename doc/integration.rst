@@ -160,7 +160,7 @@ scan outputs               8      SS      -1.6        -5.0       -1.6         -5
                                   FF      -1.9        -4.2       -1.9         -4.2        -1.9         -4.2        -1.9            -4.2
 =========================  =====  ======  ==========  =========  ===========  ==========  ===========  ==========  ==============  =============
 
-The figures come from run dispatch-signoff-1 (runs/dispatch-signoff-1.rst).
+The figures come from run signoff-clean-1 (runs/signoff-clean-1.rst).
 No port of either model is optimistic by more than 1 ps.
 Every port of the slice's model reads 1.4 to 5.5 ps pessimistic, 4 ps or more on the setup of its inputs and the hold of its outputs.
 The top's model is pessimistic on every group but the setup of its scan outputs, which reads up to 0.1 ps optimistic at SS, and up to 6.4 ps pessimistic at the most pessimistic port of a group.
@@ -254,20 +254,21 @@ Slice port budgets
 ------------------
 
 The slice is hardened once and placed eight times, so its ports are timed against one set of budgets that must hold in every context (Maipure-VPK plan, Slice ports).
-The budgets are the delay outside the slice, counted from the slice's mean clock arrival, and the margins are the least over the eight contexts, the three modes and both corners of the delivered top (``make slice_budgets`` on the build of commit ec9a926, run top-crossings-1).
+The budgets are the delay outside the slice, counted from the slice's mean clock arrival, and the margins are the least over the eight contexts, the three modes and both corners of the delivered top (``make slice_budgets`` in run signoff-clean-1).
 
 ====================================================  ==================================  ====================  ====================
 Port group                                            Budget outside                      Worst outside         Margin
 ====================================================  ==================================  ====================  ====================
-update inputs (``in_*``)                              640 ps, 0 ps minimum                500.7 ps, 77.3 ps     139.3 ps, 77.3 ps
-write-back credit (``wb_credit``)                     640 ps, 0 ps minimum                315.3 ps, 68.3 ps     324.7 ps, 68.3 ps
-MBIST inputs (``mbist_*``)                            640 ps, 0 ps minimum                443.3 ps, 102.2 ps    196.7 ps, 102.2 ps
-reset (``rst_n``)                                     640 ps, 0 ps minimum                354.8 ps, 97.2 ps     285.2 ps, 97.2 ps
-credit and status outputs (``in_credit``, ``sts_*``)  580 ps, held 66 ps                  541.9 ps, -36.3 ps    38.1 ps, 29.7 ps
-MBIST results (``mbist_fail``)                        580 ps, held 66 ps                  239.9 ps, -18.8 ps    340.1 ps, 47.2 ps
-write-back outputs (``wb_*``)                         580 ps, held 66 ps                  464.6 ps, -51.9 ps    115.4 ps, 14.1 ps
-scan inputs                                           9,190 ps (10 cycles), 0 ps minimum  1,253.7 ps, 40.9 ps   7,936.3 ps, 40.9 ps
-scan outputs                                          9,190 ps (10 cycles), held 22 ps    1,096.2 ps, -14.4 ps  8,093.8 ps, 7.6 ps
+update inputs (``in_*``)                              640 ps, 0 ps minimum                551.1 ps, 48.8 ps     88.9 ps, 48.8 ps
+write-back credit (``wb_credit``)                     640 ps, 0 ps minimum                319.5 ps, 34.3 ps     320.5 ps, 34.3 ps
+MBIST inputs (``mbist_*``)                            640 ps, 0 ps minimum                502.1 ps, 63.1 ps     137.9 ps, 63.1 ps
+reset (``rst_n``)                                     640 ps, 0 ps minimum                314.5 ps, 68.7 ps     325.5 ps, 68.7 ps
+credit and status outputs (``in_credit``, ``sts_*``)  580 ps, held 66 ps                  243.0 ps, -3.1 ps     337.0 ps, 62.9 ps
+MBIST results (``mbist_fail``)                        580 ps, held 66 ps                  507.5 ps, -9.3 ps     72.5 ps, 56.7 ps
+write-back outputs (``wb_*``)                         580 ps, held 66 ps                  548.4 ps, -31.1 ps    31.6 ps, 34.9 ps
+scan inputs                                           9,190 ps (10 cycles), 0 ps minimum  1,300.5 ps, 25.8 ps   7,889.5 ps, 25.8 ps
+scan outputs                                          9,190 ps (10 cycles), held 22 ps    1,260.2 ps, -5.3 ps   7,929.8 ps, 16.7 ps
+scan enable (``scan_en``), ``func`` only              8,868 ps, 0 ps minimum              1,981.5 ps, 351.9 ps  6,886.5 ps, 351.9 ps
 ====================================================  ==================================  ====================  ====================
 
 A negative minimum outside delay on an output is the hold that the spine's capture register asks of the slice past the slice's mean clock arrival.
@@ -277,7 +278,8 @@ Power
 -----
 
 The block has two supply nets, ``VDD`` and ``VSS``, at the kit's 0.7 V nominal supply.
-Its static IR drop is held to 3% of the supply on each rail, from the feed points to every cell, shared as 2.2% at the top and 0.8% inside each slice.
+Its static IR drop is held to 3% of the SS supply (0.63 V) on each rail, from the feed points to every cell.
+Sign-off holds the shares of 2.2% at the top and 0.8% inside each slice at the typical corner.
 
 The analysis assumes that the chip feeds the block on its M9 straps through pad-sized clusters of points, about 16 um across.
 The sites stand on a lattice from 10 um inside each edge at no more than 35 um a step, VDD and VSS alternating as on a checkerboard, so each rail has a site for about every 2,500 um2 and a row of sites near every edge.
@@ -286,9 +288,10 @@ The chip's own drop up to those points is outside the block's 3%, and a chip pla
 
 The SRAMs are taken as 3 mW for each of the 32 data macros and 1 mW for each of the 8 tag macros, 104 mW in all.
 The whole block was planned at about 160 mW.
-Sign-off's power check at the workload's activity, at the typical corner, reads 446.4 mW for the block: 46.9 mW for each slice and 71.4 mW for the spine's own cells (run dispatch-signoff-1, runs/dispatch-signoff-1.rst), about 4.4 W/mm2 over the die.
+Sign-off's power check at the workload's activity, at the typical corner, reads 446.4 mW for the block: 46.9 mW for each slice and 71.4 mW for the spine's own cells (run signoff-clean-1, runs/signoff-clean-1.rst), about 4.4 W/mm2 over the die.
 At that power the project's check of the top's static drop reads 1.008% on VDD and 0.796% on VSS, within the top's 2.2% share, and with the slice's own 0.665% and 0.504% the drops add to 1.673% and 1.300% against 3%.
 Sign-off's own check, which enters each slice's current over the 121 pieces of each supply pin, reads 0.80% on VDD and 0.71% on VSS.
+At SS the same checks read 0.863% and 0.754% at the top and 0.821% and 0.580% in the slice, 1.684% and 1.334% together, which leaves the slice 0.021 points over its share on VDD and the block inside its 3% (runs/ir-ss-1.rst).
 
 Test
 ----
@@ -309,7 +312,7 @@ The block must be flushed before the test, and every line is invalid afterwards.
 Sign-off figures
 ----------------
 
-The figures come from run dispatch-signoff-1 of both levels' whole sign-off (runs/dispatch-signoff-1.rst), in which both levels end SIGNOFF PASS.
+The figures come from run signoff-clean-1, one ``make signoff`` from a clean checkout (runs/signoff-clean-1.rst), in which both levels end SIGNOFF PASS.
 
 =====================================  ==========================================================
 Figure                                 Value
