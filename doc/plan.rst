@@ -338,7 +338,7 @@ A pulse that a slice sends just before its reset takes hold (a credit, a write-b
 It can arrive up to three cycles after the spine's units entered reset, and the spine must still be in reset to discard it.
 The minimum reset length is set at 8 cycles, which covers that with margin.
 The testbench's reset runs use exactly that length.
-The registers of ``req_ready``, ``rsp_valid`` and ``l2_valid`` also take ``rst_n`` straight from the pin, so these outputs are low from the first edge that samples it low, and not only once the registered reset arrives.
+The registers of ``req_ready``, ``rsp_valid`` and ``l2_valid`` also take ``rst_n`` straight from the pin, so these outputs are low from the edge after the first edge that samples it low, and not only once the registered reset arrives.
 After reset ends, ``req_ready`` rises once every stage is out of reset.
 
 Reset clears the state that Maipure-VPK interface lists.
