@@ -38,7 +38,7 @@ First review
    * - DR-4
      - high
      - With one dispatch register, a sweep of consecutive pixels feeds slices 0 to 3 in one vector and 4 to 7 in the next, so every slice idles half the time and the workload reads 500 per 1,000 cycles.
-     - One dispatch slot for each lane position and slice, so vectors overlap and a lane waits only for its own slice (plan, Spine pipeline).
+     - One dispatch slot for each lane position and slice, so vectors overlap and a lane waits only for its own slice's slot or for a vector ahead of it that waits (plan, Spine pipeline).
      - ``test=workload`` (two lanes a slice, sweeps and one lane a slice, in lane positions drawn afresh, and a busy slice), ``test=random``
    * - DR-5
      - high
@@ -182,7 +182,7 @@ None needed a change to the RTL, and the plan was corrected for each one that it
    * - DS-1
      - medium
      - One vector gives all 16 lanes to slice 0, and the next gives lane 15 to slice 0 and one lane to each other slice. The second waits about 15 cycles for slot 15 of slice 0, and the other seven slices sit idle, which the plan's "a slice that has drained its share never waits for a slower one" denies.
-     - The plan states that a vector that needs a full slot waits whole and holds the slices behind it, and that traffic spread evenly over the slices builds no such backlog (plan, Spine pipeline). The requirements ask the rate on evenly spread traffic, which the design meets, so the RTL stays.
+     - The plan states that a vector that needs a full slot waits whole and holds the vectors behind it, and that traffic spread evenly over the slices builds no such backlog (plan, Spine pipeline). The requirements ask the rate on evenly spread traffic, which the design meets, so the RTL stays.
      - ``test=workload`` measures the rate on evenly spread traffic; the case itself is not run
    * - DS-2
      - medium

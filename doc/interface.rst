@@ -68,6 +68,8 @@ Throughput
 ~~~~~~~~~~
 
 A vector is accepted in every cycle in which the slices can take its lanes, in whatever lane positions they stand.
+A lane waits while the block still holds an earlier update for its slice from the same lane position, and its vector and the vectors behind it wait with it.
+A slice receives its held updates lowest lane position first.
 Each slice retires one update per cycle when every update hits a resident line.
 A duplicate-free vector that is spread evenly over the slices (two lanes per slice at 8 slices, four at 4) is therefore accepted every two cycles at 8 slices and every four at 4 on average, and a vector with one lane per slice is accepted every cycle.
 At 8 slices, consecutive sweeps (four lanes to each of four slices, then the other four) keep every slice busy as well.

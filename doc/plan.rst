@@ -75,8 +75,8 @@ The survivor keeps its own value, so no value is multiplexed across lanes.
 
 The dispatch stage holds one slot for each lane position and slice (128 slots at 8 slices, 64 at 4), each with a valid bit and the update's local index and 64-bit value.
 A surviving lane needs only the slot of its own position and of its own slice, so a vector leaves the survive stage when each of those slots is free or is being cleared by select in the same cycle.
-Lanes for other slices or in other positions never hold a vector back, so it can overlap the ones before it, which keeps every slice busy when lane positions change from vector to vector, and on consecutive sweeps, where one vector gives four lanes each to slices 0 to 3 and the next gives four each to slices 4 to 7.
-A vector that needs a slot still full waits whole, and the slices behind it wait with it.
+A vector's lanes for other slices or in other positions never hold it back, so it can overlap the ones before it, which keeps every slice busy when lane positions change from vector to vector, and on consecutive sweeps, where one vector gives four lanes each to slices 0 to 3 and the next gives four each to slices 4 to 7.
+A vector that needs a slot still full waits whole, and the vectors behind it wait with it.
 When one vector gives all 16 lanes to slice 0 and the next gives lane 15 to slice 0 and one lane to each other slice, the second waits about 15 cycles for slot 15 of slice 0 while the other slices have nothing to do.
 Traffic spread evenly over the slices, as in the sustained workload, does not build such a backlog.
 When a vector is held, the accept stage's skid buffer holds what arrives while ``req_ready`` falls.

@@ -7,7 +7,7 @@ After release 1.1
 The commits after release 1.1 change function in one place and constraints in one mode, so the block is laid out and signed off again (run signoff-clean-1, runs/signoff-clean-1.rst), but no release is cut.
 
 - The dispatch stage holds one slot for each lane position and slice, in place of one dispatch and one staging register for each lane position (plan, Spine pipeline).
-  A vector then waits only while a slot that one of its own lanes needs is full, whatever the lanes' positions; the release 1.1 dispatch took about 70% of the required rate at 8 slices when the lanes of each vector stood in fresh positions (runs/tb-dispatch-1.rst).
+  A vector then waits only while a slot that one of its own lanes needs is full or a vector ahead of it waits, whatever the lanes' positions; the release 1.1 dispatch took about 70% of the required rate at 8 slices when the lanes of each vector stood in fresh positions (runs/tb-dispatch-1.rst).
   The spine has about 8,000 registers more (24 spine scan chains, 88 in all), and the top's layout has a slew stage after its ECO stage (runs/top-dispatch-1.rst).
 - The ``func`` constraints of both levels time ``scan_en`` over ten cycles, and the scan shift bench asserts the clock spacing around each change of ``scan_en`` that the exception needs.
 - The SLVT share is measured on each level's final layout, and the slice's own testbench runs in CI.

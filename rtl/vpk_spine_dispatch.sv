@@ -80,8 +80,8 @@ module vpk_spine_dispatch
   end
 
   // back-pressure
-  // a lane waits only for the slot of its own position and slice, so a slice's backlog holds back
-  // no lane of another slice
+  // a lane is blocked only by the slot of its own position and slice; a vector leaves when none of
+  // its lanes is blocked, and a vector that waits holds back the vectors behind it
   logic [NUM_SLICES-1:0][LANES-1:0] slot_valid;
   logic [NUM_SLICES-1:0][LANES-1:0] lane_for;
   logic [LANES-1:0]                 blocked;

@@ -13,9 +13,9 @@ The specification is in doc/: the plan (`doc/plan.rst`), the interface (`doc/int
 
 The block is signed off by run signoff-clean-1 (runs/signoff-clean-1.rst): one `make signoff SIGNOFF_ARGS=--record` in a clean clone of commit 5bb0556 with an empty build folder rebuilt both levels to GDS, ECO and slew stages included, and ended with `vpk_slice` SIGNOFF PASS (27 checks) and `vpk_top` SIGNOFF PASS (28 checks) and every project check passing, with nothing pending.
 In the clone sign-off's `lock` check has no locked limits to compare and reads N/A; `signoff lock` in the working checkout at the same commit passes.
-Later commits change only documents, run records and the README.
+Later commits change only documents, run records, the README and one comment in the RTL, after which the top's synthesized netlist is byte for byte the same.
 The layout is byte for byte the one of run dispatch-signoff-1 (commit a2768ca) in every DEF, and every sign-off figure is the same.
-Release 1.1 (commit 8aeb598, runs/release-1.1.rst) is the last release; since then the dispatch stage holds one slot for each lane position and slice, so that a vector waits only while a slot that one of its own lanes needs is full, the `func` constraints of both levels time `scan_en`, and the SLVT share is measured on each level's final layout (doc/release.rst).
+Release 1.1 (commit 8aeb598, runs/release-1.1.rst) is the last release; since then the dispatch stage holds one slot for each lane position and slice, so that a vector waits only while a slot that one of its own lanes needs is full or a vector ahead of it waits, the `func` constraints of both levels time `scan_en`, and the SLVT share is measured on each level's final layout (doc/release.rst).
 
 ## Targets and results
 
@@ -29,7 +29,7 @@ Every figure below comes from run signoff-clean-1 (commit 5bb0556), unless the r
 | Timing by class | margin that a small change of routing does not decide | request inputs +13.2 / +10.0 ps, accept to compare +40.7 / +21.1 ps, dispatch +56.4 / +6.1 ps, scan ports hold +6.8 ps, L2 outputs +147.0 / +66.7 ps (setup SS / hold FF), on the layout of release 1.0; not measured on this layout | runs/class-*.rst |
 | Slice port budgets, eight contexts | one set that holds | one split in every mode (640 ps in, 580 ps out, outputs held 66 ps, scan outputs 22 ps, scan ports and `scan_en` 622 ps inside): holds in all eight contexts, worst margin +16.7 ps (`make slice_budgets`) | signoff-clean-1 |
 | SRAM paths, slice | 40 ps setup slack on every functional SRAM input and read-data path, collars in | +69.6 ps worst into a data macro in func, +174.7 ps in mbist, read data +195.2 ps (`make sram_slack`, routed, extracted) | signoff-clean-1 |
-| Throughput | 1,000 atomics per slice per kcycle | 1,000 with two lanes to every slice in lane positions drawn afresh for each vector; consecutive sweeps 1,000; one lane to every slice 1,000 vectors per kcycle; vectors that need none of a busy slice's slots are taken at every edge while it drains (test=workload; at 4 slices the same, `make tb-4slice`) | signoff-clean-1, runs/tb-dispatch-1.rst |
+| Throughput | 1,000 atomics per slice per kcycle | 1,000 with two lanes to every slice in lane positions drawn afresh for each vector; consecutive sweeps 1,000; one lane to every slice 1,000 vectors per kcycle; vectors that need none of a busy slice's slots are taken at every edge while it drains, unless a vector ahead of them waits for one (test=workload; at 4 slices the same, `make tb-4slice`) | signoff-clean-1, runs/tb-dispatch-1.rst |
 | MBIST | 4,000 cycles or fewer, every macro, each result reported | 1,949 cycles on the final netlist (1,945 reported); a fault in every macro reports all 40 fail bits, one in slice 6's tag macro its bit alone | signoff-clean-1 (gate-level runs) |
 | MBIST test order | the 40 macros with instance name, fail bit, step and first cycle | data macros together in cycles 8 to 1,287, tag macros in 1,288 to 1,927; the bench agrees in 5 tests and 40 single-macro fault runs (`make macro_test_order_check`) | signoff-clean-1 |
 | Scan | 1,000 flops a chain at most, every chain shifts | 88 chains, 62,954 flops, 612 to 990 a chain; all shift on the final netlists with the slices in both orientations, and `scan_en` drops for a capture between two fills (`make scan_shift`) | signoff-clean-1 |
@@ -51,7 +51,7 @@ Every figure below comes from run signoff-clean-1 (commit 5bb0556), unless the r
 The RTL was frozen at commit f808e9e. Since then it has changed for three named reasons: the update datapath split by macro pair (floorplan review FR-1, runs/slice-update-split-1.rst), the memory-test mode and the slices' collar select held in kept registers behind a wrapper (`vpk_mode_register`), so that the constraints name them after any synthesis run, and one dispatch slot for each lane position and slice (plan, Spine pipeline; DR-4), whose layout trials are in runs/top-dispatch-1.rst.
 
 Closed since release 1.1:
-- Vectors with lanes in any position: with the dispatch slots, a vector waits only for the slots that its own lanes need, and the workload, sweeps and one-lane runs read 1,000 with lane positions drawn afresh, where the dispatch of release 1.1 read 699, 934 and 700 at 8 slices (runs/tb-dispatch-1.rst). The testbench's workload figure, which sign-off reads, comes from that traffic.
+- Vectors with lanes in any position: with the dispatch slots, a vector waits only for the slots that its own lanes need and for a vector ahead of it that waits, and the workload, sweeps and one-lane runs read 1,000 with lane positions drawn afresh, where the dispatch of release 1.1 read 699, 934 and 700 at 8 slices (runs/tb-dispatch-1.rst). The testbench's workload figure, which sign-off reads, comes from that traffic.
 - `scan_en` is timed in the `func` mode of both levels (ten cycles, hold on the same edge, 622 ps inside the slice), with the reason in the constraints and the scan shift bench's assertion that the clock runs at the shift's period around each change, which is seen to fail at 952 ps (`make scan_en_fault`). The hand-off SDC of the `func` mode carries it.
 - The SLVT share is measured on each level's final layout in CI after each GDS step (`make vt_share`, with its bad-input twin).
 - `make tb-slice` and `make tb-slice-two-state` take the slice's file list from its design file and pass; both run in CI.
