@@ -82,3 +82,4 @@ ci-clean-2,both,ci,,,,,,,1f2b14b,.ci/run in a clean clone with an empty HOME and
 ir-ss-1,both,signoff,,,,,,101002,a2768ca,sign-off's power and ir checks at SS on the layout of dispatch-signoff-1: slice 0.821%/0.580% (VDD over its 0.8% share); top 0.863%/0.754%; sum 1.684%/1.334% against 3% of 0.63 V
 ci-clean-3,both,ci,,,,,,,5bb0556,.ci/run in a clean clone with an empty HOME and build: 5117 s (85 min) with 51 of 51 steps passed while make signoff shared the machine; ECO stage 2002 s and top layout sign-off 1118 s set the floor; aim of 30 min missed
 signoff-clean-1,top,signoff,11.1,0,2.0,,0,101002,5bb0556,make signoff SIGNOFF_ARGS=--record on a clean clone (9587 s; exit 0): slice SIGNOFF PASS (27; lock N/A in the clone); top SIGNOFF PASS (28); every project check passed; every DEF byte for byte that of dispatch-signoff-1; signoff lock PASS in the working checkout
+ci-clean-4,both,ci,,,,,,,d91e264,.ci/run in a clean clone with an empty HOME and build: 4502 s (75 min) with 51 of 51 steps passed alone on the machine; top routing 1231 s and ECO stage 1375 s then top layout sign-off 1388 s set the floor; aim of 30 min missed

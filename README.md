@@ -65,7 +65,7 @@ Open:
 - The block's power at the workload (446.4 mW) is well over the plan's 160 mW, mostly in the SRAM macros as sign-off's power check models them.
 - The timing-class records (runs/class-*.rst) were not made again on this layout, and neither level's run with the release bars (`signoff run --release`) was made on it.
 - The slice's static drop at SS, 0.821% of 0.63 V on VDD, is above its 0.8% share, which sign-off judges at the typical corner (0.665%); the block's sum at SS, 1.684%, is inside the requirement's 3% (runs/ir-ss-1.rst). The project's own IR checks run only at the typical corner.
-- CI takes 85 minutes against its aim of 30 (run ci-clean-3 below).
+- CI takes 75 minutes against its aim of 30 (run ci-clean-4 below).
 - The routed top needs a slew stage after its ECO stage: on the first layout with the slots, sign-off read twelve pins up to 45 ps over the 320 ps slew limit at SS where the ECO stage's own extraction read at most 24 ps over, on wires that go round crowded gcells near the foot band (runs/top-dispatch-1.rst).
 
 ## Building and testing
@@ -79,5 +79,5 @@ The steps run in five lanes side by side (checks/ci.sh), each step waiting only 
 Other targets: `make tb` (every testbench run in the simulator), `make tb-4slice` (the workload run on the 4-slice package), `make tb-slice` and `make tb-slice-two-state` (the slice's own testbench), `make model` (the Murphi models, outside CI), `make synth_4slice` (the 4-slice build), `make route_slice eco_slice gds_slice views_slice signoff_slice` (the slice to GDS, its views and its whole sign-off), `make cts_top grt_top route_top eco_top gds_top signoff_top picture_top`, `make floorplan_check`, `make reset_check`, `make scan_shift`, `make scan_ports` (with `scan_ports_fault`), `make scan_chain_list` (the scan chain list and its hand-off form, with `scan_chain_list_fault`), `make macro_test_order` (the MBIST test-order list, build/checks/mbist/vpk_macro_test_order.txt) and `make macro_test_order_check` (the list against the bench, with `macro_test_order_fault`), `make equiv_slice equiv_top`, `make vt_share` (with `vt_share_fault`), `make eco_slews_top` (the top's slew stage), `make scan_en_fault`, `make flat_timing slice_budgets sram_slack ir_top ir_sum` (each with a `_fault` twin that must fail; `ir_top` reads the power of the top's whole sign-off run and the slice's), `make views views_check views_model_compare` (the hand-off views of both levels, their read-back with its `views_check_fault` twin, and the top's timing model against flat timing), `make power_sources` (the IR analysis's feed points), and `make signoff`, which rebuilds both levels from the checkout, runs each level's whole sign-off and then the project's checks.
 
 The flow needs OpenROAD-flow-scripts with its ASAP7 platform, OpenROAD, Verilator, Yosys, KLayout, the sign-off command `signoff` (the project's sign-off: only its SIGNOFF PASS counts as signed off), and the synthesis, layout, simulation and equivalence tools named in tools/README.rst, which also says which tool runs each step.
-`.ci/run` in a clean clone of commit 5bb0556 with an empty HOME and an empty build folder (run ci-clean-3) took 5,117 s (85 minutes), and all 51 steps passed; run signoff-clean-1 shared the machine for all of it. Its longest chain is the flow of both levels to the top's GDS (the top's routing took 1,522 s and its ECO stage 2,002 s) followed by the top's layout sign-off (1,118 s), so the aim of 30 minutes is missed; the limit is 180 minutes. CI's processes peaked at about 24 GB, in the top's layout sign-off. Run signoff-clean-1 (`make signoff SIGNOFF_ARGS=--record` from a clean checkout) took 9,587 s on this machine, beside the CI run.
+`.ci/run` in a clean clone of commit d91e264 with an empty HOME and an empty build folder (run ci-clean-4) took 4,502 s (75 minutes) alone on the machine, and all 51 steps passed. Its longest chain is the flow of both levels to the top's GDS (the top's routing took 1,231 s and its ECO stage 1,375 s) followed by the top's layout sign-off (1,388 s), so the aim of 30 minutes is missed; the limit is 180 minutes. In run ci-clean-3 (commit 5bb0556, 5,117 s beside run signoff-clean-1), CI's processes peaked at about 24 GB, in the top's layout sign-off. Run signoff-clean-1 (`make signoff SIGNOFF_ARGS=--record` from a clean checkout) took 9,587 s on this machine, beside run ci-clean-3.
 `build/` is a link to a folder outside the checkout and is never committed. A stage is redone when the content of one of its source files changes, not its date (checksum stamps under `build/content`). `make checksums` refreshes every stamp at once, as CI does before its lanes start, and `SIGNOFF_JOBS=N` sets the cores that each sign-off run of the make targets takes.
